@@ -72,12 +72,19 @@ passed the FFT input, and a shorter dump would overwrite it.
 
 The token of a frame is formed in cycle 1,023 of the frame, when its last
 fault bit is known. ``accumulate`` is set when no sample of that subband in
-the frame carried a fault. The token waits in a four-entry queue per subband
-and is presented on ``token_a`` or ``token_b`` in the cycle of the pair
-split's ``out_first`` and held until the next one. The output in the
-``out_first`` cycle is a multiplexer on that input, so the correction can
-register it together with its ``in_first``. If no token is waiting, the
-frame gets an all-zero token and is not integrated.
+the frame carried a fault. The token waits in a four-entry queue per subband.
+The head of the queue, or an all-zero token when the queue is empty, is
+registered onto ``token_a`` or ``token_b``, and the subband registers it once
+more next to its correction, which takes it with the pair split's
+``out_first``. A frame with the all-zero token is not integrated. The queue
+advances on ``out_first``.
+
+The two registers delay the token by two cycles, so the queue must not change
+in the two cycles before ``out_first``. The FFT and pair split latency places
+``out_first`` 37 cycles after a frame start, while the queue is written only
+at a frame end. A simulation check in frame control compares the token the
+subband holds with the queue head at every ``out_first`` and stops the
+simulation on a difference.
 
 Measurement bins
 ~~~~~~~~~~~~~~~~

@@ -172,7 +172,7 @@ frame_ctrl
 Frame control owns the frame counter, the dump counter, the integrator bank,
 the coefficient set of each subband in the token, and the timestamp. It
 gathers the fault bits of every sample of a frame and delivers the frame's
-tokens to the corrections with the pair split's ``out_first``. When a dump's
+tokens to the corrections, which take them with the pair split's ``out_first``. When a dump's
 last frame has left both integrators, it hands a dump descriptor to the
 stitch.
 

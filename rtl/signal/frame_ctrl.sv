@@ -315,9 +315,16 @@ module frame_ctrl
 
   // The bin list is latched here once per dump and both the measurement units and the
   // stitch take this copy, so they cannot see different lists for one dump.
+  // The load enables about 1,300 flip-flops, so it is registered one cycle
+  // ahead: the cycle after the last frame's end is the first frame's start.
+  logic bin_load;
+
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
-    if (rst || (frame_start && first_frame)) begin
+    bin_load <= rst || (frame_end && last_frame);
+
+  always_ff @(posedge clk)
+    if (bin_load) begin
       bin_count_a <= (meas_bin_count_a > 7'(MEAS_BINS)) ? 7'(MEAS_BINS) : meas_bin_count_a;
       bin_count_b <= (meas_bin_count_b > 7'(MEAS_BINS)) ? 7'(MEAS_BINS) : meas_bin_count_b;
       bin_list_a  <= meas_bins_a;
@@ -366,7 +373,7 @@ module frame_ctrl
   frame_token_t queue_a [4];
   frame_token_t queue_b [4];
   logic [2:0]   write_a, read_a, write_b, read_b;
-  frame_token_t held_a, held_b;
+  logic         held_last_a, held_last_b;
   logic         held_first_a, held_first_b;
 
   always_ff @(posedge clk)
@@ -375,9 +382,39 @@ module frame_ctrl
       queue_b[write_b[1:0]] <= new_token_b;
     end
 
-  // a split frame with no token waiting gets an idle token, which integrates nothing
-  assign token_a = !split_first_a ? held_a : (write_a == read_a) ? '0 : queue_a[read_a[1:0]];
-  assign token_b = !split_first_b ? held_b : (write_b == read_b) ? '0 : queue_b[read_b[1:0]];
+  // The queue head is registered here and once more in the subband, and the
+  // subband takes it at its split_first. The FFT and pair split latency puts
+  // split_first 37 cycles after a frame start, so the head has settled by then;
+  // the check below stops a simulation if a latency change breaks this.
+  // A split frame with no token waiting gets an idle token, which integrates nothing.
+  frame_token_t head_a, head_b;
+  frame_token_t sent_a, sent_b;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_a <= '0;
+      head_b <= '0;
+      sent_a <= '0;
+      sent_b <= '0;
+    end else begin
+      head_a <= (write_a == read_a) ? '0 : queue_a[read_a[1:0]];
+      head_b <= (write_b == read_b) ? '0 : queue_b[read_b[1:0]];
+      sent_a <= head_a;
+      sent_b <= head_b;
+    end
+
+  assign token_a = head_a;
+  assign token_b = head_b;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (split_first_a && sent_a != ((write_a == read_a) ? '0 : queue_a[read_a[1:0]]))
+        $fatal(1, "frame_ctrl: token a changed within two cycles of split_first");
+      if (split_first_b && sent_b != ((write_b == read_b) ? '0 : queue_b[read_b[1:0]]))
+        $fatal(1, "frame_ctrl: token b changed within two cycles of split_first");
+    end
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -385,8 +422,8 @@ module frame_ctrl
       read_a       <= '0;
       write_b      <= '0;
       read_b       <= '0;
-      held_a       <= '0;
-      held_b       <= '0;
+      held_last_a  <= 1'b0;
+      held_last_b  <= 1'b0;
       held_first_a <= 1'b0;
       held_first_b <= 1'b0;
     end else begin
@@ -396,8 +433,8 @@ module frame_ctrl
       end
       if (split_first_a && write_a != read_a) read_a <= read_a + 3'd1;
       if (split_first_b && write_b != read_b) read_b <= read_b + 3'd1;
-      held_a       <= token_a;
-      held_b       <= token_b;
+      if (split_first_a) held_last_a <= sent_a.last;
+      if (split_first_b) held_last_b <= sent_b.last;
       held_first_a <= split_first_a;
       held_first_b <= split_first_b;
     end
@@ -437,8 +474,8 @@ module frame_ctrl
     end
 
     // the generation is read once the last frame is in the correction, after any swap
-    if (held_first_a && held_a.last) finished.generation_a <= active_generation_a;
-    if (held_first_b && held_b.last) finished.generation_b <= active_generation_b;
+    if (held_first_a && held_last_a) finished.generation_a <= active_generation_a;
+    if (held_first_b && held_last_b) finished.generation_b <= active_generation_b;
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -84,6 +84,13 @@ module subband
   assign split_first = split_first_each[0];
   assign core_values = {split_a[0], split_b[0], split_a[1], split_b[1]};
 
+  // frame control sits in the middle of the device, so its token is registered here
+  frame_token_t frame_token;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) frame_token <= '0;
+    else     frame_token <= token;
+
   // correction
   logic                corr_first;
   frame_token_t        corr_token;
@@ -93,7 +100,7 @@ module subband
 
   mismatch_corr corr (
     .clk, .rst,
-    .in_first(split_first), .in_token(token), .in_addr(split_addr[0]), .in_p(core_values),
+    .in_first(split_first), .in_token(frame_token), .in_addr(split_addr[0]), .in_p(core_values),
     .cmd_valid, .cmd, .cmd_ready, .init_set, .init_generation,
     .swap_request, .active_set, .active_generation,
     .out_first(corr_first), .out_token(corr_token), .out_addr(corr_addr),
@@ -113,7 +120,7 @@ module subband
   // measurement accumulation
   meas_accum meas (
     .clk, .rst,
-    .in_first(split_first), .in_token(token), .in_pass(split_pass[0]), .in_bin(split_bin[0]),
+    .in_first(split_first), .in_token(frame_token), .in_pass(split_pass[0]), .in_bin(split_bin[0]),
     .in_p(core_values), .bin_count, .bin_list,
     .frame_done(meas_done), .done_token(meas_token), .saturated(meas_saturated),
     .rd_bank(meas_rd_bank), .rd_addr(meas_rd_addr), .rd_data(meas_rd_data));
