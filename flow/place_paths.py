@@ -642,9 +642,11 @@ def analyse(args):
             delay = time + setup
             if launch == ASYNC or capture == ASYNC or launch[0] != capture[0]:
                 key = (launch, capture)
+                count = crossings[key][4] + 1 if key in crossings else 1
                 if key not in crossings or delay > crossings[key][0]:
-                    crossings[key] = (delay, pin, launch, setup, 0)
-                crossings[key] = crossings[key][:4] + (crossings[key][4] + 1,)
+                    crossings[key] = (delay, pin, launch, setup, count)
+                else:
+                    crossings[key] = crossings[key][:4] + (count,)
                 continue
             clock = clocks.setdefault(launch[0], {"endpoints": []})
             clock["endpoints"].append((delay, launch[1] != capture[1], pin, launch, setup))
