@@ -576,7 +576,7 @@ class Analysis:
 def describe(analysis, steps, setup, depth):
     netlist = analysis.netlist
     hops, levels, carries = [], 0, 0
-    net_total, worst_net = 0, None
+    net_total, worst_net, carry_in = 0, None, False
     for position, (pin, time, increment) in enumerate(steps):
         index, port = analysis.pins[pin]
         cell = netlist.cells[index]
@@ -584,44 +584,48 @@ def describe(analysis, steps, setup, depth):
             kind = "clk-to-q" if analysis.classes[pin][0] == "reg_out" else "input"
             note = ""
         elif analysis.classes[pin][0] in ("comb_in", "reg_in", "end"):
-            kind = "net"
             previous = analysis.pins[steps[position - 1][0]]
+            # a zero-delay hop along a carry chain is folded into the cell line below it
+            if port == "FCI" and increment == 0:
+                carry_in = True
+                continue
+            kind = "net"
             bit = netlist.cells[previous[0]]["ports"][previous[1]]
             fanout = analysis.fanout.get(bit, 0)
             x0, y0, _ = netlist.cells[previous[0]]["loc"]
             x1, y1, _ = cell["loc"]
-            note = f"{netlist.net_name(bit)} fanout {fanout} dx {abs(x1 - x0)} dy {abs(y1 - y0)}"
+            note = f"{netlist.net_name(bit)}, fanout {fanout}, dx {abs(x1 - x0)} dy {abs(y1 - y0)}"
             net_total += increment
             if worst_net is None or increment > worst_net[0]:
-                worst_net = (increment, netlist.net_name(bit), fanout)
+                worst_net = (increment, netlist.net_name(bit), fanout, abs(x1 - x0), abs(y1 - y0))
         else:
             kind = "cell"
             previous_port = analysis.pins[steps[position - 1][0]][1]
-            note = f"{previous_port} -> {port}"
+            note = ("carry in, " if carry_in else "") + f"{previous_port} -> {port}"
+            carry_in = False
             if cell["type"] in ("TRELLIS_COMB", "MULT18X18D"):
                 if port == "FCO" or previous_port == "FCI":
                     carries += 1
                 else:
                     levels += 1
-        x, y, _ = cell["loc"]
         hops.append((time, increment, kind, port, cell["name"], cell["type"], cell["bel"], note))
     total = steps[-1][1] + setup
-    start_index = analysis.pins[steps[0][0]][0]
-    end_index = analysis.pins[steps[-1][0]][0]
+    start_pin, end_pin = analysis.pins[steps[0][0]], analysis.pins[steps[-1][0]]
     return {
-        "start": netlist.cells[start_index]["name"], "end": netlist.cells[end_index]["name"],
-        "end_pin": analysis.pins[steps[-1][0]][1],
-        "start_unit": unit_of(netlist, start_index, depth), "end_unit": unit_of(netlist, end_index, depth),
-        "start_reg": register_net(netlist, start_index), "end_reg": register_net(netlist, end_index),
+        "start": netlist.cells[start_pin[0]]["name"], "end": netlist.cells[end_pin[0]]["name"],
+        "end_pin": end_pin[1],
+        "start_unit": unit_of(netlist, start_pin[0], depth), "end_unit": unit_of(netlist, end_pin[0], depth),
+        "start_net": netlist.net_name(netlist.cells[start_pin[0]]["ports"][start_pin[1]]),
+        "end_net": register_net(netlist, end_pin),
         "hops": hops, "setup": setup, "delay": total, "levels": levels, "carry": carries,
         "route": net_total, "worst_net": worst_net,
     }
 
 
-def register_net(netlist, index):
-    cell = netlist.cells[index]
-    bit = cell["ports"].get("Q")
-    return netlist.net_name(bit) if bit is not None else None
+def register_net(netlist, pin):
+    cell = netlist.cells[pin[0]]
+    bit = cell["ports"].get("Q", cell["ports"][pin[1]])
+    return netlist.net_name(bit)
 
 
 def analyse(args):
@@ -713,8 +717,10 @@ def print_report(args, netlist, analysis, results, crossings, out):
                   f" and {path['carry']} carry steps, routing {ns(path['route'])} ns", file=out)
             print(f"  from {path['start']} ({path['start_unit']})", file=out)
             print(f"  to   {path['end']} pin {path['end_pin']} ({path['end_unit']})", file=out)
-            if path["start_reg"] or path["end_reg"]:
-                print(f"  registers {path['start_reg'] or '-'} -> {path['end_reg'] or '-'}", file=out)
+            print(f"  registers {path['start_net']} -> {path['end_net']}", file=out)
+            if path["worst_net"]:
+                increment, name, fanout, dx, dy = path["worst_net"]
+                print(f"  longest net {name}, {ns(increment)} ns, fanout {fanout}, dx {dx} dy {dy}", file=out)
             for hop in path["hops"]:
                 time, increment, kind, port, name, kind_name, bel, note = hop
                 print(f"    {ns(time):>7} {ns(increment):>7}  {kind:<8} {port:<6} {name}  {kind_name}  {bel}"
