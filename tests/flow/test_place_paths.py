@@ -10,6 +10,8 @@ import pytest
 
 REPO = pathlib.Path(__file__).resolve().parents[2]
 TOOL = REPO / "flow" / "place_paths.py"
+sys.path.insert(0, str(TOOL.parent))
+import place_paths  # noqa: E402
 CASES = REPO / "tests" / "cases"
 BUILD = pathlib.Path(os.environ.get("PLACE_PATHS_BUILD", REPO / "build" / "est" / "pytest"))
 
@@ -43,6 +45,39 @@ def placed():
                     "--no-route", "--write", placement, "--log", log, "--seed", "1", "-q"],
                    check=True, env=env, timeout=300, capture_output=True)
     return {"netlist": netlist, "placed": placement, "log": log}
+
+
+ARC_DUMP = """
+with open({out!r}, "w") as out:
+    for name, net in ctx.nets:
+        driver = net.driver
+        if driver.cell is None:
+            continue
+        for user in net.users:
+            delay = ctx.getNetinfoRouteDelay(net, user)
+            out.write(f"{{driver.cell.bel}} {{driver.port}} {{user.cell.bel}} {{user.port}} {{delay}}\\n")
+"""
+
+
+def test_arc_delays_match_nextpnr(placed):
+    # nextpnr predicts every unrouted arc just before routing, which a hook script can read out
+    arcs = BUILD / "arcs.txt"
+    hook = BUILD / "dump_arcs.py"
+    arcs.unlink(missing_ok=True)
+    hook.write_text(ARC_DUMP.format(out=str(arcs)))
+    subprocess.run(["nextpnr-ecp5", "--85k", "--package", "CABGA554", "--speed", "8",
+                    "--json", placed["netlist"], "--lpf", CASES / "place_paths_small.lpf", "--lpf-allow-unconstrained",
+                    "--seed", "1", "-q", "--log", BUILD / "pnr_arcs.log", "--pre-route", hook],
+                   check=True, timeout=300, capture_output=True, env=dict(os.environ, TMPDIR="/tmp"))
+
+    timing = place_paths.Timing(place_paths.TRELLIS_DB, 8)
+    lines = arcs.read_text().splitlines()
+    assert len(lines) > 400
+    for line in lines:
+        source, source_pin, sink, sink_pin, delay = line.split()
+        expected = 0 if source_pin == "CLKO" else \
+            timing.route(place_paths.parse_bel(source) + (source_pin,), place_paths.parse_bel(sink) + (sink_pin,))
+        assert int(delay) == expected, line
 
 
 def clock_block(report, clock):
