@@ -709,9 +709,20 @@ def print_report(args, netlist, analysis, results, crossings, out):
     for result in results:
         print(f"\nclock {result['name']}: estimated fmax {result['fmax']:.2f} MHz"
               + ("" if result["period"] is None else f", target {1e6 / result['period']:.2f} MHz"), file=out)
-        for rank, row in enumerate(result["rows"][:args.paths], 1):
+        paths = [describe(analysis, analysis.trace(row[3], row[4]), row[5], args.depth)
+                 for row in result["rows"][:args.paths]]
+        print("", file=out)
+        print_table(["path", "slack ns", "delay ns", "levels", "carry", "routing ns", "longest net ns",
+                     "its fanout", "its dx, dy", "start", "end"],
+                    [[str(rank), "-" if row[6] is None else ns(row[6]), ns(row[2]), str(path["levels"]),
+                      str(path["carry"]), ns(path["route"])]
+                     + (["-", "-", "-"] if not path["worst_net"] else
+                        [ns(path["worst_net"][0]), str(path["worst_net"][2]),
+                         f"{path['worst_net'][3]}, {path['worst_net'][4]}"])
+                     + [path["start_net"], path["end_net"]]
+                     for rank, (row, path) in enumerate(zip(result["rows"], paths), 1)], out)
+        for rank, (row, path) in enumerate(zip(result["rows"], paths), 1):
             _, fmax, delay, pin, launch, setup, slack = row
-            path = describe(analysis, analysis.trace(pin, launch), setup, args.depth)
             slack_text = "" if slack is None else f"slack {ns(slack)} ns, "
             print(f"\npath {rank}: {slack_text}delay {ns(delay)} ns, {path['levels']} logic levels"
                   f" and {path['carry']} carry steps, routing {ns(path['route'])} ns", file=out)
