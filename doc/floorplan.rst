@@ -59,3 +59,21 @@ packer or did not finish its first iteration. The run record gives the
 details. The script prints the number of cells per region and the
 number left unconstrained (blocks whose names lost their hierarchy in
 synthesis).
+
+Replicated registers
+--------------------
+
+A register whose fanout spans many cells is copied where the routing
+congestion maps of router2 showed it among the most overused nets. The
+copies are named with the suffix ``_replica``, and ``flow/synth.sh`` sets
+``keep`` on their flip-flops before ``synth_ecp5``, because ``opt_merge``
+would otherwise fold identical flip-flops back into one.
+``flow/check_replicas.py`` then fails the synthesis if a declared copy has
+fewer flip-flops in the netlist than bits in the source.
+
+=================================  ======  ===============================
+Register                           Copies  Sinks per copy
+=================================  ======  ===============================
+``meas_accum.bin_1_replica``       8       eight 10-bit slot compares
+``dump_stitch.copy_low_replica``   8       one 8-way select of 20 bits
+=================================  ======  ===============================

@@ -276,7 +276,10 @@ does not split a record. A length above 4,080 is taken as 4,080. The
 measurement bin lists latched by frame control are copied after
 ``dump_start`` into one of four places in a bin table (one EBR), selected by
 the dump number modulo 4, so the list of a dump stays in place while the
-next two dumps start. The slot counts of a record come from its descriptor.
+next two dumps start. The copy selects one of 64 entries in two registered
+stages of eight, and each group of eight entries has its own copy of the
+select, so an entry is written three cycles after its index. The slot counts
+of a record come from its descriptor.
 
 Spectrum payload
 ~~~~~~~~~~~~~~~~

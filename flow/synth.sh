@@ -10,11 +10,16 @@ export TMPDIR=/tmp
 sources=$(grep -v '^#' flow/sources.f | tr '\n' ' ')
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
+# registers named *_replica are copies made to split a fanout, and keep stops opt_merge folding them
 yosys -q -l "$dir/synth.log" -p "
   read_slang -D SYNTHESIS --top ffts_top $cells $sources
+  hierarchy -top ffts_top
+  proc
+  setattr -set keep 1 w:*_replica %ci1 c:* %i
   synth_ecp5 -nowidelut -top ffts_top -json $dir/ffts_top.json
   tee -q -o $dir/utilization.txt stat
 "
 
 grep -q '"ffts_top"' "$dir/ffts_top.json" || { echo "synth.sh: no ffts_top in netlist" >&2; exit 1; }
+python3 flow/check_replicas.py "$dir/ffts_top.json" $sources
 echo "synth.sh: $dir/ffts_top.json"

@@ -39,4 +39,13 @@ yosys -q -p "read_slang --top crossing_fault rtl/lib/cdc_sync.sv tests/cases/cro
 expect_fail "unsynchronized crossing" python3 flow/crossings.py "$dir/crossing_fault.json"
 grep -q "UNSYNCHRONIZED" "$dir/last.log" || { echo "test_checks: FAIL, crossing not named"; status=1; }
 
+yosys -q -p "read_slang --top replica_fold tests/cases/replica_fold.sv; hierarchy -top replica_fold; proc
+             setattr -set keep 1 w:*_replica %ci1 c:* %i
+             synth_ecp5 -nowidelut -top replica_fold -json $dir/replica_kept.json"
+python3 flow/check_replicas.py "$dir/replica_kept.json" tests/cases/replica_fold.sv > "$dir/replica.log" \
+  || { echo "test_checks: FAIL, kept replicas"; status=1; }
+yosys -q -p "read_slang --top replica_fold tests/cases/replica_fold.sv
+             synth_ecp5 -nowidelut -top replica_fold -json $dir/replica_folded.json"
+expect_fail "replicas folded by synthesis" python3 flow/check_replicas.py "$dir/replica_folded.json" tests/cases/replica_fold.sv
+
 exit $status

@@ -92,8 +92,32 @@ module dump_stitch
       copying    <= (copy_index != 6'd63);
     end
 
-  always_ff @(posedge clk)
-    if (copying) bin_table[{start_slot, copy_index}] <= {meas_bins_a[copy_index], meas_bins_b[copy_index]};
+  // The 64-way select is split into two registered stages of eight, and the
+  // first stage has its own copy of the select per group of eight entries,
+  // because one select over all 1,280 bits did not route.
+  logic [7:0][2:0]  copy_low_replica;
+  logic [2:0]       copy_high_1, copy_high_2;
+  logic [7:0]       copy_addr_1, copy_addr_2;
+  logic             copy_write_1, copy_write_2;
+  logic [7:0][19:0] copy_group_2;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) {copy_write_1, copy_write_2} <= '0;
+    else     {copy_write_1, copy_write_2} <= {copying, copy_write_1};
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 8; g++) copy_low_replica[g] <= copy_index[2:0];
+    copy_high_1  <= copy_index[5:3];
+    copy_addr_1  <= {start_slot, copy_index};
+
+    for (int g = 0; g < 8; g++)
+      copy_group_2[g] <= {meas_bins_a[8*g + 32'(copy_low_replica[g])],
+                          meas_bins_b[8*g + 32'(copy_low_replica[g])]};
+    copy_high_2  <= copy_high_1;
+    copy_addr_2  <= copy_addr_1;
+
+    if (copy_write_2) bin_table[copy_addr_2] <= copy_group_2[copy_high_2];
+  end
 
   // readout settings, latched at the end of a dump's last frame
   logic [11:0] next_length;

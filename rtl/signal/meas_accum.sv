@@ -84,8 +84,14 @@ module meas_accum
   logic                 any_4;
   logic [SLOT_W-1:0]    slot_4;
 
+  // one copy of the bin per group of eight slots, to keep the compare fanout local
+  logic [7:0][9:0] bin_1_replica;
+
+  always_ff @(posedge clk)
+    for (int g = 0; g < 8; g++) bin_1_replica[g] <= in_bin;
+
   always_ff @(posedge clk) begin
-    for (int s = 0; s < MEAS_BINS; s++) match_2[s] <= enabled[s] && list[s] == bin_1;
+    for (int s = 0; s < MEAS_BINS; s++) match_2[s] <= enabled[s] && list[s] == bin_1_replica[s / 8];
 
     match_3 <= match_2;
     for (int g = 0; g < 8; g++) begin
