@@ -8,3 +8,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $out/tb_cdc_f
   --top-module tb_cdc_fifo rtl/lib/*.sv tb/unit/lib/tb_cdc_fifo.sv -o tb_cdc_fifo >/dev/null
 $out/tb_cdc_fifo/tb_cdc_fifo | tee $out/tb_cdc_fifo.log
 grep -q "^PASS" $out/tb_cdc_fifo.log
+
+verilator --lint-only -Wall rtl/lib/cdc_sync.sv rtl/lib/cdc_handshake.sv --top-module cdc_handshake -GLOAD_GROUP=16
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $out/tb_cdc_handshake \
+  --top-module tb_cdc_handshake rtl/lib/*.sv tb/unit/lib/tb_cdc_handshake.sv -o tb_cdc_handshake >/dev/null
+$out/tb_cdc_handshake/tb_cdc_handshake | tee $out/tb_cdc_handshake.log
+grep -q "^PASS" $out/tb_cdc_handshake.log
