@@ -23,7 +23,12 @@ module eth_rx_buffer
 
   localparam int WORDS = 2 ** SLOT_WORDS_LOG2;
 
-  logic [15:0] mem [2 * WORDS];
+  // Each byte lane is its own 2,048 x 8 memory, one EBR deep enough for both slots, so the
+  // read data leaves the EBR without a multiplexer between two halves of a deeper memory.
+  // A slot is written only while it is not full and read only while it is, so a read never
+  // meets a write to its address and synthesis is told to leave out the bypass.
+  (* no_rw_check *) logic [7:0] mem_high [2 * WORDS];
+  (* no_rw_check *) logic [7:0] mem_low [2 * WORDS];
 
   logic        full [2];
   logic [11:0] length [2];
@@ -66,10 +71,15 @@ module eth_rx_buffer
   assign accept     = word_valid && (word.first ? !full[write_slot] : active);
 
   always_ff @(posedge clk)
-    if (accept && !word_index[10]) mem[{write_slot, word_index[9:0]}] <= word.data;
+    if (accept && !word_index[10]) begin
+      mem_high[{write_slot, word_index[9:0]}] <= word.data[15:8];
+      mem_low[{write_slot, word_index[9:0]}]  <= word.data[7:0];
+    end
 
-  always_ff @(posedge clk)
-    read_data <= mem[{read_slot, read_index}];
+  always_ff @(posedge clk) begin
+    read_data[15:8] <= mem_high[{read_slot, read_index}];
+    read_data[7:0]  <= mem_low[{read_slot, read_index}];
+  end
 
   // the layer 4 sum stops at the end given by the IP total length, so padding stays out
   always_ff @(posedge clk) begin
