@@ -136,6 +136,12 @@ It also waits until the correction units report the active set that the
 register file holds. Only then does it raise ``ready_sig``, and the unit
 reset ``rst_sig`` is released three cycles later.
 
+The four widest resets (``rst_sys``, ``rst_sig``, ``rst_sig_port`` and
+``rst_eth_sys``, each reaching 1,500 to 4,200 flip-flops) leave their
+``reset_sync`` through a DCCA onto a primary clock line, so they take 4 of
+the 16 primary lines and none of the general routing. The reset release is
+still timed by nextpnr through the buffer, as a path of the domain's clock.
+
 The capture clock exists only inside ``adc_capture``, which synchronizes its
 own reset from the clk_sys request ``cap_reset``. The alignment sequencer
 writes the offsets and the idle limit of the register file into the capture

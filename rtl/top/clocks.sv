@@ -144,12 +144,25 @@ module clocks #(
   assign sig_source   = rst_sys || !locked_sig || reset_domain[0];
   assign eth_source   = rst_sys || reset_domain[3];
 
-  reset_sync sync_sys   (.clk(clk_sys),   .rst_in(sys_source), .rst_out(rst_sys));
+  // The four widest resets, with 1,500 to 4,200 flip-flops each, are driven
+  // onto primary clock lines through DCCA buffers, to keep them off the
+  // general routing.
+  logic rst_sys_local;
+  logic rst_sig_port_local;
+  logic rst_sig_local;
+  logic rst_eth_sys_local;
+
+  DCCA rst_sys_buffer      (.CLKI(rst_sys_local),      .CE(1'b1), .CLKO(rst_sys));
+  DCCA rst_sig_port_buffer (.CLKI(rst_sig_port_local), .CE(1'b1), .CLKO(rst_sig_port));
+  DCCA rst_sig_buffer      (.CLKI(rst_sig_local),      .CE(1'b1), .CLKO(rst_sig));
+  DCCA rst_eth_sys_buffer  (.CLKI(rst_eth_sys_local),  .CE(1'b1), .CLKO(rst_eth_sys));
+
+  reset_sync sync_sys   (.clk(clk_sys),   .rst_in(sys_source), .rst_out(rst_sys_local));
   reset_sync sync_sdram (.clk(clk_sdram), .rst_in(sys_source), .rst_out(rst_sdram));
 
   // signal domain: port side first, units after the settings are back
-  reset_sync sync_sig_port (.clk(clk_sig), .rst_in(sig_source), .rst_out(rst_sig_port));
-  reset_sync sync_sig      (.clk(clk_sig), .rst_in(sig_source || !ready_sig), .rst_out(rst_sig));
+  reset_sync sync_sig_port (.clk(clk_sig), .rst_in(sig_source), .rst_out(rst_sig_port_local));
+  reset_sync sync_sig      (.clk(clk_sig), .rst_in(sig_source || !ready_sig), .rst_out(rst_sig_local));
   reset_sync sync_sig_sys  (.clk(clk_sys), .rst_in(sig_source), .rst_out(rst_sig_sys));
 
   // The capture units sequence their own resets from the DCO, so they get a clk_sys request.
@@ -159,6 +172,6 @@ module clocks #(
   // ethernet
   reset_sync sync_eth_tx  (.clk(clk_eth_tx), .rst_in(eth_source), .rst_out(rst_eth_tx));
   reset_sync sync_eth_rx  (.clk(clk_eth_rx), .rst_in(eth_source), .rst_out(rst_eth_rx));
-  reset_sync sync_eth_sys (.clk(clk_sys),    .rst_in(eth_source), .rst_out(rst_eth_sys));
+  reset_sync sync_eth_sys (.clk(clk_sys),    .rst_in(eth_source), .rst_out(rst_eth_sys_local));
 
 endmodule

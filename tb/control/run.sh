@@ -9,7 +9,7 @@ mkdir -p "$dir"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module regfile_tb -Mdir "$dir/regfile" -o regfile_tb \
   rtl/ffts_pkg.sv rtl/control/settings_pkg.sv rtl/lib/*.sv ${REGFILE:-rtl/control/regfile.sv} \
-  ${DECODE:-rtl/control/reg_decode.sv} rtl/top/clocks.sv tb/ecp5/EHXPLLL.v tb/control/regfile_tb.sv \
+  ${DECODE:-rtl/control/reg_decode.sv} rtl/top/clocks.sv tb/ecp5/EHXPLLL.v tb/ecp5/DCCA.v tb/control/regfile_tb.sv \
   > "$dir/regfile_build.log"
 
 "$dir/regfile/regfile_tb" | tee "$dir/regfile.log"
