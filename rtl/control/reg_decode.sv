@@ -24,66 +24,72 @@ module reg_decode #(
 );
 
   // address map: 0 register file, 1 converter spi, 2 ethernet, 3 dump queue, 4 flash
-  logic [2:0] select;
-  logic       mapped;
+  logic [TARGETS-1:0] select;
 
   always_comb begin
-    mapped = 1'b1;
-    select = 3'd0;
+    select = '0;
     if (reg_addr[31:16] == 16'h0000)
       unique case (reg_addr[15:8])
-        8'h06:   select = 3'd1;
-        8'h07:   select = 3'd2;
-        8'h08:   select = 3'd3;
-        8'h09:   select = 3'd4;
-        default: select = 3'd0;
+        8'h06:   select = TARGETS'(1) << 1;
+        8'h07:   select = TARGETS'(1) << 2;
+        8'h08:   select = TARGETS'(1) << 3;
+        8'h09:   select = TARGETS'(1) << 4;
+        default: select = TARGETS'(1);
       endcase
-    else if (reg_addr[31:17] != 15'h0008)
-      mapped = 1'b0;
-    if (32'(select) >= TARGETS || !PRESENT[select]) mapped = 1'b0;
+    else if (reg_addr[31:17] == 15'h0008)
+      select = TARGETS'(1);
+    select &= PRESENT;
   end
 
   // request and answer are both registered, so neither side sees the other's logic
-  logic                busy;
-  logic [2:0]          select_held;
-  logic                mapped_held;
+  logic               busy;
+  logic [TARGETS-1:0] select_held;
+  logic               done;
+  logic               error;
+  logic [31:0]        rdata;
+
+  // one target at most is selected, so its answer is taken by an and-or without a priority chain
+  always_comb begin
+    done  = select_held == '0;
+    error = select_held == '0;
+    rdata = '0;
+    for (int i = 0; i < TARGETS; i++)
+      if (select_held[i]) begin
+        done  = done | target_ready[i];
+        error = error | target_error[i];
+        rdata = rdata | target_rdata[i];
+      end
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      busy         <= 1'b0;
-      select_held  <= '0;
-      mapped_held  <= 1'b0;
-      target_write <= 1'b0;
-      target_addr  <= '0;
-      target_wdata <= '0;
-      reg_ready    <= 1'b0;
-      reg_rdata    <= '0;
-      reg_error    <= 1'b0;
+      busy        <= 1'b0;
+      select_held <= '0;
+      reg_ready   <= 1'b0;
+      reg_rdata   <= '0;
+      reg_error   <= 1'b0;
     end else begin
       reg_ready <= 1'b0;
       reg_error <= 1'b0;
       reg_rdata <= '0;
       if (!busy && reg_valid && !reg_ready) begin
-        busy         <= 1'b1;
-        select_held  <= select;
-        mapped_held  <= mapped;
-        target_write <= reg_write;
-        target_addr  <= reg_addr;
-        target_wdata <= reg_wdata;
-      end else if (busy && !mapped_held) begin
+        busy        <= 1'b1;
+        select_held <= select;
+      end else if (busy && done) begin
         busy      <= 1'b0;
         reg_ready <= 1'b1;
-        reg_error <= 1'b1;
-      end else if (busy && target_ready[select_held]) begin
-        busy      <= 1'b0;
-        reg_ready <= 1'b1;
-        reg_error <= target_error[select_held];
-        reg_rdata <= target_rdata[select_held];
+        reg_error <= error;
+        reg_rdata <= rdata;
       end
     end
 
-  always_comb
-    for (int i = 0; i < TARGETS; i++)
-      target_valid[i] = busy && mapped_held && select_held == 3'(i);
+  always_ff @(posedge clk)
+    if (!busy && reg_valid && !reg_ready) begin
+      target_write <= reg_write;
+      target_addr  <= reg_addr;
+      target_wdata <= reg_wdata;
+    end
+
+  assign target_valid = busy ? select_held : '0;
 
 endmodule

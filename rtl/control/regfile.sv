@@ -54,6 +54,36 @@ module regfile
   output cap_settings_t      cap_b_settings
 );
 
+  // register select, one bit per word register or window
+  localparam int R_ID               = 0;
+  localparam int R_VERSION          = 1;
+  localparam int R_STATUS           = 2;
+  localparam int R_RESET            = 3;
+  localparam int R_RUN_NUMBER       = 4;
+  localparam int R_LOAD_COUNT       = 5;
+  localparam int R_REALIGN          = 6;
+  localparam int R_DUMP_FRAMES      = 7;
+  localparam int R_MEAS_ENABLE      = 8;
+  localparam int R_TIME_SET         = 9;
+  localparam int R_PPS_WINDOW       = 10;
+  localparam int R_TIME_STATUS      = 11;
+  localparam int R_STITCH_LENGTH    = 12;
+  localparam int R_STITCH_CROSSOVER = 13;
+  localparam int R_STITCH_B_OFFSET  = 14;
+  localparam int R_STITCH_ORDER     = 15;
+  localparam int R_GAIN_A           = 16;
+  localparam int R_GAIN_B           = 17;
+  localparam int R_LANE_IDLE_LIMIT  = 18;
+  localparam int R_COEF_SWAP        = 19;
+  localparam int R_COEF_GENERATION  = 20;
+  localparam int R_COEF_STATUS      = 21;
+  localparam int R_MEAS_BIN_COUNT   = 22;
+  localparam int WORDS              = 23;
+  localparam int R_OFFSET           = 23;
+  localparam int R_MEAS_BINS        = 24;
+  localparam int R_COEF             = 25;
+  localparam int SELECTS            = 26;
+
   // register addresses
   localparam logic [15:0] A_ID               = 16'h0000;
   localparam logic [15:0] A_VERSION          = 16'h0004;
@@ -79,7 +109,29 @@ module regfile
   localparam logic [15:0] A_COEF_STATUS      = 16'h0188;
   localparam logic [15:0] A_MEAS_BIN_COUNT   = 16'h0190;
 
+  localparam logic [15:0] WORD_ADDRESS [WORDS] = '{
+    A_ID, A_VERSION, A_STATUS, A_RESET, A_RUN_NUMBER, A_LOAD_COUNT, A_REALIGN,
+    A_DUMP_FRAMES, A_MEAS_ENABLE, A_TIME_SET, A_PPS_WINDOW, A_TIME_STATUS,
+    A_STITCH_LENGTH, A_STITCH_CROSSOVER, A_STITCH_B_OFFSET, A_STITCH_ORDER, A_GAIN_A, A_GAIN_B,
+    A_LANE_IDLE_LIMIT, A_COEF_SWAP, A_COEF_GENERATION, A_COEF_STATUS, A_MEAS_BIN_COUNT};
+
+  localparam logic [SELECTS-1:0] READ_ONLY =
+    (SELECTS'(1) << R_ID) | (SELECTS'(1) << R_VERSION) | (SELECTS'(1) << R_STATUS) |
+    (SELECTS'(1) << R_RUN_NUMBER) | (SELECTS'(1) << R_LOAD_COUNT) |
+    (SELECTS'(1) << R_TIME_STATUS) | (SELECTS'(1) << R_COEF_GENERATION) |
+    (SELECTS'(1) << R_COEF_STATUS);
+
+  localparam logic [SELECTS-1:0] SIG_SETTING =
+    (SELECTS'(1) << R_DUMP_FRAMES) | (SELECTS'(1) << R_MEAS_ENABLE) |
+    (SELECTS'(1) << R_PPS_WINDOW) | (SELECTS'(1) << R_STITCH_LENGTH) |
+    (SELECTS'(1) << R_STITCH_CROSSOVER) | (SELECTS'(1) << R_STITCH_B_OFFSET) |
+    (SELECTS'(1) << R_STITCH_ORDER) | (SELECTS'(1) << R_GAIN_A) | (SELECTS'(1) << R_GAIN_B) |
+    (SELECTS'(1) << R_MEAS_BIN_COUNT) | (SELECTS'(1) << R_MEAS_BINS);
+
   localparam int STITCH_MAX = 4080;
+
+  // bits of the settings bundle behind one copy of the handshake's load enable
+  localparam int SETTINGS_GROUP = 248;
 
   // settings held here
   logic [19:0]      dump_frames;
@@ -103,251 +155,171 @@ module regfile
   logic [15:0]      pending_generation [2];
   logic [16:0]      last_re [2];
 
-  // request held one cycle, so the decode starts from registers
-  logic        held;
-  logic        held_write;
-  logic [31:0] held_addr;
-  logic [31:0] held_wdata;
-  logic        decoded;
-  logic        answer;
+  // address decode, taken from the bus in the cycle that holds the request
+  logic               address_low;
+  logic [SELECTS-1:0] select;
 
-  // range checks of the write data, taken with the request so the decode has no compare chains
+  always_comb begin
+    address_low = (reg_addr[31:16] == 16'h0000);
+    for (int i = 0; i < WORDS; i++)
+      select[i] = address_low && (reg_addr[15:0] == WORD_ADDRESS[i]);
+    select[R_OFFSET]    = 1'b0;
+    select[R_MEAS_BINS] = 1'b0;
+    unique casez (reg_addr[15:0])
+      16'h014?, 16'h015?: select[R_OFFSET]    = address_low && (reg_addr[1:0] == 2'b00);
+      16'h02??, 16'h03??: select[R_MEAS_BINS] = address_low && (reg_addr[1:0] == 2'b00);
+      default: ;
+    endcase
+    select[R_COEF] = (reg_addr[31:17] == 15'h0008);
+  end
+
+  // request held
+  logic               held;
+  logic               held_write;
+  logic [16:2]        held_addr;
+  logic [31:0]        held_wdata;
+  logic [SELECTS-1:0] hit;
+  logic               take;
+  logic               answer;
+
+  // range checks of the write data, taken with the request
   logic        frames_out_of_range;
   logic        stitch_out_of_range;
   logic        bin_out_of_range;
   logic        bin_count_out_of_range;
 
+  assign take = reg_valid && !reg_ready && !held;
+
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) begin
-      held       <= 1'b0;
-      held_write <= 1'b0;
-      held_addr  <= '0;
-      held_wdata <= '0;
-      frames_out_of_range    <= 1'b0;
-      stitch_out_of_range    <= 1'b0;
-      bin_out_of_range       <= 1'b0;
-      bin_count_out_of_range <= 1'b0;
-    end else if (reg_valid && !reg_ready && !held) begin
-      held       <= 1'b1;
+    if (rst_sys)     held <= 1'b0;
+    else if (take)   held <= 1'b1;
+    else if (answer) held <= 1'b0;
+
+  always_ff @(posedge clk_sys)
+    if (take) begin
       held_write <= reg_write;
-      held_addr  <= reg_addr;
+      held_addr  <= reg_addr[16:2];
       held_wdata <= reg_wdata;
+      hit        <= select;
       frames_out_of_range    <= (reg_wdata < 32'(DUMP_FRAMES_LOW)) || (reg_wdata > 32'(DUMP_FRAMES_MAX));
       stitch_out_of_range    <= (reg_wdata > 32'(STITCH_MAX));
       bin_out_of_range       <= (reg_wdata > 32'd512);
       bin_count_out_of_range <= (reg_wdata[6:0] > 7'd64) || (reg_wdata[22:16] > 7'd64);
-    end else if (answer) begin
-      held       <= 1'b0;
     end
 
-  // address fields
-  logic        in_low;
-  logic        in_coef;
-  logic [15:0] offset_addr;
-  logic        coef_subband;
-  logic        coef_part;
-  logic [1:0]  swap_select;
-  logic        swap_refused;
-  logic        swap_room;
-  logic [1:0]  fifo_ready;
-  logic [1:0]  coef_push;
+  // The wide read selects are narrowed every cycle from the bus address, which the master
+  // holds until the answer, so the held request finds them already settled.
+  logic [7:0][9:0] bin_group;
+  logic [9:0]      offset_word;
 
-  assign in_low      = (held_addr[31:16] == 16'h0000);
-  assign in_coef     = (held_addr[31:17] == 15'h0008);
-  assign offset_addr = held_addr[15:0];
+  always_ff @(posedge clk_sys) begin
+    for (int g = 0; g < 8; g++)
+      bin_group[g] <= meas_bins[g / 4][(g % 4) * 16 + int'(reg_addr[5:2])];
+    offset_word <= offset[reg_addr[4]][reg_addr[3:2]];
+  end
+
+  // address fields of the held request
+  logic       coef_subband;
+  logic       coef_part;
+  logic [1:0] swap_select;
 
   assign coef_subband = held_addr[16];
   assign coef_part    = held_addr[2];
-
   assign swap_select  = held_wdata[1:0];
-  assign swap_refused = |(swap_select & swap_pending);
-  assign swap_room    = &(fifo_ready | ~swap_select);
 
-  // static decode, registered one cycle after the request is held
-  logic        static_refuse;
-  logic        is_swap;
-  logic        is_time_set;
-  logic        is_sig_setting;
-  logic        is_time_status;
-  logic        is_bin_read;
-  logic [31:0] read_value;
-  logic        static_refuse_q;
-  logic        is_swap_q;
-  logic        is_time_set_q;
-  logic        is_sig_setting_q;
-  logic        is_time_status_q;
-  logic        is_bin_read_q;
-  logic [9:0]  read_bin_q;
-  logic [31:0] read_value_q;
+  // status inputs
   logic [1:0]  time_sticky;
   logic        time_locked_sys;
   logic [1:0]  locked_now;
   logic [4:0]  reset_bits;
+  logic [1:0]  fifo_ready;
 
   // the lock outputs of the PLLs are asynchronous to clk_sys
   cdc_sync #(.WIDTH(2)) locked_sync (
     .clk(clk_sys), .rst(rst_sys), .d({locked_sys, locked_sig}), .q(locked_now));
 
-  always_comb begin
-    static_refuse  = 1'b0;
-    is_swap        = 1'b0;
-    is_time_set    = 1'b0;
-    is_sig_setting = 1'b0;
-    is_time_status = 1'b0;
-    is_bin_read    = 1'b0;
-    read_value     = '0;
+  // refusal and read value, registered one cycle after the request is held
+  logic        refuse;
+  logic [1:0]  need_room;
+  logic [31:0] read_value;
+  logic [9:0]  read_bin;
 
-    if (in_coef) begin
-      static_refuse = !held_write;
-    end else if (!in_low) begin
-      static_refuse = 1'b1;
-    end else if (held_write) begin
-      unique casez (offset_addr)
-        A_LANE_IDLE_LIMIT, 16'h014?, 16'h015?: ;
-        // a second reset before the first has started, or a realignment of a capture
-        // domain that is down, would be answered and then lost
-        A_RESET:
-          static_refuse = (reset_bits != '0);
-        A_REALIGN:
-          static_refuse = |(held_wdata[1:0] & ~{cap_up_b, cap_up_a});
-        A_MEAS_ENABLE, A_PPS_WINDOW, A_STITCH_ORDER, A_STITCH_B_OFFSET:
-          is_sig_setting = 1'b1;
-        A_TIME_SET:
-          is_time_set = 1'b1;
-        A_DUMP_FRAMES: begin
-          is_sig_setting = 1'b1;
-          static_refuse  = frames_out_of_range;
-        end
-        A_STITCH_LENGTH, A_STITCH_CROSSOVER: begin
-          is_sig_setting = 1'b1;
-          static_refuse  = stitch_out_of_range;
-        end
-        A_GAIN_A, A_GAIN_B: begin
-          is_sig_setting = 1'b1;
-          static_refuse  = !held_wdata[16];
-        end
-        A_COEF_SWAP: begin
-          is_swap       = 1'b1;
-          static_refuse = (swap_select == 2'b00);
-        end
-        A_MEAS_BIN_COUNT: begin
-          is_sig_setting = 1'b1;
-          static_refuse  = bin_count_out_of_range;
-        end
-        16'h02??, 16'h03??: begin
-          is_sig_setting = 1'b1;
-          static_refuse  = bin_out_of_range;
-        end
-        default:
-          static_refuse = 1'b1;
-      endcase
+  always_comb begin
+    refuse    = 1'b0;
+    need_room = '0;
+    if (held_write) begin
+      if (hit == '0 || (hit & READ_ONLY) != '0) refuse = 1'b1;
+      // a second reset before the first has started, or a realignment of a capture
+      // domain that is down, would be answered and then lost
+      if (hit[R_RESET] && reset_bits != '0) refuse = 1'b1;
+      if (hit[R_REALIGN] && (held_wdata[1:0] & ~{cap_up_b, cap_up_a}) != '0) refuse = 1'b1;
+      if (hit[R_DUMP_FRAMES] && frames_out_of_range) refuse = 1'b1;
+      if ((hit[R_STITCH_LENGTH] || hit[R_STITCH_CROSSOVER]) && stitch_out_of_range) refuse = 1'b1;
+      if ((hit[R_GAIN_A] || hit[R_GAIN_B]) && !held_wdata[16]) refuse = 1'b1;
+      if (hit[R_MEAS_BIN_COUNT] && bin_count_out_of_range) refuse = 1'b1;
+      if (hit[R_MEAS_BINS] && bin_out_of_range) refuse = 1'b1;
+      // the signal domain is in reset and would drop the value
+      if (hit[R_TIME_SET] && !ready_sig) refuse = 1'b1;
+      if (hit[R_COEF_SWAP] && (swap_select == 2'b00 || !ready_sig || (swap_select & swap_pending) != '0))
+        refuse = 1'b1;
+      if (hit[R_COEF] && (!ready_sig || swap_pending[coef_subband])) refuse = 1'b1;
+
+      // the real part is only held, the imaginary part commits and may have to wait for room
+      for (int s = 0; s < 2; s++)
+        need_room[s] = (hit[R_COEF] && coef_part && coef_subband == s[0]) ||
+                       (hit[R_COEF_SWAP] && swap_select[s]);
     end else begin
-      unique casez (offset_addr)
-        A_ID:              read_value = 32'h5346_4654;
-        A_VERSION:         read_value = {GOLDEN, VERSION};
-        A_STATUS:          read_value = {21'd0, cap_up_b, cap_up_a, ready_sig, locked_now,
-                                         swap_pending, time_locked_sys, link_up, aligned_b,
-                                         aligned_a};
-        A_RESET, A_REALIGN, A_TIME_SET, A_COEF_SWAP: ;
-        A_RUN_NUMBER:      read_value = run_number;
-        A_LOAD_COUNT:      read_value = load_count;
-        A_DUMP_FRAMES:     read_value = 32'(dump_frames);
-        A_MEAS_ENABLE:     read_value = 32'(meas_enable);
-        A_PPS_WINDOW:      read_value = pps_window;
-        A_TIME_STATUS: begin
-          read_value     = {29'd0, time_sticky, time_locked_sys};
-          is_time_status = 1'b1;
-        end
-        A_STITCH_LENGTH:    read_value = 32'(stitch_length);
-        A_STITCH_CROSSOVER: read_value = 32'(stitch_crossover);
-        A_STITCH_B_OFFSET:  read_value = 32'(stitch_b_offset);
-        A_STITCH_ORDER:     read_value = 32'(stitch_order);
-        A_GAIN_A:           read_value = {gain_exponent[0], 7'd0, gain_mantissa[0]};
-        A_GAIN_B:           read_value = {gain_exponent[1], 7'd0, gain_mantissa[1]};
-        16'h014?, 16'h015?: read_value = 32'($signed(offset[offset_addr[4]][offset_addr[3:2]]));
-        A_LANE_IDLE_LIMIT:  read_value = 32'(lane_idle_limit);
-        A_COEF_GENERATION:  read_value = {generation[0], generation[1]};
-        A_COEF_STATUS:      read_value = {30'd0, swap_pending};
-        A_MEAS_BIN_COUNT:   read_value = {9'd0, meas_bin_count[1], 9'd0, meas_bin_count[0]};
-        16'h02??, 16'h03??: is_bin_read = 1'b1;
-        default:            static_refuse = 1'b1;
-      endcase
+      if (hit == '0 || hit[R_COEF]) refuse = 1'b1;
     end
   end
+
+  always_comb begin
+    read_value =
+      ({32{hit[R_ID]}}                & 32'h5346_4654) |
+      ({32{hit[R_VERSION]}}           & {GOLDEN, VERSION}) |
+      ({32{hit[R_STATUS]}}            & {21'd0, cap_up_b, cap_up_a, ready_sig, locked_now,
+                                         swap_pending, time_locked_sys, link_up, aligned_b,
+                                         aligned_a}) |
+      ({32{hit[R_RUN_NUMBER]}}        & run_number) |
+      ({32{hit[R_LOAD_COUNT]}}        & load_count) |
+      ({32{hit[R_DUMP_FRAMES]}}       & 32'(dump_frames)) |
+      ({32{hit[R_MEAS_ENABLE]}}       & 32'(meas_enable)) |
+      ({32{hit[R_PPS_WINDOW]}}        & pps_window) |
+      ({32{hit[R_TIME_STATUS]}}       & {29'd0, time_sticky, time_locked_sys}) |
+      ({32{hit[R_STITCH_LENGTH]}}     & 32'(stitch_length)) |
+      ({32{hit[R_STITCH_CROSSOVER]}}  & 32'(stitch_crossover)) |
+      ({32{hit[R_STITCH_B_OFFSET]}}   & 32'(stitch_b_offset)) |
+      ({32{hit[R_STITCH_ORDER]}}      & 32'(stitch_order)) |
+      ({32{hit[R_GAIN_A]}}            & {gain_exponent[0], 7'd0, gain_mantissa[0]}) |
+      ({32{hit[R_GAIN_B]}}            & {gain_exponent[1], 7'd0, gain_mantissa[1]}) |
+      ({32{hit[R_OFFSET]}}            & 32'($signed(offset_word))) |
+      ({32{hit[R_LANE_IDLE_LIMIT]}}   & 32'(lane_idle_limit)) |
+      ({32{hit[R_COEF_GENERATION]}}   & {generation[0], generation[1]}) |
+      ({32{hit[R_COEF_STATUS]}}       & {30'd0, swap_pending}) |
+      ({32{hit[R_MEAS_BIN_COUNT]}}    & {9'd0, meas_bin_count[1], 9'd0, meas_bin_count[0]});
+    if (held_write) read_value = '0;
+    read_bin = (hit[R_MEAS_BINS] && !held_write) ? bin_group[held_addr[8:6]] : '0;
+  end
+
+  logic        decoded;
+  logic        refuse_q;
+  logic [1:0]  need_room_q;
+  logic [31:0] read_value_q;
+  logic [9:0]  read_bin_q;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) begin
-      decoded          <= 1'b0;
-      static_refuse_q  <= 1'b0;
-      is_swap_q        <= 1'b0;
-      is_time_set_q    <= 1'b0;
-      is_sig_setting_q <= 1'b0;
-      is_time_status_q <= 1'b0;
-      is_bin_read_q    <= 1'b0;
-      read_bin_q       <= '0;
-      read_value_q     <= '0;
-    end else begin
-      decoded          <= held && !answer;
-      static_refuse_q  <= static_refuse;
-      is_swap_q        <= is_swap;
-      is_time_set_q    <= is_time_set;
-      is_sig_setting_q <= is_sig_setting;
-      is_time_status_q <= is_time_status;
-      is_bin_read_q    <= is_bin_read;
-      read_bin_q       <= meas_bins[offset_addr[8]][offset_addr[7:2]];
-      read_value_q     <= read_value;
-    end
+    if (rst_sys) decoded <= 1'b0;
+    else         decoded <= held && !answer;
 
-  // answer, from the registered decode and the live state of the fifos and domains
-  logic refuse;
-  logic wait_room;
-  logic coef_write;
-  logic swap_write;
-  logic sig_changed;
-  logic time_set_write;
-  logic time_status_read;
-
-  always_comb begin
-    refuse    = static_refuse_q;
-    wait_room = 1'b0;
-    if (in_coef) begin
-      // the real part is only held, the imaginary part commits and may have to wait for room
-      if (!ready_sig || swap_pending[coef_subband]) refuse = 1'b1;
-      else if (coef_part && !fifo_ready[coef_subband]) wait_room = 1'b1;
-    end else if (is_swap_q) begin
-      if (!ready_sig || swap_refused) refuse = 1'b1;
-      else if (!swap_room) wait_room = 1'b1;
-    end else if (is_time_set_q) begin
-      // the signal domain is in reset and would drop the value
-      if (!ready_sig) refuse = 1'b1;
-    end
-    answer = decoded && (refuse || !wait_room);
+  always_ff @(posedge clk_sys) begin
+    refuse_q     <= refuse;
+    need_room_q  <= need_room;
+    read_value_q <= read_value;
+    read_bin_q   <= read_bin;
   end
 
-  assign coef_write       = answer && !refuse && in_coef && coef_part;
-  assign swap_write       = answer && !refuse && is_swap_q;
-  assign sig_changed      = answer && !refuse && is_sig_setting_q;
-  assign time_set_write   = answer && !refuse && is_time_set_q;
-  assign time_status_read = answer && is_time_status_q;
-
-  // commands into the coefficient fifos
-  coef_cmd_t push_cmd [2];
-
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      push_cmd[s] = '0;
-      if (is_swap_q) begin
-        push_cmd[s].swap       = 1'b1;
-        push_cmd[s].generation = held_wdata[31:16];
-      end else begin
-        push_cmd[s].half = held_addr[15];
-        push_cmd[s].core = held_addr[14:13];
-        push_cmd[s].addr = held_addr[12:3];
-        push_cmd[s].re   = last_re[s];
-        push_cmd[s].im   = held_wdata[16:0];
-      end
-      coef_push[s] = (coef_write && coef_subband == s[0]) || (swap_write && swap_select[s]);
-    end
+  // answer, from the registered decode and the room in the coefficient fifos
+  assign answer = decoded && (refuse_q || (need_room_q & ~fifo_ready) == '0);
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -356,24 +328,26 @@ module regfile
       reg_rdata <= '0;
     end else begin
       reg_ready <= answer;
-      reg_error <= answer && refuse;
-      if (!answer || held_write || refuse) reg_rdata <= '0;
-      else if (is_bin_read_q)              reg_rdata <= 32'(read_bin_q);
-      else                                 reg_rdata <= read_value_q;
+      reg_error <= answer && refuse_q;
+      reg_rdata <= (answer && !refuse_q) ? (read_value_q | 32'(read_bin_q)) : '0;
     end
 
-  // settings, written one cycle after the answer while the held request is still stable
-  logic write_ok;
-  logic sig_changed_q;
+  // Every effect of an access is taken one cycle after its answer, from registered strobes.
+  // The held request stays stable in that cycle because the bus master sees the answer first.
+  logic [SELECTS-1:0] written;
+  logic [1:0]         sticky_read;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
-      write_ok      <= 1'b0;
-      sig_changed_q <= 1'b0;
+      written     <= '0;
+      sticky_read <= '0;
     end else begin
-      write_ok      <= answer && !refuse && held_write && in_low;
-      sig_changed_q <= sig_changed;
+      written     <= (answer && !refuse_q && held_write) ? hit : '0;
+      sticky_read <= (answer && hit[R_TIME_STATUS]) ? read_value_q[2:1] : '0;
     end
+
+  logic sig_changed;
+  assign sig_changed = (written & SIG_SETTING) != '0;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) begin
@@ -392,35 +366,29 @@ module regfile
       meas_bins        <= '{default: '0};
       realign          <= '0;
     end else begin
-      realign      <= '0;
-      if (write_ok)
-        unique casez (offset_addr)
-          A_RESET: ;
-          A_REALIGN:          realign <= held_wdata[1:0];
-          A_DUMP_FRAMES:      dump_frames <= held_wdata[19:0];
-          A_MEAS_ENABLE:      meas_enable <= held_wdata[0];
-          A_PPS_WINDOW:       pps_window <= held_wdata;
-          A_STITCH_LENGTH:    stitch_length <= held_wdata[11:0];
-          A_STITCH_CROSSOVER: stitch_crossover <= held_wdata[15:0];
-          A_STITCH_B_OFFSET:  stitch_b_offset <= held_wdata[15:0];
-          A_STITCH_ORDER:     stitch_order <= held_wdata[1:0];
-          A_GAIN_A: begin
-            gain_exponent[0] <= held_wdata[31:24];
-            gain_mantissa[0] <= held_wdata[16:0];
-          end
-          A_GAIN_B: begin
-            gain_exponent[1] <= held_wdata[31:24];
-            gain_mantissa[1] <= held_wdata[16:0];
-          end
-          16'h014?, 16'h015?: offset[offset_addr[4]][offset_addr[3:2]] <= held_wdata[9:0];
-          A_LANE_IDLE_LIMIT:  lane_idle_limit <= held_wdata[15:0];
-          A_MEAS_BIN_COUNT: begin
-            meas_bin_count[0] <= held_wdata[6:0];
-            meas_bin_count[1] <= held_wdata[22:16];
-          end
-          16'h02??, 16'h03??: meas_bins[offset_addr[8]][offset_addr[7:2]] <= held_wdata[9:0];
-          default: ;
-        endcase
+      realign <= written[R_REALIGN] ? held_wdata[1:0] : 2'b00;
+      if (written[R_DUMP_FRAMES])      dump_frames <= held_wdata[19:0];
+      if (written[R_MEAS_ENABLE])      meas_enable <= held_wdata[0];
+      if (written[R_PPS_WINDOW])       pps_window <= held_wdata;
+      if (written[R_STITCH_LENGTH])    stitch_length <= held_wdata[11:0];
+      if (written[R_STITCH_CROSSOVER]) stitch_crossover <= held_wdata[15:0];
+      if (written[R_STITCH_B_OFFSET])  stitch_b_offset <= held_wdata[15:0];
+      if (written[R_STITCH_ORDER])     stitch_order <= held_wdata[1:0];
+      if (written[R_GAIN_A]) begin
+        gain_exponent[0] <= held_wdata[31:24];
+        gain_mantissa[0] <= held_wdata[16:0];
+      end
+      if (written[R_GAIN_B]) begin
+        gain_exponent[1] <= held_wdata[31:24];
+        gain_mantissa[1] <= held_wdata[16:0];
+      end
+      if (written[R_OFFSET])           offset[held_addr[4]][held_addr[3:2]] <= held_wdata[9:0];
+      if (written[R_LANE_IDLE_LIMIT])  lane_idle_limit <= held_wdata[15:0];
+      if (written[R_MEAS_BIN_COUNT]) begin
+        meas_bin_count[0] <= held_wdata[6:0];
+        meas_bin_count[1] <= held_wdata[22:16];
+      end
+      if (written[R_MEAS_BINS])        meas_bins[held_addr[8]][held_addr[7:2]] <= held_wdata[9:0];
     end
 
   // reset requests
@@ -439,7 +407,7 @@ module regfile
     end else begin
       reset_whole  <= 1'b0;
       reset_domain <= '0;
-      if (write_ok && offset_addr == A_RESET && held_wdata[4:0] != '0 && reset_bits == '0) begin
+      if (written[R_RESET] && held_wdata[4:0] != '0 && reset_bits == '0) begin
         reset_bits <= held_wdata[4:0];
         reset_wait <= '1;
       end else if (reset_bits != '0) begin
@@ -467,7 +435,7 @@ module regfile
       last_re            <= '{default: 17'd0};
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (answer && !refuse && in_coef && !coef_part && coef_subband == s[0])
+        if (written[R_COEF] && !coef_part && coef_subband == s[0])
           last_re[s] <= held_wdata[16:0];
 
         // a signal reset drops the pending swap together with the fifo that carried it
@@ -477,7 +445,7 @@ module regfile
           swap_pending[s] <= 1'b0;
           set_in_use[s]   <= active_set_sys[s];
           generation[s]   <= pending_generation[s];
-        end else if (swap_write && swap_select[s]) begin
+        end else if (written[R_COEF_SWAP] && swap_select[s]) begin
           swap_pending[s]       <= 1'b1;
           pending_generation[s] <= held_wdata[31:16];
         end
@@ -485,17 +453,29 @@ module regfile
     end
 
   // coefficient fifos into clk_sig
-  // A push is registered before the fifo, so room is asked for two entries: the one in
-  // flight and the new one. Requests are at least three cycles apart, so one is enough.
-  logic [1:0] coef_push_q;
-  coef_cmd_t  push_cmd_q [2];
+  // The push leaves one cycle after the answer and the room flag is a register, so room is
+  // asked for two entries. Requests are more than three cycles apart, so one is enough.
+  logic [1:0] coef_push;
+  coef_cmd_t  push_cmd;
 
-  always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys) coef_push_q <= '0;
-    else         coef_push_q <= coef_push;
+  assign coef_push[0] = (written[R_COEF] && coef_part && !coef_subband) ||
+                        (written[R_COEF_SWAP] && swap_select[0]);
+  assign coef_push[1] = (written[R_COEF] && coef_part && coef_subband) ||
+                        (written[R_COEF_SWAP] && swap_select[1]);
 
-  always_ff @(posedge clk_sys)
-    push_cmd_q <= push_cmd;
+  always_comb begin
+    push_cmd = '0;
+    if (hit[R_COEF_SWAP]) begin
+      push_cmd.swap       = 1'b1;
+      push_cmd.generation = held_wdata[31:16];
+    end else begin
+      push_cmd.half = held_addr[15];
+      push_cmd.core = held_addr[14:13];
+      push_cmd.addr = held_addr[12:3];
+      push_cmd.re   = last_re[coef_subband];
+      push_cmd.im   = held_wdata[16:0];
+    end
+  end
 
   for (genvar s = 0; s < 2; s++) begin : coef_path
     logic [5:0] wr_level;
@@ -503,11 +483,13 @@ module regfile
     logic       wr_ready;
     logic [$bits(coef_cmd_t)-1:0] rd_data;
 
-    assign fifo_ready[s] = wr_ready && (wr_level <= 6'd30);
+    always_ff @(posedge clk_sys or posedge rst_sys)
+      if (rst_sys) fifo_ready[s] <= 1'b0;
+      else         fifo_ready[s] <= wr_ready && (wr_level <= 6'd30);
 
     cdc_fifo #(.WIDTH($bits(coef_cmd_t)), .DEPTH_LOG2(5)) fifo (
-      .wr_clk(clk_sys), .wr_rst(rst_sys), .wr_valid(coef_push_q[s]), .wr_ready(wr_ready),
-      .wr_data(push_cmd_q[s]), .wr_level(wr_level),
+      .wr_clk(clk_sys), .wr_rst(rst_sys), .wr_valid(coef_push[s]), .wr_ready(wr_ready),
+      .wr_data(push_cmd), .wr_level(wr_level),
       .rd_clk(clk_sig), .rd_rst(rst_sig), .rd_valid(coef_valid[s]), .rd_ready(coef_ready[s]),
       .rd_data(rd_data), .rd_level(rd_level));
 
@@ -522,15 +504,20 @@ module regfile
     else         set_in_use_q <= set_in_use;
 
   logic sig_resend;
-  assign sig_resend = sig_changed_q || (set_in_use != set_in_use_q);
+  assign sig_resend = sig_changed || (set_in_use != set_in_use_q);
 
   // signal settings write-back
+  // The reset of the sending side is taken from a register rather than from the gate that
+  // joins the two resets.
+  logic sig_src_rst;
+
+  reset_sync sig_src_reset (.clk(clk_sys), .rst_in(rst_sys || rst_sig_sys), .rst_out(sig_src_rst));
+
   sig_settings_t sig_bundle;
   logic          sig_src_ready;
   logic          sig_dirty;
   logic          sig_sent;
   logic          sig_push;
-  logic          sig_src_rst;
 
   always_comb begin
     sig_bundle                   = '0;
@@ -555,8 +542,7 @@ module regfile
     sig_bundle.init_generation_b = generation[1];
   end
 
-  assign sig_src_rst = rst_sys || rst_sig_sys;
-  assign sig_push    = sig_dirty && sig_src_ready;
+  assign sig_push = sig_dirty && sig_src_ready;
 
   always_ff @(posedge clk_sys or posedge sig_src_rst)
     if (sig_src_rst) begin
@@ -574,7 +560,9 @@ module regfile
 
   logic sig_dst_valid;
 
-  cdc_handshake #(.WIDTH($bits(sig_settings_t))) sig_handshake (
+  // The bundle is over a thousand bits, so its handshake loads from replicated registered
+  // enables and its data registers have no reset.
+  cdc_handshake #(.WIDTH($bits(sig_settings_t)), .LOAD_GROUP(SETTINGS_GROUP)) sig_handshake (
     .src_clk(clk_sys), .src_rst(sig_src_rst), .src_valid(sig_push), .src_ready(sig_src_ready),
     .src_data(sig_bundle),
     .dst_clk(clk_sig), .dst_rst(rst_sig_port), .dst_valid(sig_dst_valid), .dst_data(sig_settings));
@@ -585,14 +573,14 @@ module regfile
 
   always_ff @(posedge clk_sys or posedge sig_src_rst)
     if (sig_src_rst)                   time_pending <= 1'b0;
-    else if (time_set_write)           time_pending <= 1'b1;
+    else if (written[R_TIME_SET])      time_pending <= 1'b1;
     else if (time_src_ready)           time_pending <= 1'b0;
 
   logic [31:0] time_value;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys)             time_value <= '0;
-    else if (time_set_write) time_value <= held_wdata;
+    if (rst_sys)                  time_value <= '0;
+    else if (written[R_TIME_SET]) time_value <= held_wdata;
 
   cdc_handshake #(.WIDTH(32)) time_handshake (
     .src_clk(clk_sys), .src_rst(sig_src_rst), .src_valid(time_pending), .src_ready(time_src_ready),
@@ -623,7 +611,8 @@ module regfile
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) time_sticky <= '0;
     else begin
-      if (time_status_read) time_sticky <= '0;
+      // only the bits that the read returned are cleared, so an event after the read is kept
+      time_sticky <= time_sticky & ~sticky_read;
       if (missed_sys)       time_sticky[0] <= 1'b1;
       if (rejected_sys)     time_sticky[1] <= 1'b1;
     end

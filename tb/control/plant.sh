@@ -19,37 +19,53 @@ plant() {
   if env "$variable=$dir/$name.sv" tb/control/run.sh "$dir/$name" > "$dir/$name.log" 2>&1; then
     echo "plant.sh: $name NOT caught"
     status=1
+  elif ! grep -q '^FAIL' "$dir/$name.log"; then
+    # a build that fails catches nothing
+    echo "plant.sh: $name did not reach the testbench"
+    status=1
   else
     echo "plant.sh: $name caught, $(grep -c '^FAIL' "$dir/$name.log") failures"
   fi
 }
 
 plant swap_refusal rtl/control/regfile.sv \
-  's/if (!ready_sig || swap_pending\[coef_subband\]) refuse = 1.b1;/if (!ready_sig) refuse = 1'"'"'b1;/' \
+  's/if (hit\[R_COEF\] \&\& (!ready_sig || swap_pending\[coef_subband\])) refuse = 1.b1;/if (hit[R_COEF] \&\& !ready_sig) refuse = 1'"'"'b1;/' \
   REGFILE
 plant write_back rtl/control/regfile.sv \
   's/if (sig_sent && sig_src_ready && !sig_dirty && active_set_sys == set_in_use) ready_sig <= 1.b1;/ready_sig <= 1'"'"'b1;/' \
   REGFILE
 plant frames_range rtl/control/regfile.sv \
-  's/(held_wdata > 32.(DUMP_FRAMES_MAX))/(held_wdata > 32'"'"'(DUMP_FRAMES_MAX) + 1)/' \
+  's/(reg_wdata > 32.(DUMP_FRAMES_MAX))/(reg_wdata > 32'"'"'(DUMP_FRAMES_MAX) + 1)/' \
   REGFILE
 plant gain_mantissa rtl/control/regfile.sv \
-  's/static_refuse  = !held_wdata\[16\];/static_refuse  = 1'"'"'b0;/' \
+  's/if ((hit\[R_GAIN_A\] || hit\[R_GAIN_B\]) \&\& !held_wdata\[16\]) refuse = 1.b1;//' \
   REGFILE
 plant time_set_in_reset rtl/control/regfile.sv \
-  's/if (!ready_sig) refuse = 1.b1;/if (1'"'"'b0) refuse = 1'"'"'b1;/' \
+  's/if (hit\[R_TIME_SET\] \&\& !ready_sig) refuse = 1.b1;//' \
   REGFILE
 plant realign_capture_down rtl/control/regfile.sv \
-  's/static_refuse = |(held_wdata\[1:0\] \& ~{cap_up_b, cap_up_a});/static_refuse = 1'"'"'b0;/' \
+  's/if (hit\[R_REALIGN\] \&\& (held_wdata\[1:0\] \& ~{cap_up_b, cap_up_a}) != .0) refuse = 1.b1;//' \
   REGFILE
 plant reset_pending rtl/control/regfile.sv \
-  's/static_refuse = (reset_bits != .0);/static_refuse = 1'"'"'b0;/' \
+  's/if (hit\[R_RESET\] \&\& reset_bits != .0) refuse = 1.b1;//' \
   REGFILE
 plant status_ready rtl/control/regfile.sv \
   's/{21.d0, cap_up_b, cap_up_a, ready_sig, locked_now,/{21'"'"'d0, cap_up_b, cap_up_a, 1'"'"'b1, locked_now,/' \
   REGFILE
+plant bin_group rtl/control/regfile.sv \
+  's/bin_group\[held_addr\[8:6\]\]/bin_group[{held_addr[8:7], 1'"'"'b0}]/' \
+  REGFILE
+plant offset_window rtl/control/regfile.sv \
+  's/16.h014?, 16.h015?: select\[R_OFFSET\]/16'"'"'h014?: select[R_OFFSET]/' \
+  REGFILE
+plant sticky_clear rtl/control/regfile.sv \
+  's/time_sticky <= time_sticky \& ~sticky_read;/time_sticky <= time_sticky;/' \
+  REGFILE
+plant room_flag rtl/control/regfile.sv \
+  's/else         fifo_ready\[s\] <= wr_ready \&\& (wr_level <= 6.d30);/else         fifo_ready[s] <= 1'"'"'b0;/' \
+  REGFILE
 plant missing_target rtl/control/reg_decode.sv \
-  's/reg_error <= 1.b1;/reg_error <= 1'"'"'b0;/' \
+  's/error = select_held == .0;/error = 1'"'"'b0;/' \
   DECODE
 
 exit $status

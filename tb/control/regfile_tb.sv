@@ -273,6 +273,69 @@ module regfile_tb;
            "measurement bins carried to clk_sig");
     check(cap_a_settings.offset[1] == 10'h3FF, "offset A1 given to the alignment sequencer");
 
+    // defaults, write-only reads and addresses that name no register
+    expect_read(32'h0104, 32'd0);
+    expect_read(32'h010C, 32'd10_000);
+    expect_read(32'h0120, 32'd4080);
+    expect_read(32'h0124, 32'd2040);
+    expect_read(32'h0128, 32'd2040);
+    expect_read(32'h012C, 32'd0);
+    expect_read(32'h0134, 32'h0001_0000);
+    expect_read(32'h0160, 32'd1024);
+    expect_read(32'h0190, 32'h0040_0003);
+    expect_read(32'h000C, 32'd0);
+    expect_read(32'h0018, 32'd0);
+    expect_read(32'h0108, 32'd0);
+    expect_read(32'h0180, 32'd0);
+    access(1'b0, 32'h0102, 32'd0, rdata, error);
+    check(error, "unaligned read refused");
+    write_refused(32'h0206, 32'd1);
+    access(1'b0, 32'h0A00, 32'd0, rdata, error);
+    check(error, "read of an empty address of the register file refused");
+    access(1'b0, 32'h0001_0100, 32'd0, rdata, error);
+    check(error, "read above the low window refused");
+
+    // every setting word read back after a write
+    write_ok(32'h0104, 32'd1);
+    write_ok(32'h010C, 32'h0001_2345);
+    write_ok(32'h0120, 32'd4000);
+    write_ok(32'h0124, 32'd1000);
+    write_ok(32'h0128, 32'hBEEF);
+    write_ok(32'h012C, 32'd3);
+    write_ok(32'h0134, 32'h0301_0001);
+    write_ok(32'h0160, 32'hABCD);
+    expect_read(32'h0104, 32'd1);
+    expect_read(32'h010C, 32'h0001_2345);
+    expect_read(32'h0120, 32'd4000);
+    expect_read(32'h0124, 32'd1000);
+    expect_read(32'h0128, 32'hBEEF);
+    expect_read(32'h012C, 32'd3);
+    expect_read(32'h0134, 32'h0301_0001);
+    expect_read(32'h0160, 32'hABCD);
+    for (int i = 0; i < 8; i++)
+      write_ok(32'h0140 + 4 * i, 32'h0000_0100 + 32'(i * 67));
+    for (int i = 0; i < 8; i++)
+      expect_read(32'h0140 + 4 * i, 32'($signed(10'(32'h0000_0100 + i * 67))));
+
+    // every measurement slot of both subbands, written and read back
+    for (int i = 0; i < 128; i++)
+      write_ok(32'h0200 + 4 * i, 32'((i * 37 + 5) % 513));
+    for (int i = 0; i < 128; i++)
+      expect_read(32'h0200 + 4 * i, 32'((i * 37 + 5) % 513));
+    repeat (40) @(posedge clk_sys);
+    for (int i = 0; i < 64; i++) begin
+      check(sig_settings.meas_bins_a[i] == 10'((i * 37 + 5) % 513), $sformatf("bin A%0d carried", i));
+      check(sig_settings.meas_bins_b[i] == 10'(((i + 64) * 37 + 5) % 513), $sformatf("bin B%0d carried", i));
+    end
+    check(sig_settings.pps_window == 32'h0001_2345 && sig_settings.stitch_b_offset == 16'hBEEF &&
+          sig_settings.gain_b_exponent == 8'h03 && sig_settings.meas_enable,
+          "settings words carried to clk_sig");
+    check(cap_b_settings.offset[3] == 10'(32'h0100 + 7 * 67) && cap_a_settings.lane_idle_limit == 16'hABCD,
+          "offsets and idle limit given to the alignment sequencers");
+    write_ok(32'h0104, 32'd0);
+    write_ok(32'h0148, 32'd0);
+    write_ok(32'h0144, 32'h0000_03FF);
+
     // coefficients: core 2, upper half, address 5 of subband A
     taken.delete();
     write_ok(32'h0010_0000 + 32'h8000 + 2 * 32'h2000 + 5 * 8, 32'h0001_2345);
