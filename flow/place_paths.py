@@ -221,21 +221,27 @@ class Netlist:
 def unit_of(netlist, index, depth):
     cell = netlist.cells[index]
     hdlname = cell["attrs"].get("hdlname")
+    levels = []
     if hdlname:
         levels = hdlname.split(" ")[:-1]
     else:
         name = cell["name"]
         if name.startswith("$"):
-            name = None
+            name = ""
             for port in ("F", "OFX", "Q", "FCO", "A", "B", "C", "D", "FCI"):
                 bit = cell["ports"].get(port)
                 if bit is not None and not netlist.net_name(bit).startswith("$"):
                     name = netlist.net_name(bit)
                     break
-            if name is None:
-                return "(top)"
         levels = name.split(".")[:-1]
-    return ".".join(levels[:depth]) or "(top)"
+    if levels:
+        return ".".join(levels[:depth])
+
+    # a register that synthesis named after a top-level net keeps its source file
+    source = str(cell["attrs"].get("src", "")).split("|")[0].split(":")[0]
+    if source and not source.startswith("/"):
+        return "(top) " + pathlib.Path(source).stem
+    return "(top)"
 
 
 # timing classes

@@ -134,7 +134,7 @@ def test_failing_endpoints_grouped(placed):
     adder = clock_block(report, "$glbnet$clk_a$TRELLIS_IO_IN")
     count = int(re.search(r"failing endpoints of \S+ at 500.00 MHz: (\d+)", adder)[1])
     assert 0 < count <= 32
-    group = re.search(r"\| \(top\) +\| \(top\) +\| (\d+) +\| (-[\d.]+) +\|", adder)
+    group = re.search(r"\| \(top\) place_paths_small +\| \(top\) place_paths_small +\| (\d+) +\| (-[\d.]+) +\|", adder)
     assert group and int(group[1]) == count and float(group[2]) < 0
     assert re.search(r"nets over 0 sinks on failing paths of \S+: [1-9]", adder)
 
