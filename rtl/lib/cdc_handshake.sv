@@ -22,23 +22,28 @@ module cdc_handshake #(
   logic             req_seen;
   logic             req_seen_q;
   logic [WIDTH-1:0] hold;
+  logic             send;
 
   cdc_sync ack_sync (.clk(src_clk), .rst(src_rst), .d(ack_toggle), .q(ack_seen));
   cdc_sync req_sync (.clk(dst_clk), .rst(dst_rst), .d(req_toggle), .q(req_seen));
 
+  // hold stays stable from the request toggle until the acknowledge returns
+  always_ff @(posedge src_clk or posedge src_rst)
+    if (src_rst) begin
+      req_toggle <= 1'b0;
+    end else if (send) begin
+      req_toggle <= ~req_toggle;
+    end
+
   if (LOAD_GROUP == 0) begin : direct
 
-    // source side: hold stays stable from the request toggle until the acknowledge returns
-    always_ff @(posedge src_clk or posedge src_rst)
-      if (src_rst) begin
-        req_toggle <= 1'b0;
-        hold       <= '0;
-      end else if (src_valid && src_ready) begin
-        req_toggle <= ~req_toggle;
-        hold       <= src_data;
-      end
-
+    // source side
+    assign send      = src_valid && src_ready;
     assign src_ready = !src_rst && (ack_seen == req_toggle);
+
+    always_ff @(posedge src_clk or posedge src_rst)
+      if (src_rst)   hold <= '0;
+      else if (send) hold <= src_data;
 
     // destination side
     always_ff @(posedge dst_clk or posedge dst_rst)
@@ -70,15 +75,11 @@ module cdc_handshake #(
 
     // source side
     always_ff @(posedge src_clk or posedge src_rst)
-      if (src_rst) begin
-        idle       <= 1'b0;
-        req_toggle <= 1'b0;
-      end else begin
-        if (load[0]) req_toggle <= ~req_toggle;
-        if (src_valid && idle)                            idle <= 1'b0;
-        else if (!load[0] && ack_seen == req_toggle)      idle <= 1'b1;
-      end
+      if (src_rst)                                  idle <= 1'b0;
+      else if (src_valid && idle)                   idle <= 1'b0;
+      else if (!load[0] && ack_seen == req_toggle)  idle <= 1'b1;
 
+    assign send      = load[0];
     assign src_ready = idle;
 
     // destination side
