@@ -141,8 +141,19 @@ module clocks #(
   logic eth_source;
 
   assign sys_source   = !locked_sys || !por_done || whole_busy;
-  assign sig_source   = rst_sys || !locked_sig || reset_domain[0];
-  assign eth_source   = rst_sys || reset_domain[3];
+  // The register-file requests and the signal PLL lock are registered here, so
+  // only one gate lies between a register and the reset synchronizers. A clk_sys
+  // that stops takes rst_sys with it, which stays a direct input.
+  logic sig_request = 1'b1;
+  logic eth_request = 1'b1;
+
+  always_ff @(posedge clk_sys) begin
+    sig_request <= !locked_sig || reset_domain[0];
+    eth_request <= reset_domain[3];
+  end
+
+  assign sig_source   = rst_sys || sig_request;
+  assign eth_source   = rst_sys || eth_request;
 
   // The four widest resets, with 1,500 to 4,200 flip-flops each, are driven
   // onto primary clock lines through DCCA buffers, to keep them off the
