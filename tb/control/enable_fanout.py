@@ -64,6 +64,9 @@ def main():
             if data:
                 failures.append(f"{name}: data register with a reset")
             source = driver.get(reset)
+            # a reset may reach the fabric through a global buffer, which is followed to its input
+            while source is not None and cells[source]["type"] == "DCCA":
+                source = driver.get(net(cells[source], "CLKI"))
             if source is not None and cells[source]["type"] != "TRELLIS_FF" and \
                     cell["parameters"].get("SRMODE", "") == "ASYNC":
                 failures.append(f"{name}: asynchronous reset from {cells[source]['type']} {source}")
@@ -71,13 +74,13 @@ def main():
 
     if scoped == 0:
         failures.append(f"no flip-flop named with {args.scope}")
-    for enable, count in enables.items():
-        if count > args.limit:
-            failures.append(f"enable net of {driver.get(enable)} has {count} sinks, over {args.limit}")
+    wide = [f"enable net of {driver.get(enable)} has {count} sinks, over {args.limit}"
+            for enable, count in enables.items() if count > args.limit]
+    failures = wide + failures
 
     widest = max(enables.values(), default=0)
     print(f"enable_fanout: {scoped} flip-flops in {args.scope}, {len(enables)} enable nets, "
-          f"widest {widest} sinks, {len(resets)} reset nets")
+          f"widest {widest} sinks, {len(resets)} reset nets, {len(failures)} failures")
     for failure in failures[:40]:
         print(f"enable_fanout: FAIL {failure}")
     return 1 if failures else 0
