@@ -268,8 +268,8 @@ clk_sys        in     system clock
 rst_sys        in     system reset
 cap_reset      in     capture reset request, a ``clk_sys`` register output
                       (system reset or RESET bit 1 or 2), synchronized inside
-cmd_valid      in     command from ``adc_align``
-cmd_ready      out    command taken, low while the capture side is down
+cmd_valid      in     one-cycle pulse with a command from ``adc_align``
+cmd_ready      out    command slot free, low while the capture side is down
 cmd            in     ``command_t``
 status_valid   out    one-cycle pulse with a reply or fault event
 status         out    ``status_t``
@@ -317,14 +317,15 @@ Port                       Dir    Meaning
 =========================  =====  ==========================================
 clk, rst                   in     system clock and reset
 align_hold                 in     sequencer owns the bus
-align_valid, align_ready   both   sequencer transfer, taken first
-align_read, align_addr,    in     frame fields
+align_valid                in     one-cycle pulse, sequencer transfer
+align_ready                out    no sequencer transfer waiting or running
+align_read, align_addr,    in     frame fields, with ``align_valid``
 align_wdata
 align_done                 out    one-cycle pulse at the end
-host_valid, host_ready     both   host transfer, ready only when idle and
-                                  not held
-host_read, host_addr,      in     frame fields of SPI_x_CONTROL
-host_wdata
+host_valid                 in     one-cycle pulse, host transfer
+host_ready                 out    idle, nothing waiting and not held
+host_read, host_addr,      in     frame fields of SPI_x_CONTROL, with
+host_wdata                        ``host_valid``
 host_done                  out    one-cycle pulse at the end
 host_rdata                 out    data of the last host read
 busy                       out    transfer in progress
@@ -332,6 +333,42 @@ spi_sclk, spi_csn,         out    converter pins (bank 7 for A, bank 2 for
 spi_mosi                          B, LVCMOS33)
 spi_miso                   in     converter data output
 =========================  =====  ==========================================
+
+Ports between the units
+-----------------------
+
+``adc_spi`` is placed next to its converter's pins, the clk_sys side of
+``adc_capture`` next to its I/O cells, and ``adc_align`` and the register
+slave ``capture_regs`` in the system region, so they can sit far apart. Every
+input of these units from another unit enters a register, and every output
+leaves from a register. The handshakes between them are built on that rule.
+
+A command, a sequencer transfer or a host transfer is a one-cycle pulse with
+its fields, sent only while the receiver's ready is high. The receiver keeps
+it in a slot of one entry, and its ready falls three cycles after the pulse
+left the sender. The sender therefore sends no second pulse in the four
+cycles after one (``adc_align`` for commands and SPI writes,
+``capture_regs`` for host transfers). ``capture_regs`` shows the SPI master
+as busy (SPI_x_DATA bit 31) and refuses SPI_x_CONTROL during those four
+cycles. The units check these rules in simulation and stop with an error
+when one is broken.
+
+A host transfer that ``capture_regs`` has sent is started before a
+sequencer transfer that waits in ``adc_spi`` at the same time. The sequencer
+sends its first write of a hold no earlier than nine cycles after it raised
+``spi_hold``, by which time a host transfer accepted before the hold reached
+``capture_regs`` is already waiting in the SPI master. A host transfer
+therefore never falls between two writes of one hold.
+
+=====================================  =================================
+Path                                   Added cycles of ``clk_sys``
+=====================================  =================================
+command pulse to the capture slot      2
+status and events to the sequencer     1 (``level_fault`` 2)
+sequencer write to the SPI master      2
+SPI_x_CONTROL write to the transfer    3
+SPI master status to SPI_x_DATA        2
+=====================================  =================================
 
 Resets
 ------

@@ -82,18 +82,49 @@ module capture_core
 
   cdc_sync cap_up_to_sys (.clk(clk_sys), .rst(rst_sys | cap_reset_any), .d(cap_alive), .q(cap_up_sync));
 
-  assign cap_up = cap_up_sync;
-
   // both handshakes are flushed on the system side while the capture side is down
   logic link_rst;
   assign link_rst = rst_sys | !cap_up_sync;
 
-  // the handshake shows ready in reset, so the command port is closed until the capture side is up
+  // The sequencer can sit far from this side, so a command enters a register slot first and
+  // cmd_ready leaves from a register. The handshake shows ready in reset, so the port stays
+  // closed until the capture side is up.
+  logic     cmd_valid_q;
+  command_t cmd_q;
+  logic     slot_valid;
+  command_t slot;
   logic     link_ready;
   logic     cap_cmd_valid;
   command_t cap_cmd;
 
-  assign cmd_ready = link_ready && cap_up_sync;
+  always_ff @(posedge clk_sys or posedge link_rst)
+    if (link_rst) cmd_valid_q <= 1'b0;
+    else          cmd_valid_q <= cmd_valid;
+
+  always_ff @(posedge clk_sys)
+    cmd_q <= cmd;
+
+  always_ff @(posedge clk_sys or posedge link_rst)
+    if (link_rst) begin
+      slot_valid <= 1'b0;
+      cmd_ready  <= 1'b0;
+      cap_up     <= 1'b0;
+    end else begin
+      if (cmd_valid_q)                   slot_valid <= 1'b1;
+      else if (slot_valid && link_ready) slot_valid <= 1'b0;
+      cmd_ready <= !cmd_valid_q && !(slot_valid && !link_ready);
+      cap_up    <= 1'b1;
+    end
+
+  always_ff @(posedge clk_sys)
+    if (cmd_valid_q) slot <= cmd_q;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_sys)
+    if (cmd_valid_q && slot_valid && !link_ready)
+      $fatal(1, "capture_core: command sent while the slot is full");
+`endif
+
   logic     cap_status_valid;
   logic     cap_status_ready;
   status_t  cap_status;
@@ -101,9 +132,9 @@ module capture_core
   cdc_handshake #(.WIDTH($bits(command_t))) command_link (
     .src_clk   (clk_sys),
     .src_rst   (link_rst),
-    .src_valid (cmd_valid && cap_up_sync),
+    .src_valid (slot_valid),
     .src_ready (link_ready),
-    .src_data  (cmd),
+    .src_data  (slot),
     .dst_clk   (clk_cap),
     .dst_rst   (rst_cap),
     .dst_valid (cap_cmd_valid),
@@ -525,13 +556,19 @@ module capture_core
     for (int core = 0; core < 4; core++)
       sample[core] <= (started && rd_valid) ? rd_data[1 + 11 * core +: 11] : '0;
 
+  logic level_fault_sys;
+
   cdc_pulse level_fault_link (
     .src_clk   (clk_sig),
     .src_rst   (rst_sig),
     .src_pulse (level_fault_sig),
     .dst_clk   (clk_sys),
     .dst_rst   (rst_sys),
-    .dst_pulse (level_fault)
+    .dst_pulse (level_fault_sys)
   );
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) level_fault <= 1'b0;
+    else         level_fault <= level_fault_sys;
 
 endmodule

@@ -75,6 +75,47 @@ module adc_align
     A_RETRY
   } align_state_t;
 
+  // Every input from the capture unit, the SPI master and the register file is registered on
+  // entry, and every output leaves from a register, because those units can sit far apart.
+  logic            cmd_ready_q;
+  logic            status_valid_q;
+  status_t         status_q;
+  logic            cap_up_q;
+  logic            dco_lost_q;
+  logic            level_fault_q;
+  logic            spi_ready_q;
+  logic            spi_done_q;
+  logic            realign_q;
+  logic [3:0][9:0] offset_q;
+  logic [15:0]     limit_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cmd_ready_q    <= 1'b0;
+      status_valid_q <= 1'b0;
+      cap_up_q       <= 1'b0;
+      dco_lost_q     <= 1'b0;
+      level_fault_q  <= 1'b0;
+      spi_ready_q    <= 1'b0;
+      spi_done_q     <= 1'b0;
+      realign_q      <= 1'b0;
+    end else begin
+      cmd_ready_q    <= cmd_ready;
+      status_valid_q <= status_valid;
+      cap_up_q       <= cap_up;
+      dco_lost_q     <= dco_lost;
+      level_fault_q  <= level_fault;
+      spi_ready_q    <= spi_ready;
+      spi_done_q     <= spi_done;
+      realign_q      <= realign;
+    end
+
+  always_ff @(posedge clk) begin
+    status_q <= status;
+    offset_q <= offset;
+    limit_q  <= lane_idle_limit;
+  end
+
   align_state_t state;
   logic         sent;
   logic [11:0]  timer;
@@ -108,47 +149,49 @@ module adc_align
   logic [15:0]     limit_sent;
   logic            settings_changed;
 
-  assign settings_changed = (offset != offset_sent) || (lane_idle_limit != limit_sent);
+  assign settings_changed = (offset_q != offset_sent) || (limit_q != limit_sent);
 
   // command of each state
+  command_t command;
+
   always_comb begin
-    cmd.op  = OP_HALT;
-    cmd.arg = '0;
+    command.op  = OP_HALT;
+    command.arg = '0;
     case (state)
       A_SWEEP_SET: begin
-        cmd.op        = OP_SET_TAP;
-        cmd.arg[8:0]  = '1;
-        cmd.arg[22:16] = tap;
+        command.op         = OP_SET_TAP;
+        command.arg[8:0]   = '1;
+        command.arg[22:16] = tap;
       end
       A_SWEEP_CHECK:
-        cmd.op = OP_CHECK;
+        command.op = OP_CHECK;
       A_CENTRE: begin
-        cmd.op         = OP_SET_TAP;
-        cmd.arg[5'(index)] = 1'b1;
-        cmd.arg[22:16] = centre;
+        command.op             = OP_SET_TAP;
+        command.arg[5'(index)] = 1'b1;
+        command.arg[22:16]     = centre;
       end
       A_LOCK:
-        cmd.op = OP_LOCK;
+        command.op = OP_LOCK;
       A_MEASURE, A_VERIFY:
-        cmd.op = OP_VERIFY;
+        command.op = OP_VERIFY;
       A_SLIP: begin
-        cmd.op         = OP_SET_SLIP;
-        cmd.arg[18:16] = index[2:0];
-        cmd.arg[2:0]   = lane_slip[index[2:0]];
+        command.op         = OP_SET_SLIP;
+        command.arg[18:16] = index[2:0];
+        command.arg[2:0]   = lane_slip[index[2:0]];
       end
       A_FLUSH:
-        cmd.op = OP_FLUSH;
+        command.op = OP_FLUSH;
       A_SETTINGS, A_ALIGNED:
         if (index == 4'd4) begin
-          cmd.op        = OP_SET_IDLE_LIMIT;
-          cmd.arg[15:0] = lane_idle_limit;
+          command.op        = OP_SET_IDLE_LIMIT;
+          command.arg[15:0] = limit_q;
         end else begin
-          cmd.op         = OP_SET_OFFSET;
-          cmd.arg[17:16] = index[1:0];
-          cmd.arg[9:0]   = offset[index[1:0]];
+          command.op         = OP_SET_OFFSET;
+          command.arg[17:16] = index[1:0];
+          command.arg[9:0]   = offset_q[index[1:0]];
         end
       A_RUN:
-        cmd.op = OP_RUN;
+        command.op = OP_RUN;
       default: ;
     endcase
   end
@@ -165,42 +208,86 @@ module adc_align
       default:   command_state = 1'b0;
     endcase
 
-  assign cmd_valid = command_state && !sent;
-  assign reply     = sent && status_valid && !status.fault && status.op == cmd.op;
+  // A command leaves as a one-cycle pulse while the capture unit shows a free slot. Its ready
+  // answers the pulse three cycles late, so a pulse is never sent in the four cycles after one.
+  logic       send_command;
+  logic [2:0] command_guard;
+
+  assign send_command = command_state && !sent && cmd_ready_q && command_guard == '0;
+  assign reply        = sent && status_valid_q && !status_q.fault && status_q.op == cmd.op;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cmd_valid     <= 1'b0;
+      cmd           <= '0;
+      command_guard <= '0;
+    end else begin
+      cmd_valid <= send_command;
+      if (send_command) begin
+        cmd           <= command;
+        command_guard <= 3'd4;
+      end else if (command_guard != '0) begin
+        command_guard <= command_guard - 3'd1;
+      end
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) centre_wait <= 1'b1;
     else     centre_wait <= (state != A_CENTRE) || reply;
 
   // converter writes
-  logic spi_state;
+  logic        spi_state;
+  logic [14:0] write_addr;
+  logic [7:0]  write_data;
 
   always_comb begin
-    spi_addr  = REG_TRANSFER;
-    spi_wdata = 8'h01;
-    spi_state = 1'b0;
+    write_addr = REG_TRANSFER;
+    write_data = 8'h01;
+    spi_state  = 1'b0;
     if (state == A_TRAIN_SPI) begin
       spi_state = 1'b1;
       case (index[1:0])
-        2'd0: begin spi_addr = REG_PATTERN_HIGH; spi_wdata = TRAINING_WORD[9:2]; end
-        2'd1: begin spi_addr = REG_PATTERN_LOW;  spi_wdata = {TRAINING_WORD[1:0], 6'd0}; end
-        2'd2: begin spi_addr = REG_TEST_MODE;    spi_wdata = TEST_USER; end
+        2'd0: begin write_addr = REG_PATTERN_HIGH; write_data = TRAINING_WORD[9:2]; end
+        2'd1: begin write_addr = REG_PATTERN_LOW;  write_data = {TRAINING_WORD[1:0], 6'd0}; end
+        2'd2: begin write_addr = REG_TEST_MODE;    write_data = TEST_USER; end
         default: ;
       endcase
     end else if (state == A_NORMAL_SPI) begin
       spi_state = 1'b1;
       if (index[1:0] == 2'd0) begin
-        spi_addr  = REG_TEST_MODE;
-        spi_wdata = TEST_OFF;
+        write_addr = REG_TEST_MODE;
+        write_data = TEST_OFF;
       end
     end
   end
 
-  assign spi_valid = spi_state && !sent;
-  assign spi_hold  = (state >= A_TRAIN_SPI) && (state <= A_NORMAL_SETTLE);
+  // The first write of a hold waits until the hold has reached the SPI master and the register
+  // slave, so a host transfer taken in the meantime is already waiting there and goes first.
+  logic       send_write;
+  logic [3:0] write_guard;
+
+  assign send_write = spi_state && !sent && spi_ready_q && spi_hold && write_guard == '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      spi_valid   <= 1'b0;
+      spi_addr    <= REG_TRANSFER;
+      spi_wdata   <= 8'h01;
+      spi_hold    <= 1'b0;
+      write_guard <= 4'd8;
+    end else begin
+      spi_valid <= send_write;
+      spi_hold  <= (state >= A_TRAIN_SPI) && (state <= A_NORMAL_SETTLE);
+      if (send_write) begin
+        spi_addr  <= write_addr;
+        spi_wdata <= write_data;
+      end
+      if (send_write || !spi_hold)  write_guard <= 4'd8;
+      else if (write_guard != '0)   write_guard <= write_guard - 4'd1;
+    end
 
   logic fault_seen;
-  assign fault_seen = aligned && ((status_valid && status.fault) || level_fault);
+  assign fault_seen = aligned && ((status_valid_q && status_q.fault) || level_fault_q);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -228,17 +315,17 @@ module adc_align
     end else begin
       capture_fault <= 1'b0;
 
-      if (cmd_valid && cmd_ready) begin
+      if (send_command) begin
         sent  <= 1'b1;
         timer <= '0;
-      end else if (spi_valid && spi_ready) begin
+      end else if (send_write) begin
         sent  <= 1'b1;
         timer <= '0;
       end else if (sent && timer != 12'(REPLY_TIMEOUT)) begin
         timer <= timer + 1'b1;
       end
 
-      if (!cap_up || dco_lost) begin
+      if (!cap_up_q || dco_lost_q) begin
         if (aligned) begin
           capture_fault <= 1'b1;
           fault_cause   <= 5'b1 << CAUSE_CLOCK;
@@ -249,7 +336,7 @@ module adc_align
         state   <= A_DOWN;
       end else if (fault_seen) begin
         capture_fault <= 1'b1;
-        fault_cause   <= level_fault ? 5'b1 << CAUSE_LEVEL : {1'b0, status.cause};
+        fault_cause   <= level_fault_q ? 5'b1 << CAUSE_LEVEL : {1'b0, status_q.cause};
         fault_count   <= fault_count + 1'b1;
         aligned       <= 1'b0;
         sent          <= 1'b0;
@@ -261,7 +348,7 @@ module adc_align
         case (state)
           A_DOWN: begin
             wait_count <= '0;
-            if (cap_up && !dco_lost) state <= A_HALT;
+            if (cap_up_q && !dco_lost_q) state <= A_HALT;
           end
 
           A_HALT: begin
@@ -275,7 +362,7 @@ module adc_align
           end
 
           A_TRAIN_SPI:
-            if (sent && spi_done) begin
+            if (sent && spi_done_q) begin
               sent <= 1'b0;
               if (index == 4'd3) begin
                 index <= '0;
@@ -307,7 +394,7 @@ module adc_align
             if (reply) begin
               sent <= 1'b0;
               for (int lane = 0; lane < 9; lane++)
-                if (status.pass[lane]) begin
+                if (status_q.pass[lane]) begin
                   if (run_length[lane] == '0) run_start[lane] <= tap;
                   run_length[lane] <= run_length[lane] + 1'b1;
                   if (run_length[lane] + 1'b1 > best_length[lane]) begin
@@ -344,7 +431,7 @@ module adc_align
           A_LOCK:
             if (reply) begin
               sent  <= 1'b0;
-              state <= status.pass[0] ? A_MEASURE : A_RETRY;
+              state <= status_q.pass[0] ? A_MEASURE : A_RETRY;
             end
 
           // a lane whose eye lies one or two bits away from the frame lane is moved by its slip
@@ -354,9 +441,9 @@ module adc_align
               index <= '0;
               state <= A_SLIP;
               for (int lane = 0; lane < 8; lane++)
-                case (status.rotation[lane])
-                  3'd0, 3'd1, 3'd2: lane_slip[lane] <= 3'(SLIP_NOMINAL) + status.rotation[lane];
-                  3'd3, 3'd4:       lane_slip[lane] <= status.rotation[lane] - 3'd3;
+                case (status_q.rotation[lane])
+                  3'd0, 3'd1, 3'd2: lane_slip[lane] <= 3'(SLIP_NOMINAL) + status_q.rotation[lane];
+                  3'd3, 3'd4:       lane_slip[lane] <= status_q.rotation[lane] - 3'd3;
                   default:          state <= A_RETRY;
                 endcase
             end
@@ -375,7 +462,7 @@ module adc_align
           A_VERIFY:
             if (reply) begin
               sent  <= 1'b0;
-              state <= (status.pass == '1) ? A_FLUSH : A_RETRY;
+              state <= (status_q.pass == '1) ? A_FLUSH : A_RETRY;
             end
 
           A_FLUSH:
@@ -386,7 +473,7 @@ module adc_align
             end
 
           A_NORMAL_SPI:
-            if (sent && spi_done) begin
+            if (sent && spi_done_q) begin
               sent <= 1'b0;
               if (index == 4'd1) begin
                 index <= '0;
@@ -409,11 +496,11 @@ module adc_align
             if (reply) begin
               sent <= 1'b0;
               if (index == 4'd4) begin
-                limit_sent <= lane_idle_limit;
+                limit_sent <= cmd.arg[15:0];
                 index      <= '0;
                 state      <= A_RUN;
               end else begin
-                offset_sent[index[1:0]] <= offset[index[1:0]];
+                offset_sent[index[1:0]] <= cmd.arg[9:0];
                 index <= index + 1'b1;
               end
             end
@@ -428,7 +515,7 @@ module adc_align
 
           // settings changed by the host while aligned are sent without leaving the aligned state
           A_ALIGNED:
-            if (realign) begin
+            if (realign_q) begin
               aligned <= 1'b0;
               sent    <= 1'b0;
               index   <= '0;
@@ -436,10 +523,10 @@ module adc_align
             end else if (reply) begin
               sent <= 1'b0;
               if (index == 4'd4) begin
-                limit_sent <= lane_idle_limit;
+                limit_sent <= cmd.arg[15:0];
                 index      <= '0;
               end else begin
-                offset_sent[index[1:0]] <= offset[index[1:0]];
+                offset_sent[index[1:0]] <= cmd.arg[9:0];
                 index <= index + 1'b1;
               end
             end

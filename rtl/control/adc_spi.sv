@@ -38,7 +38,37 @@ module adc_spi #(
     S_GAP
   } spi_state_t;
 
-  spi_state_t state;
+  // The unit sits next to its pins, far from the sequencer and the register slave, so every
+  // port is registered on entry and every output leaves from a register.
+  logic        align_hold_q;
+  logic        align_valid_q;
+  logic [23:0] align_frame_q;
+  logic        host_valid_q;
+  logic [23:0] host_frame_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      align_hold_q  <= 1'b0;
+      align_valid_q <= 1'b0;
+      host_valid_q  <= 1'b0;
+    end else begin
+      align_hold_q  <= align_hold;
+      align_valid_q <= align_valid;
+      host_valid_q  <= host_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    align_frame_q <= {align_read, align_addr, align_wdata};
+    host_frame_q  <= {host_read, host_addr, host_wdata};
+  end
+
+  // one waiting transfer per port
+  logic        align_pending;
+  logic [23:0] align_frame;
+  logic        host_pending;
+  logic [23:0] host_frame;
+
+  spi_state_t  state;
   logic [23:0] shift;
   logic [7:0]  receive;
   logic [4:0]  bit_count;
@@ -46,14 +76,35 @@ module adc_spi #(
   logic        owner_host;
   logic        is_read;
   logic        miso_q;
+  logic        start_host;
+  logic        start_align;
+  logic        finish;
 
-  assign align_ready = (state == S_IDLE);
-  assign host_ready  = (state == S_IDLE) && !align_hold && !align_valid;
-  assign busy        = (state != S_IDLE);
+  // a host transfer already taken goes first, so one taken just before the sequencer holds the
+  // bus never lands between the sequencer's writes
+  assign start_host  = state == S_IDLE && host_pending;
+  assign start_align = state == S_IDLE && !host_pending && align_pending;
+  assign finish      = state == S_GAP && tick == '0;
   assign spi_mosi    = shift[23];
 
   always_ff @(posedge clk)
     miso_q <= spi_miso;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      align_pending <= 1'b0;
+      host_pending  <= 1'b0;
+    end else begin
+      if (align_valid_q)    align_pending <= 1'b1;
+      else if (start_align) align_pending <= 1'b0;
+      if (host_valid_q)     host_pending  <= 1'b1;
+      else if (start_host)  host_pending  <= 1'b0;
+    end
+
+  always_ff @(posedge clk) begin
+    if (align_valid_q) align_frame <= align_frame_q;
+    if (host_valid_q)  host_frame  <= host_frame_q;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -77,18 +128,10 @@ module adc_spi #(
 
       case (state)
         S_IDLE:
-          if (align_valid) begin
-            shift      <= {align_read, align_addr, align_wdata};
-            is_read    <= align_read;
-            owner_host <= 1'b0;
-            spi_csn    <= 1'b0;
-            bit_count  <= '0;
-            tick       <= 4'(HALF_PERIOD - 1);
-            state      <= S_SHIFT;
-          end else if (host_valid && host_ready) begin
-            shift      <= {host_read, host_addr, host_wdata};
-            is_read    <= host_read;
-            owner_host <= 1'b1;
+          if (start_host || start_align) begin
+            shift      <= start_host ? host_frame : align_frame;
+            is_read    <= start_host ? host_frame[23] : align_frame[23];
+            owner_host <= start_host;
             spi_csn    <= 1'b0;
             bit_count  <= '0;
             tick       <= 4'(HALF_PERIOD - 1);
@@ -135,5 +178,50 @@ module adc_spi #(
           state <= S_IDLE;
       endcase
     end
+
+  // port status, registered from the state of the next cycle
+  logic align_running;
+  logic align_running_next;
+  logic running_next;
+  logic align_pending_next;
+  logic host_pending_next;
+
+  assign align_running_next = (align_running && !finish) || start_align;
+  assign running_next       = (state != S_IDLE && !finish) || start_host || start_align;
+  assign align_pending_next = (align_pending && !start_align) || align_valid_q;
+  assign host_pending_next  = (host_pending && !start_host) || host_valid_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      align_running <= 1'b0;
+      align_ready   <= 1'b0;
+      host_ready    <= 1'b0;
+      busy          <= 1'b0;
+    end else begin
+      align_running <= align_running_next;
+      align_ready   <= !align_pending_next && !align_running_next;
+      host_ready    <= !running_next && !host_pending_next && !align_pending_next && !align_hold_q;
+      busy          <= running_next || host_pending_next || align_pending_next;
+    end
+
+`ifndef SYNTHESIS
+  // the ports' own rules: one transfer per port at a time, and no host transfer between two
+  // sequencer writes of one hold
+  logic hold_used;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                          hold_used <= 1'b0;
+    else if (!align_hold_q)           hold_used <= 1'b0;
+    else if (start_align)             hold_used <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (host_valid_q && (host_pending || (state != S_IDLE && owner_host)))
+      $fatal(1, "adc_spi: host transfer sent while another is waiting or running");
+    if (align_valid_q && (align_pending || align_running))
+      $fatal(1, "adc_spi: sequencer transfer sent while another is waiting or running");
+    if (start_host && hold_used)
+      $fatal(1, "adc_spi: host transfer between two sequencer writes of one hold");
+  end
+`endif
 
 endmodule

@@ -33,6 +33,47 @@ module capture_regs (
   input  logic [1:0][7:0][2:0] lane_slip
 );
 
+  // Status from the SPI masters and the sequencers is registered on entry, because those units
+  // can sit far from this slave. The words are quasi-static, so one cycle of delay is harmless.
+  logic [1:0]          host_ready_q;
+  logic [1:0][7:0]     host_rdata_q;
+  logic [1:0]          spi_busy_q;
+  logic [1:0]          spi_held_q;
+  logic [1:0]          aligned_q;
+  logic [1:0]          cap_up_q;
+  logic [1:0]          dco_lost_q;
+  logic [1:0][4:0]     fault_cause_q;
+  logic [1:0][15:0]    align_count_q;
+  logic [1:0][15:0]    fail_count_q;
+  logic [1:0][15:0]    fault_count_q;
+  logic [1:0][8:0][6:0] lane_tap_q;
+  logic [1:0][8:0][7:0] lane_eye_q;
+  logic [1:0][7:0][2:0] lane_slip_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      host_ready_q <= '0;
+      spi_busy_q   <= '0;
+    end else begin
+      host_ready_q <= host_ready;
+      spi_busy_q   <= spi_busy;
+    end
+
+  always_ff @(posedge clk) begin
+    host_rdata_q  <= host_rdata;
+    spi_held_q    <= spi_held;
+    aligned_q     <= aligned;
+    cap_up_q      <= cap_up;
+    dco_lost_q    <= dco_lost;
+    fault_cause_q <= fault_cause;
+    align_count_q <= align_count;
+    fail_count_q  <= fail_count;
+    fault_count_q <= fault_count;
+    lane_tap_q    <= lane_tap;
+    lane_eye_q    <= lane_eye;
+    lane_slip_q   <= lane_slip;
+  end
+
   // request held one cycle, as in the register file
   logic        held;
   logic        held_write;
@@ -63,6 +104,13 @@ module capture_regs (
   assign word = held_offset[5:0];
   assign lane = 4'(({2'b00, word} - 8'h10) >> 2);
 
+  // The SPI master answers a transfer with busy three cycles later, so for four cycles after a
+  // start its port counts as busy here and a second write is refused.
+  logic [1:0][2:0] start_guard;
+  logic [1:0]      guarded;
+
+  assign guarded = {start_guard[1] != '0, start_guard[0] != '0};
+
   logic        refuse;
   logic [31:0] value;
   logic        start;
@@ -74,20 +122,20 @@ module capture_regs (
     if (held_offset[7] || held_offset[1:0] != 2'b00) begin
       refuse = 1'b1;
     end else if (held_write) begin
-      if (word != 6'h00 || !host_ready[side]) refuse = 1'b1;
-      else                                    start  = 1'b1;
+      if (word != 6'h00 || !host_ready_q[side] || guarded[side]) refuse = 1'b1;
+      else                                                    start  = 1'b1;
     end else if (word == 6'h00) begin
       value = '0;
     end else if (word == 6'h04) begin
-      value = {spi_busy[side], spi_held[side], 22'd0, host_rdata[side]};
+      value = {spi_busy_q[side] || guarded[side], spi_held_q[side], 22'd0, host_rdata_q[side]};
     end else if (word == 6'h08) begin
-      value = {align_count[side], 7'd0, fault_cause[side], 1'b0, dco_lost[side], cap_up[side],
-               aligned[side]};
+      value = {align_count_q[side], 7'd0, fault_cause_q[side], 1'b0, dco_lost_q[side],
+               cap_up_q[side], aligned_q[side]};
     end else if (word == 6'h0C) begin
-      value = {fault_count[side], fail_count[side]};
+      value = {fault_count_q[side], fail_count_q[side]};
     end else if (word >= 6'h10 && word <= 6'h30) begin
-      value = {13'd0, lane < 4'd8 ? lane_slip[side][lane[2:0]] : 3'd0, lane_eye[side][lane], 1'b0,
-               lane_tap[side][lane]};
+      value = {13'd0, lane < 4'd8 ? lane_slip_q[side][lane[2:0]] : 3'd0, lane_eye_q[side][lane],
+               1'b0, lane_tap_q[side][lane]};
     end else begin
       refuse = 1'b1;
     end
@@ -104,10 +152,23 @@ module capture_regs (
       reg_rdata <= held && !refuse ? value : '0;
     end
 
-  // the transfer starts in the cycle host_ready was seen
-  assign host_valid = {held && start && side, held && start && !side};
-  assign host_read  = held_wdata[23];
-  assign host_addr  = held_wdata[22:8];
-  assign host_wdata = held_wdata[7:0];
+  // the transfer leaves as a one-cycle pulse with its frame, both from registers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      host_valid  <= '0;
+      start_guard <= '0;
+    end else begin
+      host_valid <= {held && start && side, held && start && !side};
+      for (int s = 0; s < 2; s++)
+        if (held && start && side == 1'(s)) start_guard[s] <= 3'd4;
+        else if (start_guard[s] != '0)      start_guard[s] <= start_guard[s] - 3'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (held && start) begin
+      host_read  <= held_wdata[23];
+      host_addr  <= held_wdata[22:8];
+      host_wdata <= held_wdata[7:0];
+    end
 
 endmodule

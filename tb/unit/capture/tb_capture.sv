@@ -286,16 +286,18 @@ module tb_capture;
     #100;
   endtask
 
+  // a host transfer is a one-cycle pulse sent while host_ready is high
   task automatic host_spi(input logic read, input logic [14:0] addr, input logic [7:0] data,
                           output logic [7:0] result);
-    host_valid = 1'b1;
-    host_read  = read;
-    host_addr  = addr;
-    host_wdata = data;
     forever begin
       @(negedge clk_sys);
       if (host_ready) break;
     end
+    sys_cycle();
+    host_valid = 1'b1;
+    host_read  = read;
+    host_addr  = addr;
+    host_wdata = data;
     sys_cycle();
     host_valid = 1'b0;
     while (!host_done) sys_cycle();
@@ -415,6 +417,27 @@ module tb_capture;
     if (aligned) fail("realign request ignored");
     wait_aligned(600_000, "realign request");
     expect_good(10_000, 950, "data after realign request");
+
+    // host reads sent in the two cycles after the sequencer raised its hold run before its writes
+    for (int late = 0; late < 2; late++) begin
+      sys_cycle();
+      realign = 1'b1;
+      sys_cycle();
+      realign = 1'b0;
+      @(posedge spi_hold);
+      #100;
+      repeat (late) sys_cycle();
+      if (!host_ready) fail($sformatf("spi host port not ready %0d cycles after the hold rose", late));
+      host_valid = 1'b1;
+      host_read  = 1'b1;
+      host_addr  = 15'h000D;
+      sys_cycle();
+      host_valid = 1'b0;
+      while (!host_done) sys_cycle();
+      if (host_rdata != 8'h00) fail($sformatf("host read %0d cycles into the hold saw test mode %h", late, host_rdata));
+      wait_aligned(600_000, "realign with a host read");
+    end
+    expect_good(10_000, 950, "data after realign with host reads");
 
     $display("fifo level while reading: %0d to %0d", level_min, level_max);
     for (int level = 0; level <= 16; level++)
