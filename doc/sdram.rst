@@ -61,14 +61,16 @@ the burst, so only one bank is open at a time. The mode register selects
 full-page bursts, sequential order and the CAS latency. A burst of N words
 is ACTIVE, READ or WRITE, N data cycles, BURST TERMINATE in the cycle after
 the last word, and PRECHARGE once tRAS and tWR are met. A 512-word burst
-occupies the SDRAM for 518 cycles, tRP included.
+occupies the SDRAM for 518 cycles, tRP included. The controller takes a
+request in one cycle and issues its ACTIVE from registers in the next, so a
+burst takes 519 cycles of the controller.
 
 After reset the controller holds CKE high with the command inhibited for
 10,100 cycles, then issues PRECHARGE ALL, two AUTO REFRESH and the mode
 register load, and raises ``ready``. DQM is high until then and low
 afterwards. A refresh is due every 760 cycles (7.6 us). It is issued between
 bursts, ahead of any waiting request, and a refresh that falls due during a
-burst waits for its end, at most 518 cycles. The due count is kept, so the
+burst waits for its end, at most 519 cycles. The due count is kept, so the
 average interval stays 7.6 us and gives 8,421 refreshes in every 64 ms, 229
 more than the part needs.
 
@@ -88,7 +90,7 @@ Port                 Dir    Meaning
 clk, rst             in     clk_sys and its reset
 ready                out    initialization done
 req_valid            in     request present, held until ``req_ready``
-req_ready            out    request taken this cycle (its ACTIVE is issued)
+req_ready            out    request taken this cycle (its ACTIVE follows)
 req_write            in     1 for a write burst
 req_address[23:0]    in     word address: row [23:11], bank [10:9], column
                             [8:0]
@@ -169,7 +171,7 @@ closed when it holds 256 words or at the end entry, and is then written to
 its row in one burst while the other page fills. Header words 2, 3 and 12
 are replaced as they enter the buffer. The record is committed when the
 write burst of its last page has been precharged. The next record waits for
-that commit, at most one page write of 518 cycles.
+that commit, at most one page write of 519 cycles.
 
 The length of every committed record is kept in a table of 2,048 entries,
 so the sender does not depend on the length field of the header. The sender
@@ -232,6 +234,16 @@ sd_* , sd_dq_in             out,   to and from ``sdram_io``
 
 Parameters: ``CAS_LATENCY`` (2) and ``INIT_CYCLES`` (10,100).
 
+The record FIFO, the register file, the register decoder and the Ethernet
+unit can sit far from the queue, so every input of ``queue_unit`` enters a
+register and every output leaves from one. The record stream and the byte
+stream each pass a skid buffer of two entries whose ready is a register.
+``run_number`` and ``link_up`` are registered, and a register request is held
+for one cycle before ``queue_regs`` sees it. A record entry therefore reaches
+``dump_queue`` one cycle later, a datagram byte leaves one cycle later, and a
+link change is seen one cycle later than at the ports of ``dump_queue``. A send
+is complete when the skid buffer takes the last byte of the record.
+
 ``sdram_io`` takes ``clk_sys``, ``clk_sdram`` and the ``sd_*`` signals, and
 drives the 39 SDRAM pins (``sdram_clk``, ``sdram_cke``, ``sdram_cs_n``,
 ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``,
@@ -245,8 +257,9 @@ ACK_SEQUENCE is written, together with the settings ``ack_enable``,
 Registers
 ---------
 
-The address decoder places the unit at 0x0800 to 0x08FC. The unit answers
-one cycle after a request and decodes only address bits 7 to 0. Addresses
+The address decoder places the unit at 0x0800 to 0x08FC. The unit registers
+a request, answers in the cycle after that, two cycles after the request,
+and decodes only address bits 7 to 0. Addresses
 not listed, and writes to read-only registers, are refused.
 
 =======  ===================  ====  ==========================================
@@ -277,7 +290,7 @@ reset returns every register to its reset value and empties the queue.
 Throughput
 ----------
 
-A 16 KiB record takes 16 page writes of 518 cycles, and sending it takes 16
+A 16 KiB record takes 16 page writes of 519 cycles, and sending it takes 16
 times about 530 cycles of reading and 1,040 cycles of bytes, 25,000 cycles
 in all. At 2 ms dumps (200,704 cycles of ``clk_sig``) the SDRAM is busy
 about 8 % of the time for writing and reading. The sender drains four

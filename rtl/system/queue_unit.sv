@@ -71,17 +71,134 @@ module queue_unit
   logic        mem_rd_last;
   logic [15:0] mem_rd_data;
 
+  // The record FIFO, the Ethernet unit, the register decoder and the register file can sit
+  // far from the queue, so every port enters a register and every output leaves from one.
+
+  // settings and link state
+  logic [31:0] run_number_q;
+  logic        link_up_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      run_number_q <= '0;
+      link_up_q    <= 1'b0;
+    end else begin
+      run_number_q <= run_number;
+      link_up_q    <= link_up;
+    end
+
+  // register request, held for one cycle
+  logic        request;
+  logic        request_write;
+  logic [31:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request <= 1'b0;
+    else     request <= regs_valid && !regs_ready && !request;
+
+  always_ff @(posedge clk)
+    if (regs_valid && !regs_ready && !request) begin
+      request_write <= regs_write;
+      request_addr  <= {24'd0, regs_addr[7:0]};
+      request_wdata <= regs_wdata;
+    end
+
+  logic [23:0] unused_address;
+  assign unused_address = regs_addr[31:8];
+
+  // record input, a skid buffer of two entries with a registered ready
+  logic        record_valid;
+  logic        record_ready;
+  record_tag_t record_tag;
+  logic [31:0] record_data;
+  logic        record_spare_valid;
+  record_tag_t record_spare_tag;
+  logic [31:0] record_spare_data;
+  logic        record_take;
+  logic        record_move;
+
+  assign record_take = rec_valid && rec_ready;
+  assign record_move = !record_valid || record_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rec_ready          <= 1'b0;
+      record_valid       <= 1'b0;
+      record_spare_valid <= 1'b0;
+    end else begin
+      if (record_move) record_valid <= record_spare_valid || record_take;
+      if (record_move)      record_spare_valid <= 1'b0;
+      else if (record_take) record_spare_valid <= 1'b1;
+      rec_ready <= record_move || (!record_spare_valid && !record_take);
+    end
+
+  always_ff @(posedge clk) begin
+    if (record_move && record_spare_valid) begin
+      record_tag  <= record_spare_tag;
+      record_data <= record_spare_data;
+    end else if (record_move) begin
+      record_tag  <= rec_tag;
+      record_data <= rec_data;
+    end
+    if (record_take && !record_move) begin
+      record_spare_tag  <= rec_tag;
+      record_spare_data <= rec_data;
+    end
+  end
+
+  // datagram output, the same skid buffer
+  logic       byte_valid;
+  logic       byte_ready;
+  logic [7:0] byte_data;
+  logic       byte_last;
+  logic       byte_spare_valid;
+  logic [7:0] byte_spare_data;
+  logic       byte_spare_last;
+  logic       byte_take;
+  logic       byte_move;
+
+  assign byte_take = byte_valid && byte_ready;
+  assign byte_move = !tx_valid || tx_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      byte_ready       <= 1'b0;
+      tx_valid         <= 1'b0;
+      byte_spare_valid <= 1'b0;
+    end else begin
+      if (byte_move) tx_valid <= byte_spare_valid || byte_take;
+      if (byte_move)      byte_spare_valid <= 1'b0;
+      else if (byte_take) byte_spare_valid <= 1'b1;
+      byte_ready <= byte_move || (!byte_spare_valid && !byte_take);
+    end
+
+  always_ff @(posedge clk) begin
+    if (byte_move && byte_spare_valid) begin
+      tx_data <= byte_spare_data;
+      tx_last <= byte_spare_last;
+    end else if (byte_move) begin
+      tx_data <= byte_data;
+      tx_last <= byte_last;
+    end
+    if (byte_take && !byte_move) begin
+      byte_spare_data <= byte_data;
+      byte_spare_last <= byte_last;
+    end
+  end
+
   queue_regs registers (
     .clk, .rst,
-    .regs_valid, .regs_write, .regs_addr, .regs_wdata, .regs_ready, .regs_rdata, .regs_error,
+    .regs_valid(request), .regs_write(request_write), .regs_addr(request_addr),
+    .regs_wdata(request_wdata), .regs_ready, .regs_rdata, .regs_error,
     .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
     .rejected_total, .rewind_total, .mem_ready, .sender_busy, .record_open);
 
   dump_queue queue (
-    .clk, .rst, .run_number, .link_up,
-    .rec_valid, .rec_ready, .rec_tag, .rec_data,
-    .tx_valid, .tx_ready, .tx_data, .tx_last,
+    .clk, .rst, .run_number(run_number_q), .link_up(link_up_q),
+    .rec_valid(record_valid), .rec_ready(record_ready), .rec_tag(record_tag), .rec_data(record_data),
+    .tx_valid(byte_valid), .tx_ready(byte_ready), .tx_data(byte_data), .tx_last(byte_last),
     .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
     .rejected_total, .rewind_total, .sender_busy, .record_open,

@@ -71,7 +71,7 @@ module sdram_ctrl #(
 
   typedef enum logic [3:0] {
     S_POWER, S_INIT_PRECHARGE, S_INIT_REFRESH, S_MODE, S_IDLE, S_REFRESH,
-    S_ACTIVATE, S_WRITE, S_READ, S_TERMINATE, S_PRECHARGE, S_WAIT
+    S_OPEN, S_ACTIVATE, S_WRITE, S_READ, S_TERMINATE, S_PRECHARGE, S_WAIT
   } state_t;
 
   state_t      state;
@@ -111,6 +111,13 @@ module sdram_ctrl #(
   logic [9:0]  request_left;
   logic [9:0]  req_count_held;
 
+  // a request taken in S_IDLE is held for one cycle and its ACTIVE issued from the register, so
+  // the client's request logic never reaches the command pins or the burst registers
+  logic        take;
+  logic        open_write;
+  logic [23:0] open_address;
+  logic [9:0]  open_count;
+
   // command register
   logic [3:0]  command;
   logic [1:0]  command_bank;
@@ -127,6 +134,7 @@ module sdram_ctrl #(
     read_issue      = 1'b0;
     read_issue_last = 1'b0;
     refresh_taken   = 1'b0;
+    take            = 1'b0;
     case (state)
       S_POWER:          command = (wait_count == '0) ? CMD_PRECHARGE : CMD_INHIBIT;
       S_INIT_PRECHARGE: command = CMD_NOP;
@@ -137,10 +145,13 @@ module sdram_ctrl #(
           command       = CMD_REFRESH;
           refresh_taken = 1'b1;
         end else if (req_valid && since_precharge >= 4'(T_RP) && since_active >= 4'(T_RC)) begin
-          command         = CMD_ACTIVE;
-          command_bank    = req_address[10:9];
-          command_address = req_address[23:11];
+          take = 1'b1;
         end
+      S_OPEN: begin
+        command         = CMD_ACTIVE;
+        command_bank    = open_address[10:9];
+        command_address = open_address[23:11];
+      end
       S_WRITE: begin
         command    = (burst_left == req_count_held) ? CMD_WRITE : CMD_NOP;
         data_drive = 1'b1;
@@ -162,7 +173,14 @@ module sdram_ctrl #(
     end
   end
 
-  assign req_ready = state == S_IDLE && command == CMD_ACTIVE;
+  assign req_ready = take;
+
+  always_ff @(posedge clk)
+    if (take) begin
+      open_write   <= req_write;
+      open_address <= req_address;
+      open_count   <= req_count;
+    end
 
   // sequencer
   always_ff @(posedge clk or posedge rst)
@@ -216,15 +234,18 @@ module sdram_ctrl #(
           if (refresh_taken) begin
             state      <= S_WAIT;
             wait_count <= 14'(T_RFC - 2);
-          end else if (command == CMD_ACTIVE) begin
-            state          <= S_ACTIVATE;
-            wait_count     <= req_write ? 14'(WRITE_DELAY - 2) : 14'(T_RCD - 2);
-            burst_write    <= req_write;
-            burst_bank     <= req_address[10:9];
-            burst_column   <= req_address[8:0];
-            burst_left     <= req_count;
-            req_count_held <= req_count;
+          end else if (take) begin
+            state <= S_OPEN;
           end
+        S_OPEN: begin
+          state          <= S_ACTIVATE;
+          wait_count     <= open_write ? 14'(WRITE_DELAY - 2) : 14'(T_RCD - 2);
+          burst_write    <= open_write;
+          burst_bank     <= open_address[10:9];
+          burst_column   <= open_address[8:0];
+          burst_left     <= open_count;
+          req_count_held <= open_count;
+        end
         S_ACTIVATE:
           if (wait_count == '0) state <= burst_write ? S_WRITE : S_READ;
         S_WRITE, S_READ: begin
@@ -252,8 +273,8 @@ module sdram_ctrl #(
     if (rst) begin
       request_left  <= '0;
       request_delay <= '0;
-    end else if (state == S_IDLE && command == CMD_ACTIVE && req_write) begin
-      request_left  <= req_count;
+    end else if (state == S_OPEN && open_write) begin
+      request_left  <= open_count;
       request_delay <= 3'(WRITE_DELAY - WR_LATENCY - 1);
     end else if (request_delay != '0)
       request_delay <= request_delay - 3'd1;

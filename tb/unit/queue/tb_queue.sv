@@ -457,7 +457,8 @@ module tb_queue
   int ack_retries = 0;
   int retries_before;
 
-  always @(posedge clk)
+  // sampled mid-cycle, because a read at the clock edge races the registers behind it
+  always @(negedge clk)
     if (dut.queue.ack_retry) ack_retries++;
 
   // tests
@@ -732,8 +733,18 @@ module tb_queue
     offer(40);
     link_up = 1'b1;
     do begin cycles(1); end while (host_next != base + 1);
-    wait_last_byte();
+    // The completion is made when the output skid buffer takes the last byte, so the buffer is
+    // filled first and opened for one cycle ahead of the acknowledgement's first stage.
+    tx_hold = 1'b1;
+    forever begin
+      @(posedge clk);
+      #2;
+      if (dut.queue.sender == 3'd5 && dut.queue.fragment == dut.queue.fragment_last
+          && dut.byte_valid && dut.queue.position == dut.queue.position_last) break;
+      tx_ready = 1'b1;
+    end
     tx_ready = 1'b0;
+    do begin @(posedge clk); #2; end while (!(dut.byte_valid && dut.byte_last && !dut.byte_ready));
     retries_before = ack_retries;
     fork
       begin
@@ -741,7 +752,8 @@ module tb_queue
         reg_write(ACK_SEQUENCE, base);
       end
       begin
-        do begin @(posedge clk); #2; end while (!dut.registers.ack_valid);
+        do begin @(posedge clk); #2; end while (!(dut.request && dut.request_write
+                                                  && dut.request_addr[7:0] == 8'h0C));
         tx_ready = 1'b1;
         @(posedge clk);
         #2;
