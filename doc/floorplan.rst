@@ -76,4 +76,5 @@ Register                           Copies  Sinks per copy
 =================================  ======  ===============================
 ``meas_accum.bin_1_replica``       8       eight 10-bit slot compares
 ``dump_stitch.copy_low_replica``   8       one 8-way select of 20 bits
+``meas_accum.allocate_4_replica``  8       eight slot-table updates
 =================================  ======  ===============================

@@ -52,7 +52,7 @@ module meas_accum
   logic [9:0]   count;
   frame_token_t token_1, token_2, token_3, token_4, token_5;
   logic         pass_1, pass_2, pass_3, pass_4;
-  logic [9:0]   bin_1, bin_2, bin_3, bin_4;
+  logic [9:0]   bin_1, bin_2, bin_3;
   logic [CORES*2*BIN_W-1:0] p_1, p_2, p_3, p_4;
 
   always_ff @(posedge clk or posedge rst)
@@ -73,7 +73,7 @@ module meas_accum
     token_1 <= in_first ? in_token : token_1;
     {token_2, token_3, token_4, token_5} <= {token_1, token_2, token_3, token_4};
     {pass_1, pass_2, pass_3, pass_4} <= {in_pass, pass_1, pass_2, pass_3};
-    {bin_1, bin_2, bin_3, bin_4} <= {in_bin, bin_1, bin_2, bin_3};
+    {bin_1, bin_2, bin_3} <= {in_bin, bin_1, bin_2};
     {p_1, p_2, p_3, p_4} <= {in_p, p_1, p_2, p_3};
   end
 
@@ -132,8 +132,15 @@ module meas_accum
   logic [MEAS_BINS-1:0]             seen, run_seen;
 
   assign fill_4     = first_4 ? !fill : fill;
-  assign real_4     = bin_4 == 10'd0 || bin_4 == 10'd512;
-  assign allocate_4 = !pass_4 || bin_4 == 10'd512;
+  // the bin tests are taken a stage early, with one copy of allocate per
+  // group of eight slots
+  logic [7:0] allocate_4_replica;
+
+  always_ff @(posedge clk) begin
+    real_4     <= bin_3 == 10'd0 || bin_3 == 10'd512;
+    allocate_4 <= !pass_3 || bin_3 == 10'd512;
+    for (int g = 0; g < 8; g++) allocate_4_replica[g] <= !pass_3 || bin_3 == 10'd512;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -158,7 +165,7 @@ module meas_accum
     // slots that share a bin all point at the entry of the lowest of them
     if (first_4) seen <= '0;
     for (int s = 0; s < MEAS_BINS; s++)
-      if (allocate_4 && match_4[s]) begin
+      if (allocate_4_replica[s / 8] && match_4[s]) begin
         seen[s]   <= 1'b1;
         source[s] <= slot_4;
       end
