@@ -68,6 +68,8 @@ xcheck:
 
 synth:
 	flow/synth.sh $(BUILD)/top
+	python3 flow/crossings.py $(BUILD)/top/ffts_top.json --out $(BUILD)/top/crossings.txt | tail -1
+	python3 tb/control/enable_fanout.py $(BUILD)/top/ffts_top.json registers.sig_handshake
 
 pack: synth
 	flow/pnr.sh 1 $(BUILD)/top --pack-only

@@ -133,6 +133,9 @@ def main():
                 inputs = [p for p in COMBINATIONAL[kind][0] if p in cell["connections"]]
             elif kind == "TRELLIS_DPR16X4":
                 inputs = ["RAD"]
+            elif kind == "DCCA":
+                # a reset driven onto a primary clock line keeps the domain of its synchronizer
+                inputs = ["CLKI"]
             if kind in CLOCK_PORTS and cell_clocks(cell):
                 clocks = cell_clocks(cell)
                 if kind in ("DP16KD", "PDPW16KD") and len(set(clocks)) > 1:
@@ -140,7 +143,7 @@ def main():
                     clocks = []
                 for clock in clocks[:1]:
                     result[clock] = (0.0, 0, cell_name, 0)
-            elif kind in IGNORED:
+            elif kind in IGNORED and kind != "DCCA":
                 result["async"] = (0.0, 0, cell_name, 0)
             for port_in in inputs:
                 for source_bit in cell["connections"][port_in]:
@@ -148,9 +151,10 @@ def main():
                     if not sources:
                         continue
                     routing, missing_net = net_delay(source_bit, cell_name)
-                    step = routing + (LUT_DELAY if kind != "TRELLIS_DPR16X4" else 1.0)
+                    step = routing + {"TRELLIS_DPR16X4": 1.0, "DCCA": 0.0}.get(kind, LUT_DELAY)
+                    level = 0 if kind == "DCCA" else 1
                     for domain, (delay, levels, source, missing) in sources.items():
-                        candidate = (delay + step, levels + 1, source, missing + missing_net)
+                        candidate = (delay + step, levels + level, source, missing + missing_net)
                         if domain not in result or candidate[0] > result[domain][0]:
                             result[domain] = candidate
         active.discard(bit)
