@@ -53,15 +53,14 @@ module eth_top
 
   localparam int FIFO_DEPTH_LOG2 = 4;
 
-  logic sys_reset;
   logic link_reset;
   logic rx_reset;
   logic tx_reset;
 
   // The system side, with the Ethernet registers, takes only the system reset, so host
   // address, ports, DUMP_ENABLE and counters survive an Ethernet reset. That reset
-  // restarts the MACs and flushes both FIFOs.
-  reset_sync sys_reset_sync (.clk(clk_sys),    .rst_in(rst_sys),    .rst_out(sys_reset));
+  // restarts the MACs and flushes both FIFOs. rst_sys is already released in clk_sys
+  // and runs on a primary clock line, so it is used as it is.
   reset_sync link_reset_sync (.clk(clk_sys),   .rst_in(rst_sys || rst_eth_sys), .rst_out(link_reset));
   reset_sync rx_reset_sync  (.clk(clk_eth_rx), .rst_in(rst_eth_rx), .rst_out(rx_reset));
   reset_sync tx_reset_sync  (.clk(clk_eth_tx), .rst_in(rst_eth_tx), .rst_out(tx_reset));
@@ -119,7 +118,7 @@ module eth_top
     .PHY_ADDRESS(PHY_ADDRESS), .MDIO_HALF_PERIOD(MDIO_HALF_PERIOD), .POLL_CYCLES(POLL_CYCLES),
     .DEFAULT_MAC(DEFAULT_MAC), .DEFAULT_IP(DEFAULT_IP)
   ) sys (
-    .clk(clk_sys), .rst(sys_reset),
+    .clk(clk_sys), .rst(rst_sys),
     .rx_valid(sys_rx_valid), .rx_ready(sys_rx_ready), .rx_word(sys_rx_word),
     .tx_fifo_valid(sys_tx_valid), .tx_fifo_ready(sys_tx_ready), .tx_fifo_level(sys_tx_level),
     .tx_fifo_word(sys_tx_word),
