@@ -65,9 +65,11 @@ Replicated registers
 
 A register whose fanout spans many cells is copied where the routing
 congestion maps of router2 showed it among the most overused nets. The
-copies are named with the suffix ``_replica``, and ``flow/synth.sh`` sets
-``keep`` on their flip-flops before ``synth_ecp5``, because ``opt_merge``
-would otherwise fold identical flip-flops back into one.
+copies are named with the suffix ``_replica``, and ``flow/synth.sh`` splits
+their flip-flop cells into single bits and sets ``keep`` on them before
+``synth_ecp5``, because ``opt_merge`` would otherwise fold identical
+flip-flops back into one. Without the split, a vector of one-bit copies kept
+only its multi-bit cell and still lost its copies.
 ``flow/check_replicas.py`` then fails the synthesis if a declared copy has
 fewer flip-flops in the netlist than bits in the source.
 

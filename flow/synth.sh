@@ -10,11 +10,13 @@ export TMPDIR=/tmp
 sources=$(grep -v '^#' flow/sources.f | tr '\n' ' ')
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 
-# registers named *_replica are copies made to split a fanout, and keep stops opt_merge folding them
+# registers named *_replica are copies made to split a fanout; each bit gets its own cell and
+# keep, so opt_merge does not fold them
 yosys -q -l "$dir/synth.log" -p "
   read_slang -D SYNTHESIS --top ffts_top $cells $sources
   hierarchy -top ffts_top
   proc
+  splitcells w:*_replica %ci1 c:* %i
   setattr -set keep 1 w:*_replica %ci1 c:* %i
   synth_ecp5 -nowidelut -top ffts_top -json $dir/ffts_top.json
   tee -q -o $dir/utilization.txt stat

@@ -40,6 +40,7 @@ expect_fail "unsynchronized crossing" python3 flow/crossings.py "$dir/crossing_f
 grep -q "UNSYNCHRONIZED" "$dir/last.log" || { echo "test_checks: FAIL, crossing not named"; status=1; }
 
 yosys -q -p "read_slang --top replica_fold tests/cases/replica_fold.sv; hierarchy -top replica_fold; proc
+             splitcells w:*_replica %ci1 c:* %i
              setattr -set keep 1 w:*_replica %ci1 c:* %i
              synth_ecp5 -nowidelut -top replica_fold -json $dir/replica_kept.json"
 python3 flow/check_replicas.py "$dir/replica_kept.json" tests/cases/replica_fold.sv > "$dir/replica.log" \
