@@ -167,3 +167,82 @@ device and into both halves, which lengthens the paths between them.
 - `--placer static` did not finish with logic regions (runs C and D); it
   placed with block RAM and multiplier regions only (run H).
 - Flash access is not built, so its logic is not in any run.
+
+## Runs K to P: congestion maps and the first routes
+
+Runs K1 to K3 placed the netlist of run J (90ac775) once more, K1 with
+`--placer static --router router2 --router2-heatmap`, K2 with HeAP and
+router2, K3 with HeAP and `--no-route --write` for `flow/place_paths.py`.
+All were diagnostic (`--timing-allow-fail`). K3 reproduced run J exactly,
+and `flow/place_paths.py` reproduced nextpnr's estimate of every clock to
+0.01 MHz on it.
+
+K1's router2 went from 68,996 overused wires to 429 at iteration 30 and
+then rose again to 2,388 at iteration 56, when it was stopped. Its
+congestion maps named a few nets over and over, most of them wide fanouts
+driven through a LUT or spread across the device:
+
+    core.frames.bin_count_b_TRELLIS_FF_Q_LSR_LUT4_Z_C[1],41
+    core.subband_b.meas.bin_1[7],26
+    core.readout.copy_index[2],24
+    core.registers.coef_push_..._LUT4_C_Z[1],23
+    core.registers.sig_push,21
+    core.registers.sig_handshake.req_sync.q_LUT4_D_Z,19
+    rst_sys,13
+    rst_sig,11
+
+The fixes before the next netlist (91e48e0): the frame token registered in
+frame control and in the subband (ef12721), the bin-list load from a
+register, the readout's 64-way bin-list select split into two registered
+stages with a copy of its select per group, the measurement unit's bin
+compare copied per group of eight slots (22e83aa), and the four widest
+resets (`rst_sys`, `rst_sig`, `rst_sig_port`, `rst_eth_sys`) on primary
+clock lines through DCCA buffers (91e48e0).
+
+Runs P1 and P2 placed that netlist with the static placer on seeds 1 and 2
+and routed it with router2 (`--threads 3`, `--timing-allow-fail`, so the
+critical paths would be written). Both routed, P1 in 78 iterations and P2
+in 103, with 7 to 9 minutes of router2 after 9 to 10 minutes of annealing. These
+are the first routed figures of the whole device:
+
+| Clock | Target (MHz) | P1 placed | P1 routed | P2 placed | P2 routed |
+|---|---|---|---|---|---|
+| clk_sig | 100 | 72.19 | **81.49** | 84.67 | **90.92** |
+| clk_sys | 100 | 75.13 | **74.69** | 71.78 | **77.14** |
+| clk_cap_a | 125 | 102.68 | **117.87** | 96.65 | 134.07 |
+| clk_cap_b | 125 | 138.83 | 137.38 | 131.15 | 130.11 |
+| clk_eth_tx | 125 | 190.44 | 159.64 | 192.94 | 156.81 |
+| rgmii_rxc | 125 | 212.81 | 191.86 | 220.99 | 188.82 |
+
+Neither log has a hold violation line (nextpnr prints its ten worst hold
+paths only when one fails). The worst paths of P2 were already known from
+the placement estimate of the same netlist. In clk_sig, subband A's
+measurement unit runs from the stage-4 bin through the bin tests and the
+64-slot allocate into the slot table (six levels, 9.4 ns of routing):
+
+    Info:   clk-to-q  0.40  0.40 Source core.subband_a.meas.bin_4_TRELLIS_FF_Q_6.Q
+    Info:    routing  2.19  6.80 Net core.subband_a.meas.bin_4_LUT4_B_D_LUT4_D_Z_LUT4_Z_10_C[2] (42,61) -> (20,43)
+    Info:      setup  0.29  11.00 Source core.subband_a.meas.seen_TRELLIS_FF_Q_53.LSR
+    Info: 1.58 ns logic, 9.42 ns routing
+
+In clk_sys, the register file's coefficient push runs into the bin-list
+write enables, which P2 placed from row 48 to row 92:
+
+    Info:   clk-to-q  0.40  0.40 Source core.registers.coef_push_LUT4_Z_B_LUT4_Z_C_TRELLIS_FF_Q.Q
+    Info:    routing  5.40  11.76 Net core.capture_b.datapath.command_link.src_data_..._Q_LUT4_A_Z[1] (63,59) -> (63,85)
+    Info:      setup  0.00  12.96 Source core.registers.meas_bins_TRELLIS_FF_Q_1047.CE
+    Info: 0.94 ns logic, 12.03 ns routing
+
+The measurement path was rebuilt in fc81d8f (bin tests a stage early,
+allocate copied per group of eight) and the register file in 9081790 and
+5be7335 (one-hot select, registered strobes, grouped handshake enables).
+The placement estimate of P1 also showed capture A spread from its I/O
+cells at column 0 to column 81 (`rst_cap` with 471 sinks, the status link),
+because the capture units have no block RAM or multiplier to hold them.
+
+![placement of run P2](full-device-placement-p2.png)
+
+A variant floorplan that also bound the capture units' logic cells to the
+columns next to their banks entered the static placer's strict
+legalisation and had not left it after 10 minutes (P4), as in runs C and D.
+HeAP with the same regions is run P5.
