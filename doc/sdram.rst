@@ -180,6 +180,12 @@ the 16-byte datagram header and the row's bytes, high byte first, and goes
 on with the next row. A record of ``L`` words leaves as ``ceil(L / 256)``
 datagrams of 1,040 bytes, the last one shorter.
 
+The sender registers the checks ``S != W`` and ``S - A`` below the window and
+starts a send only after one idle cycle, so a send starts one cycle after
+the checks pass. S grows only at a completion, when the sender is not idle,
+and A and W only grow, so a check one cycle old can delay a send but never
+lets one past the window.
+
 =====================  =====  ===============================================
 Memory                 EBR    Use
 =====================  =====  ===============================================

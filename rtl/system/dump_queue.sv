@@ -288,8 +288,23 @@ module dump_queue
   assign sender_busy    = sender != T_IDLE;
   assign read_wants     = sender == T_FETCH;
 
-  assign start = sender == T_IDLE && mem_ready && link_held && link_up && !rewind
-              && w[11:0] != s[11:0] && in_flight < window;
+  // The room check is registered and a send starts only after a cycle of idle, so S has not
+  // grown since the check. A and W only grow and a rewind only lowers S, so a stale check can
+  // only hold a send back by a cycle, never let one past the window.
+  logic send_room;
+  logic idle_before;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      send_room   <= 1'b0;
+      idle_before <= 1'b0;
+    end else begin
+      send_room   <= w[11:0] != s[11:0] && in_flight < window;
+      idle_before <= sender == T_IDLE;
+    end
+
+  assign start = sender == T_IDLE && idle_before && send_room && mem_ready && link_held && link_up
+              && !rewind;
 
   assign fragment_words = (fragment == fragment_last) ? {1'b0, last_words} + 9'd1 : 9'd256;
 
