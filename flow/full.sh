@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 dir=${1:-build/top}
 shift
-seeds=${*:-1 2 3}
+seeds=${*:-1 2 3 4}
 
 python3 flow/check_pins.py || exit 1
 flow/synth.sh "$dir" || exit 1

@@ -23,11 +23,13 @@ fi
 rm -f "$dir/report.json" "$dir/ffts_top.config" "$dir/ffts_top.bit"
 
 # nextpnr fails on a missed clock but still writes its report, which the summary reads.
-# The default HeAP placer is used because the static placer did not finish legalising the whole device.
+# The static placer and router2 are used because only this pair routed the whole device
+# (full-device run record, runs P1 and P2). PNR_THREADS sets router2's threads.
 routed=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$base/ffts_top.json" --lpf constraints/ffts.lpf \
   --pre-pack constraints/floorplan.py --seed "$seed" \
+  --placer static --router router2 --threads "${PNR_THREADS:-2}" \
   --report "$dir/report.json" --detailed-timing-report \
   --write "$dir/routed.json" --textcfg "$dir/ffts_top.config" \
   --log "$dir/pnr.log" -q || routed=1

@@ -18,11 +18,20 @@ for name, value in sorted(clocks.items()):
     failed += achieved < target
     print(f"{name}: {achieved:.1f} MHz against {target:.1f} MHz, {verdict}")
 
-# hold is checked by nextpnr after routing and reported only in the log
-hold = re.findall(r"(\d+) hold violations?|hold violation", log, re.IGNORECASE)
+if "Routing complete" not in log:
+    print("routing: not complete")
+    failed += 1
+
+# nextpnr checks hold after routing and prints its worst hold paths only when one fails
+hold = re.search(r"(\d+) Hold/min time violations?", log)
 if hold:
+    print(f"hold: {hold.group(1)} violations reported in the log")
+    failed += 1
+elif "Hold/min time violation" in log:
     print("hold: violations reported in the log")
     failed += 1
+else:
+    print("hold: no violation reported")
 
 util = report.get("utilization", {})
 for cell in ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "EHXPLLL"):
