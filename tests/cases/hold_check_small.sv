@@ -1,0 +1,27 @@
+module hold_check_small (
+    input  logic clk_a,
+    input  logic clk_b,
+    input  logic din,
+    output logic parity_out,
+    output logic sampled_out
+);
+
+    logic [7:0] shift;
+    logic parity, sampled, sampled_again;
+
+    // shift register and a one-LUT path in the first clock
+    always_ff @(posedge clk_a) begin
+        shift <= {shift[6:0], din};
+        parity <= ^shift[7:4];
+    end
+
+    // one bit into the second clock, a crossing the hold check only counts
+    always_ff @(posedge clk_b) begin
+        sampled <= shift[7];
+        sampled_again <= sampled;
+    end
+
+    assign parity_out = parity;
+    assign sampled_out = sampled_again;
+
+endmodule
