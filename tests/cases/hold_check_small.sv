@@ -7,12 +7,13 @@ module hold_check_small (
 );
 
     logic [7:0] shift;
-    logic parity, sampled, sampled_again;
+    logic parity, mixed, sampled, sampled_again;
 
-    // shift register and a one-LUT path in the first clock
+    // shift register, a one-LUT path and a path of one or two LUTs in the first clock
     always_ff @(posedge clk_a) begin
         shift <= {shift[6:0], din};
         parity <= ^shift[7:4];
+        mixed <= shift[0] ^ (&shift[6:1]);
     end
 
     // one bit into the second clock, a crossing the hold check only counts
@@ -21,7 +22,7 @@ module hold_check_small (
         sampled_again <= sampled;
     end
 
-    assign parity_out = parity;
+    assign parity_out = parity ^ mixed;
     assign sampled_out = sampled_again;
 
 endmodule

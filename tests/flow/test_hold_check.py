@@ -89,7 +89,7 @@ def test_worst_path_is_a_shift_register_hop(routed):
     assert result.returncode == 0, result.stderr
     report = result.stdout
     row = table_rows(report, "hold slack per clock, primary lines")["clk_a$TRELLIS_IO_IN"]
-    assert float(row[2]) > 0 and row[3] == "8" and row[4] == "0", row
+    assert float(row[2]) > 0 and row[3] == "9" and row[4] == "0", row
 
     block = report.split("worst paths of clk_a$TRELLIS_IO_IN")[1]
     hop = r"\n +[\d.]+ +[\d.]+  "
@@ -97,6 +97,14 @@ def test_worst_path_is_a_shift_register_hop(routed):
                       + hop + r"M +(\S+)  TRELLIS_FF .*net shift\[(\d)\]\n", block)
     assert first, block[:1500]
     assert float(first[1]) == float(row[2])
+
+    # figures typed in from the speed grade 8 database: flip-flop clock-to-output at the fast corner
+    # and the largest M0 hold figure
+    path = re.search(r"path 1: slack ([\d.]+) ns, arrival ([\d.]+) ns, hold ([\d.]+) ns" + hop
+                     + r"Q .*clock-to-output", block)
+    assert path and path[0].split("\n")[1].split()[:2] == ["0.328", "0.328"], block[:600]
+    assert float(path[3]) == 0.231
+    assert abs(float(path[1]) - (float(path[2]) - float(path[3]))) < 0.0015
     design = hold_check.Design(routed["routed.json"])
     start_q = design.net_name(design.cells[first[2]]["ports"]["Q"])
     end_q = design.net_name(design.cells[first[3]]["ports"]["Q"])
@@ -105,6 +113,11 @@ def test_worst_path_is_a_shift_register_hop(routed):
     # the parity register is reached through its LUT
     lut = re.search(hop + r"F +\S+  TRELLIS_COMB .* cell" + hop + r"DI +parity\S*  TRELLIS_FF", block)
     assert lut, block
+
+    # of the one- and two-LUT paths into mixed, the shorter one is reported
+    mixed = [path for path in block.split("\npath ")[1:] if re.search(r"  DI +mixed\S*  TRELLIS_FF", path)]
+    assert len(mixed) == 1, block
+    assert len(re.findall(r"TRELLIS_COMB .* cell\n", mixed[0])) == 1, mixed[0]
 
 
 def test_skew_beyond_the_slack_fails(routed):
