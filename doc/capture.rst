@@ -443,7 +443,21 @@ capture reset alone                ``cap_up`` low during it, new offsets and a
 signal reset alone                 flagged in the first cycle after it, data
                                    good again without a realignment
 REALIGN request                    aligned drops, realigned, data good
+host read racing the hold          two REALIGN requests, each with a host
+                                   read of TEST_MODE sent zero and one cycle
+                                   after ``spi_hold`` rises, both read 0x00
+                                   and finish before the first training
+                                   write
 =================================  ===========================================
+
+``tb/unit/capture/plant.sh`` plants three faults in copies of the RTL and
+fails unless each stops the testbench with the check it aims at: a command
+pulse sent on every cycle of a stale ready (slot full), a sequencer write
+sent without waiting for its done (sequencer transfer waiting), and a first
+write sent as soon as the hold starts (host transfer between two sequencer
+writes). A fault that only swaps the order of a waiting host and sequencer
+transfer in ``adc_spi`` is not caught, because the nine-cycle hold leaves the
+two never waiting together. It takes about two minutes on two cores.
 
 Results
 ~~~~~~~
