@@ -5,11 +5,11 @@ export TMPDIR := /tmp
 BUILD := build
 UNITS := lib capture fft split corr frame stitch eth queue control
 
-.PHONY: test lint generated doc-check xcheck release-gate model-test unit $(addprefix unit-,$(UNITS)) top-short synth pack checks \
+.PHONY: test lint generated doc-check flow-test xcheck release-gate model-test unit $(addprefix unit-,$(UNITS)) top-short synth pack checks \
         mutants model release release-pnr release-top release-model release-ooc clean
 
 # continuous integration
-test: lint generated doc-check model-test unit top-short xcheck synth pack checks mutants
+test: lint generated doc-check model-test flow-test unit top-short xcheck synth pack checks mutants
 	@echo "make test: all stages passed"
 
 lint:
@@ -31,6 +31,9 @@ doc-check:
 model-test:
 	python3 -m pytest -q tests/model
 	python3 tests/model/planted_faults.py
+
+flow-test:
+	python3 -m pytest -q tests/flow
 
 unit: $(addprefix unit-,$(UNITS))
 
