@@ -35,6 +35,7 @@ then give the device plan, the external interface and the verification.
    floorplan
    budget
    io_timing
+   flow
 
 .. toctree::
    :maxdepth: 2
