@@ -406,7 +406,12 @@ input are not timed by this run. With commit 26163da, ``clk_cap`` reached
 167.3, 153.4, 163.2 and 174.9 MHz on seeds 1 to 4, and ``clk_sig`` 151.4 to
 169.7 MHz. The two misses of ``clk_cap`` are on the write enable of the
 ``cdc_fifo`` memory. The run record of the out-of-context capture timing
-gives the commands and paths.
+gives the commands and paths. With the registered system ports of commit
+d7558fe, seeds 1 and 2 gave 189.3 and 189.2 MHz on ``clk_cap``, 219.2 and
+228.2 MHz on ``clk_sig`` and 267.3 and 257.4 MHz on ``clk_sys``, and
+``adc_align``, ``capture_regs`` and ``adc_spi`` alone reached at least 147.5,
+211.1 and 277.9 MHz against 133 MHz (run record of the registered
+interfaces between the system units).
 
 Verification
 ------------
