@@ -37,16 +37,35 @@ module eth_regs #(
   logic [31:0] rdata;
   logic        write;
   logic        error;
+  logic        pending;
   logic [23:0] unused_addr;
 
-  // the register decode selects this unit for 0x0700 to 0x07FC, so only the low byte is decoded
+  // The request is registered here and answered one cycle later, so the
+  // read multiplexer starts from a local register and not from the decode.
   assign unused_addr = reg_addr[31:8];
-  assign addr        = reg_addr[7:0];
-  assign wdata       = reg_wdata;
-  assign write       = reg_write;
-  assign reg_ready   = reg_valid;
-  assign reg_rdata   = rdata;
-  assign reg_error   = error;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending   <= 1'b0;
+      reg_ready <= 1'b0;
+      reg_rdata <= '0;
+      reg_error <= 1'b0;
+    end else begin
+      pending   <= reg_valid && !pending && !reg_ready;
+      reg_ready <= pending;
+      if (pending) begin
+        reg_rdata <= rdata;
+        reg_error <= error;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (reg_valid && !pending && !reg_ready) begin
+      addr  <= reg_addr[7:0];
+      wdata <= reg_wdata;
+      write <= reg_write;
+    end
+  end
 
   always_comb begin
     rdata = '0;
@@ -77,7 +96,7 @@ module eth_regs #(
       host_mac    <= DEFAULT_HOST_MAC;
       host_ip     <= DEFAULT_HOST_IP;
       host_port   <= DEFAULT_HOST_PORT;
-    end else if (reg_valid && reg_write && !error)
+    end else if (pending && write && !error)
       case (addr)
         8'h04: dump_enable       <= wdata[0];
         8'h08: local_mac[47:32]  <= wdata[15:0];

@@ -96,16 +96,18 @@ module frame_ctrl
   logic       frame_start;
   logic       frame_end;
 
-  assign frame_start = (frame_count == 10'd0);
-  assign frame_end   = (frame_count == 10'd1023);
-
+  // frame start and end come from registers, because they enable most of this unit
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       frame_count <= '0;
       fft_first   <= 1'b1;
+      frame_start <= 1'b1;
+      frame_end   <= 1'b0;
     end else begin
       frame_count <= frame_count + 10'd1;
       fft_first   <= frame_end;
+      frame_start <= frame_end;
+      frame_end   <= (frame_count == 10'd1022);
     end
 
   // pulse per second
@@ -249,8 +251,29 @@ module frame_ctrl
   logic        first_frame;
   logic        last_frame;
 
-  assign first_frame = (frame_index == 20'd0);
-  assign last_frame  = (frame_index == dump_length - 20'd1);
+  // first_frame follows frame_index. last_frame is a registered compare, which
+  // is read only at a frame end, at least 1,022 cycles after frame_index or
+  // dump_length last changed; the check below stops a simulation otherwise.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      first_frame <= 1'b1;
+      last_frame  <= 1'b0;
+    end else begin
+      if (frame_end) first_frame <= last_frame;
+      last_frame <= (frame_index == dump_length - 20'd1);
+    end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    if (!rst) begin
+      if (first_frame != (frame_index == 20'd0))
+        $fatal(1, "frame_ctrl: first_frame out of step with frame_index");
+      if (frame_end && last_frame != (frame_index == dump_length - 20'd1))
+        $fatal(1, "frame_ctrl: last_frame not settled at a frame end");
+    end
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

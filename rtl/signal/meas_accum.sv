@@ -228,13 +228,25 @@ module meas_accum
   assign fetch_slot = step[SLOT_W+2:3];
   assign phase      = step[2:0];
 
+  // The slot tables are read through a registered select of eight in phase 0
+  // and a select of eight in phase 1, so the two reads of a slot go out in
+  // phases 1 and 2.
+  logic [7:0][SLOT_W-1:0] group_source;
+  logic [7:0]             group_seen;
+
   always_ff @(posedge clk) begin
-    capture_read_addr <= {compute_parity, phase[0], run_source[fetch_slot]};
+    if (phase == 3'd0)
+      for (int g = 0; g < 8; g++) begin
+        group_source[g] <= run_source[8*g + 32'(fetch_slot[2:0])];
+        group_seen[g]   <= run_seen[8*g + 32'(fetch_slot[2:0])];
+      end
+    if (phase == 3'd1) fetch_seen <= group_seen[fetch_slot[SLOT_W-1:3]];
+
+    capture_read_addr <= {compute_parity, phase == 3'd2, group_source[fetch_slot[SLOT_W-1:3]]};
     capture_word_7    <= capture_read_6;
-    if (phase == 3'd0) fetch_seen <= run_seen[fetch_slot];
-    if (phase == 3'd3) held_low   <= capture_word_7;
-    if (phase == 3'd4) held_high  <= capture_word_7[2*CW-1:0];
-    if (phase == 3'd4) held_seen  <= fetch_seen;
+    if (phase == 3'd4) held_low   <= capture_word_7;
+    if (phase == 3'd5) held_high  <= capture_word_7[2*CW-1:0];
+    if (phase == 3'd5) held_seen  <= fetch_seen;
   end
 
   // slot values for the products
