@@ -138,9 +138,12 @@ reset ``rst_sig`` is released three cycles later.
 
 The four widest resets (``rst_sys``, ``rst_sig``, ``rst_sig_port`` and
 ``rst_eth_sys``, each reaching 1,500 to 4,200 flip-flops) leave their
-``reset_sync`` through a DCCA onto a primary clock line, so they take 4 of
-the 16 primary lines and none of the general routing. The reset release is
-still timed by nextpnr through the buffer, as a path of the domain's clock.
+``reset_sync`` through a DCCA onto a primary clock line, and so does each
+capture unit's ``rst_cap`` (about 470 flip-flops between the I/O cells and
+the middle of the device). With the eight clocks they take 14 of the 16
+primary lines and none of the general routing. The reset release is still
+timed by nextpnr through the buffer, as a path of the domain's clock. The
+Ethernet system side takes ``rst_sys`` directly.
 
 The capture clock exists only inside ``adc_capture``, which synchronizes its
 own reset from the clk_sys request ``cap_reset``. The alignment sequencer

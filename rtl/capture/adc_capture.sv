@@ -29,6 +29,7 @@ module adc_capture
 );
 
   logic            rst_cap;
+  logic            rst_cap_source;
   logic [8:0][3:0] lane_bits;
   logic [8:0]      delay_loadn;
   logic [8:0]      delay_move;
@@ -46,8 +47,13 @@ module adc_capture
     .lane_bits       (lane_bits)
   );
 
+  // The capture reset reaches about 470 flip-flops between the I/O cells and
+  // the middle of the device, so it runs on a primary clock line.
+  DCCA cap_reset_buffer (.CLKI(rst_cap_source), .CE(1'b1), .CLKO(rst_cap));
+
   capture_core datapath (
     .clk_cap         (clk_cap),
+    .rst_cap_source  (rst_cap_source),
     .rst_cap         (rst_cap),
     .lane_bits       (lane_bits),
     .delay_loadn     (delay_loadn),

@@ -11,7 +11,8 @@ module capture_core
 ) (
   // capture clock and its lanes
   input  logic                clk_cap,
-  output logic                rst_cap,
+  output logic                rst_cap_source,
+  input  logic                rst_cap,
   input  logic [8:0][3:0]     lane_bits,
   output logic [8:0]          delay_loadn,
   output logic [8:0]          delay_move,
@@ -74,7 +75,8 @@ module capture_core
 
   assign cap_reset_any = cap_reset | dco_lost;
 
-  reset_sync cap_reset_sync (.clk(clk_cap), .rst_in(cap_reset_any), .rst_out(rst_cap));
+  // the wrapper returns this reset as rst_cap, on a primary clock line
+  reset_sync cap_reset_sync (.clk(clk_cap), .rst_in(cap_reset_any), .rst_out(rst_cap_source));
 
   always_ff @(posedge clk_cap or posedge rst_cap)
     if (rst_cap) cap_alive <= 1'b0;
@@ -360,7 +362,10 @@ module capture_core
       tap_need[lane] <= tap_mask[lane] && (tap[lane] != tap_target);
 
   assign lock_enable = (state == C_LOCK);
-  assign delay_loadn = {9{!rst_cap}};
+  // one register per lane, so each can sit next to its I/O cell
+  always_ff @(posedge clk_cap or posedge rst_cap)
+    if (rst_cap) delay_loadn <= '0;
+    else         delay_loadn <= '1;
 
   always_ff @(posedge clk_cap or posedge rst_cap)
     if (rst_cap) begin

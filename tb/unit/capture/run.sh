@@ -13,7 +13,7 @@ rtl=("$root"/rtl/lib/cdc_sync.sv "$root"/rtl/lib/cdc_pulse.sv "$root"/rtl/lib/cd
      "$root"/rtl/capture/capture_core.sv "$root"/rtl/capture/adc_capture.sv
      "$root"/rtl/control/adc_align.sv "$root"/rtl/control/adc_spi.sv)
 models=("$root"/tb/ecp5/DELAYF.sv "$root"/tb/ecp5/IDDRX2F.sv
-        "$root"/tb/ecp5/ECLKSYNCB.sv "$root"/tb/ecp5/CLKDIVF.sv)
+        "$root"/tb/ecp5/ECLKSYNCB.sv "$root"/tb/ecp5/CLKDIVF.sv "$root"/tb/ecp5/DCCA.v)
 
 # lint, every warning is an error
 for top in adc_capture adc_align adc_spi; do
