@@ -3,12 +3,14 @@ Top-level verification
 
 The top-level testbench (``tb/top/tb_top.sv``) surrounds ``ffts_top`` with
 models of the board: two converters, the sample-clock reference, the local
-oscillator and an RGMII PHY. It runs in Verilator (``--binary --timing``,
-1 ps resolution) with the ECP5 primitive models of ``tb/ecp5``. Every dump
-record that the image produces in a case is compared word for word with the
-record that the bit-exact model computes from the same samples, registers
-and faults. The testbench is written from the specification and shares no
-code with the units it checks.
+oscillator, an RGMII PHY with its management interface and the SDRAM. It
+runs in Verilator (``--binary --timing``, 1 ps resolution) with the ECP5
+primitive models of ``tb/ecp5``. Every dump record that the image produces
+in a case is compared word for word with the record that the bit-exact
+model computes from the same samples, registers and faults, at two places:
+at the read side of the record FIFO, and as the host receives it in the dump
+datagrams after the dump queue and the SDRAM. The testbench is written from
+the specification and shares no code with the units it checks.
 
 Testbench
 ---------
@@ -72,8 +74,8 @@ PHY model and register access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``phy_model`` sends register protocol requests as UDP datagrams to port 7000
-of the image (chapter on Ethernet) and collects the answers and the dump
-datagrams from port 7001. It builds the Ethernet, IPv4 and UDP headers,
+of the image (chapter on Ethernet) and collects the answers and every frame
+from port 7001, the dump datagrams. It builds the Ethernet, IPv4 and UDP headers,
 pads to 60 bytes and appends the FCS. Receive data changes 2 ns after each
 RXC edge, as with the PHY's internal clock delay. A transmitted frame with
 a bad FCS or without the SFD is counted as bad. Writes to consecutive
@@ -88,6 +90,81 @@ releases it afterwards. The plusarg ``+backdoor`` sends every access this
 way, which only serves to separate a fault of the register path from a fault
 of the Ethernet unit. When a request gets no answer within 2 ms, the
 testbench prints the Ethernet counters through the backdoor.
+
+The PHY model answers clause 22 read frames at PHY address 0 for registers
+0, 1, 9 and 10 as a PHY with auto-negotiation that has resolved 1000BASE-T
+full duplex (0x1140, 0x796D, 0x0200, 0x3800). With no link, register 1 reads
+0x7949 and register 10 reads zero. Register 1 bit 2 latches low: after the
+link fails it reads zero once, at the next read of register 1, and then
+follows the link again. Read data are driven 100 ns after the rising MDC
+edge. A case sets the link at the start and at given cycles. The image polls
+the PHY every 1.1 ms (``POLL_CYCLES`` of 100,000 is kept, because Verilator
+cannot override a parameter below the top level), so a link change is seen
+up to 1.1 ms after the PHY reports it.
+
+SDRAM model
+~~~~~~~~~~~
+
+The SDRAM pins of the image drive the behavioural model of the assumed part
+(``tb/models/sdram_model.sv``), the one that the queue unit testbench uses.
+It decodes every command at its clock pin, which is ``sdram_clk`` from the
+image, keeps the written words in an associative array and returns read
+data at the CAS latency of its mode register, tAC after the clock edge, with
+a poisoned value between tOH and tAC. It reports an error for a violation of
+tIS, tIH, tRCD, tRP, tRAS, tRAS max, tRC, tRFC, tWR, tMRD, the power-up wait,
+the initialization order, a CAS latency other than 2 or 3 or too fast for
+the clock, a command to a closed bank, and refresh more than one interval
+behind. The board adds 4.0 ns to every output of the image (clock, command,
+address, DQM and write data) and 2.0 ns to the read data, the middle of the
+read-capture budget of the SDRAM chapter. The testbench fails a case when
+the image and the SDRAM drive DQ at the same time or the model counted an
+error, and a case that waits for datagrams when no word was written or read.
+
+Dump datagrams
+~~~~~~~~~~~~~~
+
+The setup of every case writes the dump host (MAC 02:00:00:00:00:02, IP
+192.168.1.20, port 40001), which differs from the source of the register
+requests, and then sets DUMP_ENABLE. Every frame from port 7001 is checked
+against the Ethernet chapter and the interface chapter:
+
+* destination MAC, IP and port are those of the dump host, source MAC, IP
+  and port those of the image (port 7001),
+* IPv4 version and header length 0x45, DF set, TTL 64, protocol 17, a
+  correct header checksum, and an identification one above that of the
+  previous datagram, from 0,
+* UDP length and IP total length agree with the payload, the frame is
+  padded to exactly 60 bytes when shorter, and the UDP checksum is not zero
+  and correct over the pseudo header,
+* the payload is 16 to 1,040 bytes and a multiple of 4, its header carries
+  ``0x53464644`` and the run number that RUN_NUMBER read in the setup, the
+  fragment index is below the fragment count of at most 16, and every
+  fragment but the last carries 1,040 bytes.
+
+The records are put together as a host does. Fragments must follow in order
+from 0 within one sequence number, and a new record must carry the next
+sequence number, starting from 0. Fragment 0 of the record in progress
+starts it again, as after a rewind in mid-record, and the partial copy is
+dropped. A record with a sequence number already delivered must repeat the
+first copy word for word. A gap is accepted only right after a frame that
+the PHY model saw cut short (bad FCS), which an Ethernet reset can cause,
+and is then counted as lost.
+
+A complete record must be as long as its header gives and its fragment
+count requires. Words 2 and 3 must read the run number and the sequence
+number. Word 12 must equal the number of records that left the record FIFO
+whole between the previous delivered dump and this one, so that a record
+the queue dropped is counted in the next stored one, and a record of a dump
+number at or below the one before fails. Without drops in the case, any
+such record fails. Lead records and records made after the case are not
+compared further. Each record of the case part is compared word by word
+with the model's record of the same dump number (header word 4), with words
+2, 3 and 12 replaced by the values above.
+
+At the end of the case the testbench reads QUEUE_STATUS (SDRAM ready),
+DROPPED (the drops carried in word 12 plus DROPS_PENDING), ABORTED (the
+abort entries seen at the record FIFO), ACK_REJECTED (zero), REWINDS (the
+number the case gives), TX_DISCARDED and TX_UNDERRUNS (zero).
 
 Coefficient load
 ~~~~~~~~~~~~~~~~
@@ -136,10 +213,11 @@ Signal                         Use
 ``core.fft_first``             frame start on the timeline, checked every cycle
 ``core.sample_a/b``,           converter sample index during the lead, fault
 ``core.sample_fault_a/b``      ranges, and every sample at the FFT inputs
-``core.rec_*`` (record FIFO    records, until the dump queue and SDRAM model
-read side)                     deliver them as datagrams
+``core.rec_*`` (record FIFO    records at the record FIFO, compared alongside
+read side)                     the datagrams
 bank memories of               preload and final comparison
 ``mismatch_corr``
+``sdram_pads.dq_enable``       DQ driven by the image and the SDRAM at once
 =============================  ================================================
 
 Case timeline
@@ -176,7 +254,11 @@ lane applied. A sample in a faulted cycle is not compared. Every record of
 the case part is compared with the model, header included. Words 2, 3 and
 12 are zero at the record FIFO, as in the model. The converter stream has
 32 frames of noise after the last case frame for the readout of the last
-dump, and the case fails if it is used up before every record has arrived.
+dump, and the case fails if it is used up before every record has passed
+the record FIFO. The converters then send the lead stream again, so the
+image keeps running while the queue drains, and the records made after the
+case are not compared. A case that waits for datagrams ends when the record
+of its last dump, or of a later one, has been received.
 
 A group of timed writes (``coefficient_swap``) ends at a given cycle. Its
 requests before the last burst are sent at once, and the last burst and
@@ -215,12 +297,16 @@ and the chain model (``chain.simulate``), and writes it to
 =================  ============================================================
 File               Content
 =================  ============================================================
-plusargs           case name, dump length, lead, table sizes, offsets, first
-                   idle-rule fault, preload switch
+plusargs           case name, dump length, lead, case dumps, table sizes,
+                   offsets, first idle-rule fault, preload switch, dump
+                   host, whether to wait for datagrams, link at the start,
+                   expected rewinds, drops allowed, extra watchdog time
 setup.hex          register writes of the lead, one ``{flag, address, data}``
                    per line, flag 2 for the signal reset that starts the
                    timeline
 actions.hex        timed actions: kind, group, cycle, deadline, address, data
+                   (kind 8 sets the PHY link, kind 9 pulls it for a number
+                   of cycles after a number of datagrams)
 stream_a/b.hex     case samples of each converter, four 10-bit cores per line,
                    core 0 first, 32 spare frames at the end
 lanes_a/b.hex      lane bits of the first 16 case samples, for the lane monitor
@@ -262,11 +348,24 @@ lane monitor             a lane bit of the first 16 case samples that differs
 register answers         a refused setup write, a write accepted that must be
                          refused, a read value, status 2 (malformed), no
                          answer within 2 ms
+datagram headers         any rule of Dump datagrams on a frame from port
+                         7001
+datagram records         a fragment or sequence out of order, a record of the
+                         wrong length, words 2, 3 or 12, a word that differs
+                         from the model, a repeated record that differs,
+                         fewer case records than expected (no drops)
+queue counters           the counter reads of Dump datagrams at the end, and
+                         a queue cut off from the link that sent a datagram
+                         or holds other than every record of the record FIFO
+SDRAM                    any error of the SDRAM model, DQ driven from both
+                         sides, no SDRAM access in a case that waits for
+                         datagrams
 timed actions            a burst or access that ends after its deadline
 fault rules              the three rules under Learned faults
 converter SPI            a frame that is not 24 bits
-watchdog                 the case stream used up before the last record, or
-                         the case not finished within its frames plus 2 ms
+watchdog                 the case stream used up before the last record at
+                         the record FIFO, or the case not finished within its
+                         frames plus 2 ms and the drain time of its records
 =======================  ======================================================
 
 Each error line names the case, and a record error gives record, word,
@@ -305,7 +404,9 @@ all`` at commit ``2e779f8``. A case marked learned ended its first run in
    * - ``normal_dumps``
      - Three dumps of tones and noise with the measured coefficients and
        the profile offsets, every record word and every FFT input sample.
-     - bit-exact chain
+       The case waits until every record has also come through the dump
+       queue, the SDRAM and the datagrams.
+     - bit-exact chain, datagram path
      - passes
    * - ``clipped_offset``
      - Tones of 700 and 640 LSB that clip at -512 and +511, with offsets
@@ -343,6 +444,19 @@ all`` at commit ``2e779f8``. A case marked learned ended its first run in
        register protocol.
      - coefficient load
      - passes
+   * - ``queue_link_pulled``
+     - The PHY reports no link from power-up. Two lead and three case
+       dumps of 1,000 stitched words are made, and the queue must hold all
+       five records (W) and send nothing (S zero, no datagram) until the
+       link returns eight frames after the last case dump. The records then
+       drain in order with sequence numbers 0 to 4, and no rewind is
+       counted.
+     - R1 (hold and drain)
+     - see the run table
+   * - ``queue_fill``
+     - Not runnable, see below.
+     - R1, R8 (full queue)
+     - fails, not runnable
 
 ``lane_fault_mid_frame`` fails on the idle rule. Lane 5 of B is held low
 from cycle 52,741. The sample before it ends in 0, so every stuck sample is
@@ -351,6 +465,41 @@ idle, and the model faults the 33rd (cycle 52,773). The image sets
 learned, all three records match the model. In ``capture_core`` the idle
 flag is registered from the count of the word stage and reaches the FIFO
 with the following word.
+
+``queue_fill`` cannot run yet. The queue holds 2,048 records, a local
+parameter of ``dump_queue`` (``localparam int SLOTS = 2048``), and filling it
+needs about 2,048 dumps, far beyond a simulation. The run script reports the
+case as failed with that reason, and it is listed in
+``tests/known_failures.tsv``. A later build fills the queue once the image
+has this parameter:
+
+==================  ==========================================================
+Item                Change
+==================  ==========================================================
+name, default       ``QUEUE_SLOTS``, 2,048, records the queue holds before it
+                    drops, 1 to 2,048
+``dump_queue.sv``   a module parameter ``QUEUE_SLOTS`` used in place of
+                    ``SLOTS`` only in the space check (``assign space = used
+                    < 12'(SLOTS)``, line 99). The ring stays 2,048 slots, so
+                    the length table, the slot addresses and the 12-bit
+                    pointer differences are unchanged.
+``queue_unit.sv``   parameter ``QUEUE_SLOTS`` beside ``CAS_LATENCY`` and
+                    ``INIT_CYCLES`` (lines 3 to 5), passed to ``dump_queue
+                    queue`` (line 198)
+``ffts_core.sv``    parameter ``QUEUE_SLOTS`` beside ``MIN_DUMP_FRAMES``
+                    (line 8), passed to ``queue_unit queue`` (line 414)
+``ffts_top.sv``     parameter ``QUEUE_SLOTS`` beside ``MIN_DUMP_FRAMES``,
+                    passed to ``ffts_core`` (line 132)
+==================  ==========================================================
+
+With it, ``queue_fill`` is built with four slots and runs as
+``queue_link_pulled`` with more case dumps than slots and ``+drops_allowed``.
+The first four records are held, the rest are dropped while the link is
+down, and the datagram checker takes the drop count of word 12 from the
+records missing between two delivered dumps, so the run does not depend on
+when the image sees the link return. The case then checks DROPPED against
+the drops that the records carry and the sequence numbers, which must stay
+consecutive across the drops.
 
 CI time
 ~~~~~~~
@@ -384,8 +533,10 @@ Not covered yet: a reset of the signal domain and of the whole image in
 mid-case (both restart the model timeline and need a second model run), the
 lost DCO (the injector exists), a doubled and a missing PPS pulse (R12),
 measurement records with 64 adjacent bins (R11), the PHY at 100 Mb/s (R13),
-and every case that needs the dump queue (R1, R6, R8). No SDRAM model is
-attached yet.
+a full queue (R1, R8, ``queue_fill``), a link loss after the link was up
+(a rewind in mid-drain, action kind 9 exists), acknowledgements and a system
+reset in mid-drain (R6). The last three need 1.1 ms or more for each link
+change at the image's poll interval.
 
 Running
 -------

@@ -86,11 +86,10 @@ module adc_model #(
 
   function automatic logic [39:0] sample_word(input longint index);
     if (test_mode == 8'h08) return {4{user_pattern}};
-    if (stream_start >= 0 && index >= stream_start) begin
-      if (index - stream_start >= stream_length)
-        $fatal(1, "adc %s: case stream ran out at sample %0d", NAME, index);
+    // After the case stream the lead stream returns, so the image keeps running while the dump
+    // queue drains. The testbench fails a case whose records are not all read out by then.
+    if (stream_start >= 0 && index >= stream_start && index - stream_start < stream_length)
       return stream[index - stream_start];
-    end
     return {lead_core(index, 0), lead_core(index, 1), lead_core(index, 2), lead_core(index, 3)};
   endfunction
 

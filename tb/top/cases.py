@@ -33,6 +33,16 @@ REG_LANE_IDLE_LIMIT = 0x0160
 REG_COEF_SWAP = 0x0180
 REG_COEF_GENERATION = 0x0184
 REG_ID = 0x0000
+REG_ETH_CONTROL = 0x0704
+REG_HOST_MAC_HI = 0x0714
+REG_HOST_MAC_LO = 0x0718
+REG_HOST_IP = 0x071C
+REG_HOST_PORT = 0x0720
+
+# dump host of the cases, apart from the register protocol's source so that the settings are seen
+HOST_MAC = 0x02_00_00_00_00_02
+HOST_IP = 0xC0A8_0114
+HOST_PORT = 40001
 
 # action kinds of actions.hex, as decoded by tb_top.sv
 WRITE = 1
@@ -42,6 +52,12 @@ LANE_STUCK = 4
 DCO_LOST = 5
 RESET_THEN_ACCESS = 6
 BOUNDARY_COVERED = 7
+LINK = 8
+LINK_PULSE = 9
+
+# PHY link modes
+LINK_DOWN = 0
+LINK_1000_FULL = 1
 
 # the swap of a burst must reach the correction this many cycles before the boundary
 SWAP_MARGIN = 64
@@ -77,6 +93,11 @@ class Case:
     stuck: list = field(default_factory=list)
     notes: list = field(default_factory=list)
     front_door: bool = False
+    # the case waits for its records as datagrams, and the queue counters it expects
+    datagrams: bool = False
+    link_start: int = LINK_1000_FULL
+    rewinds: int = 0
+    drops: bool = False
 
 
 def coefficient_writes(subband, re, im, half=None, core=None, addresses=None):
@@ -89,6 +110,17 @@ def coefficient_writes(subband, re, im, half=None, core=None, addresses=None):
                 for part, value in ((0, re[h, m, a]), (1, im[h, m, a])):
                     out.append((cal.window_address(subband, h, m, a, part), int(value) & 0x1FFFF))
     return out
+
+
+def host_writes():
+    """Dump host address and port, then DUMP_ENABLE, as a host sets them."""
+    return [
+        (REG_HOST_MAC_HI, HOST_MAC >> 32),
+        (REG_HOST_MAC_LO, HOST_MAC & 0xFFFFFFFF),
+        (REG_HOST_IP, HOST_IP),
+        (REG_HOST_PORT, HOST_PORT),
+        (REG_ETH_CONTROL, 0x1),
+    ]
 
 
 def settings_writes(settings, idle_limit):
@@ -153,7 +185,7 @@ def profile_offsets(subband):
 # cases
 
 def base_case(name, args, case_dumps, tones_a, tones_b, coefficients, lead_min=600, offsets=None,
-              noise_rms=20.0, front_door=None):
+              noise_rms=20.0, front_door=None, stitch=(4080, 2040, 2040)):
     dump_frames = args.dump_frames
     front_door = args.front_door if front_door is None else front_door
     # the backdoor lead only waits for alignment and for the swap at the second boundary
@@ -167,7 +199,7 @@ def base_case(name, args, case_dumps, tones_a, tones_b, coefficients, lead_min=6
     if offsets is None:
         offsets = {s: profile_offsets(s) for s in "AB"}
     settings = chain.Settings(dump_frames=dump_frames, offsets_a=offsets["A"], offsets_b=offsets["B"],
-                              stitch_length=4080, stitch_crossover=2040, stitch_b_offset=2040,
+                              stitch_length=stitch[0], stitch_crossover=stitch[1], stitch_b_offset=stitch[2],
                               stitch_order=0, gain_a=0x0001_0000, gain_b=0x0001_2000)
     # the lead loads each set into the shadow half and swaps it in with generation 1
     run = chain.Run(samples=samples,
@@ -175,7 +207,7 @@ def base_case(name, args, case_dumps, tones_a, tones_b, coefficients, lead_min=6
                                   for s in "AB"},
                     settings=settings)
     # settings go first, and a signal reset starts the timeline with them
-    setup = settings_writes(settings, 1024)
+    setup = host_writes() + settings_writes(settings, 1024)
     setup.append(("reset", 0x1))
     if front_door:
         for subband in "AB":
@@ -193,6 +225,7 @@ def case_normal_dumps(args, coefficients, name="normal_dumps", front_door=None):
     tones_b = [Tone(channel_frequency(845.6), 260.0, 1.1)]
     case = base_case(name, args, 3, tones_a, tones_b, coefficients, front_door=front_door)
     case.notes.append("three dumps of tones and noise with the chosen coefficients")
+    case.datagrams = True
     return case
 
 
@@ -292,6 +325,19 @@ def case_domain_resets(args, coefficients):
     return case
 
 
+def case_queue_link_pulled(args, coefficients):
+    # Records of 1,000 spectrum words leave as four datagrams, so the queue drains faster than
+    # 16-frame dumps are made.
+    tones = [Tone(channel_frequency(410.0), 240.0)]
+    case = base_case("queue_link_pulled", args, 3, tones, tones, coefficients, stitch=(1000, 500, 500))
+    case.datagrams = True
+    # no link from power-up until every case dump has been made, so the queue holds all of them
+    case.link_start = LINK_DOWN
+    frames = case.lead_dumps * args.dump_frames + 3 * args.dump_frames
+    case.actions.append(Action(LINK, (frames + 8) * FRAME, 0, LINK_1000_FULL))
+    return case
+
+
 CASES = {
     "normal_dumps": case_normal_dumps,
     "front_door_load": case_front_door_load,
@@ -300,6 +346,7 @@ CASES = {
     "lane_fault_mid_frame": case_lane_fault_mid_frame,
     "coefficient_swap": case_coefficient_swap,
     "domain_resets": case_domain_resets,
+    "queue_link_pulled": case_queue_link_pulled,
 }
 
 
@@ -429,6 +476,17 @@ def action_word(action):
             | (action.data & 0xFFFFFFFF))
 
 
+def drain_us(case, args, result):
+    """Time allowed after the case for the queue to send every record, lead records included."""
+    records = sum(1 for dump in result.dumps if dump.record is not None)
+    record_bytes = 16 * 4 + 4 * case.run.settings.stitch_length
+    # a datagram of 1,040 bytes takes about 1,600 system cycles of reading and sending
+    send_us = 16 * -(-record_bytes // 1024) + 10
+    # a link change is seen at the next poll of the PHY, at most 1.1 ms later
+    pulls = sum(1 for action in case.actions if action.kind in (LINK, LINK_PULSE))
+    return int(1200 + records * send_us + 1200 * pulls)
+
+
 def write_case(case, args, observed):
     out = Path(args.out) / case.name
     out.mkdir(parents=True, exist_ok=True)
@@ -536,7 +594,17 @@ def write_case(case, args, observed):
         f"+idle_fault_a={fault_first['A']}",
         f"+idle_fault_b={fault_first['B']}",
         f"+preload={0 if case.front_door else 1}",
+        f"+case_dumps={case.run.samples['A'].shape[0] // dump_frames - case.lead_dumps}",
+        f"+host_mac={HOST_MAC:012x}",
+        f"+host_ip={HOST_IP:08x}",
+        f"+host_port={HOST_PORT}",
+        f"+datagram_records={checked if case.datagrams else 0}",
+        f"+rewinds={case.rewinds}",
+        f"+link_start={case.link_start}",
+        f"+drain_us={drain_us(case, args, result) if case.datagrams else 0}",
     ]
+    if case.drops:
+        plusargs.append("+drops_allowed")
     for index, subband_offsets in enumerate(offsets):
         for core, value in enumerate(subband_offsets):
             plusargs.append(f"+offset_{'ab'[index]}{core}={value & 0x3FF}")

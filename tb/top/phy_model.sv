@@ -14,19 +14,27 @@ module phy_model #(
   output logic       rx_ctl,
   input  logic       txc,
   input  logic [3:0] txd,
-  input  logic       tx_ctl
+  input  logic       tx_ctl,
+  input  logic       mdc,
+  input  logic       mdio,
+  output logic       mdio_drive,
+  output logic       mdio_value
 );
 
   localparam logic [15:0] REGISTER_PORT = 16'd7000;
   localparam logic [15:0] DUMP_PORT     = 16'd7001;
 
-  // answers by sequence number and dump datagram payloads in arrival order
+  // answers by sequence number, and whole frames from the dump port in arrival order
   logic [127:0] answers [int];
-  byte unsigned datagrams [$][$];
+  byte unsigned dump_frames [$][$];
   int           frames_sent     = 0;
   int           frames_received = 0;
   int           bad_frames      = 0;
   int           other_frames    = 0;
+
+  // fault injection: the dump frame of this index never reaches the host
+  int           lose_dump_frame  = -1;
+  int           dump_frames_seen = 0;
 
   function automatic logic [31:0] crc32(input byte unsigned data [$]);
     logic [31:0] crc = 32'hFFFF_FFFF;
@@ -173,12 +181,83 @@ module phy_model #(
       answers[int'(word_at(body, 42))] = {word_at(body, 42), word_at(body, 46), word_at(body, 50),
                                           word_at(body, 54)};
     end else if (source_port == DUMP_PORT) begin
-      byte unsigned payload [$];
-      for (int i = 42; i < 14 + ip_length; i++) payload.push_back(body[i]);
-      datagrams.push_back(payload);
+      if (dump_frames_seen != lose_dump_frame) dump_frames.push_back(body);
+      dump_frames_seen++;
     end else begin
       other_frames++;
     end
   endtask
+
+  // management registers 0, 1, 9 and 10 of a 1000BASE-T PHY at address 0
+  localparam int LINK_DOWN      = 0;
+  localparam int LINK_1000_FULL = 1;
+  localparam int LINK_100_FULL  = 2;
+
+  int          link_mode = LINK_1000_FULL;
+  bit          link_lost = 1'b0;
+
+  task automatic set_link(input int mode);
+    if (mode == LINK_DOWN && link_mode != LINK_DOWN) link_lost = 1'b1;
+    link_mode = mode;
+  endtask
+
+  // register 1 bit 2 latches low until it is read, then follows the link again
+  function automatic logic [15:0] management_register(input logic [4:0] address);
+    automatic bit up = (link_mode != LINK_DOWN);
+    case (address)
+      5'd0:    return 16'h1140;
+      5'd1:    return up && !link_lost ? 16'h796D : 16'h7949;
+      5'd9:    return 16'h0200;
+      5'd10:   return (link_mode == LINK_1000_FULL) ? 16'h3800 : 16'h0000;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // clause 22 read frames: sampled on the rising MDC edge, read data driven 100 ns after it
+  int          ones = 0;
+  int          bit_count = -1;
+  logic [13:0] command = '0;
+  logic [15:0] read_value = '0;
+  int          management_reads = 0;
+
+  initial begin
+    mdio_drive = 1'b0;
+    mdio_value = 1'b1;
+  end
+
+  always @(posedge mdc) begin
+    if (bit_count < 0) begin
+      if (mdio) ones++;
+      else begin
+        if (ones >= 32) begin
+          bit_count = 1;
+          command   = '0;
+        end
+        ones = 0;
+      end
+    end else begin
+      bit_count++;
+      if (bit_count <= 14) command = {command[12:0], mdio};
+      if (bit_count == 14) begin
+        if (command[13:12] == 2'b01 && command[11:10] == 2'b10 && command[9:5] == 5'd0) begin
+          read_value = management_register(command[4:0]);
+          if (command[4:0] == 5'd1) link_lost = 1'b0;
+          management_reads++;
+        end else
+          bit_count = -1;
+      end else if (bit_count == 15) begin
+        #100000;
+        mdio_drive = 1'b1;
+        mdio_value = 1'b0;
+      end else if (bit_count >= 16 && bit_count <= 31) begin
+        #100000;
+        mdio_value = read_value[31 - bit_count];
+      end else if (bit_count == 32) begin
+        #100000;
+        mdio_drive = 1'b0;
+        bit_count  = -1;
+      end
+    end
+  end
 
 endmodule

@@ -4,9 +4,10 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 export TMPDIR=${TMPDIR:-/tmp}
 
-ci_cases=(checker_selftest normal_dumps lane_fault_mid_frame coefficient_swap clipped_offset)
+ci_cases=(checker_selftest normal_dumps lane_fault_mid_frame coefficient_swap clipped_offset queue_link_pulled)
 all_cases=(checker_selftest normal_dumps clipped_offset realign_across_boundary
-           lane_fault_mid_frame coefficient_swap domain_resets front_door_load)
+           lane_fault_mid_frame coefficient_swap domain_resets front_door_load
+           queue_link_pulled queue_fill)
 
 coverage=()
 generator=()
@@ -44,7 +45,7 @@ fi
 verilator --binary --timing -j "$jobs" -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
   "${coverage[@]}" "${probes[@]}" -f flow/sources.f \
-  tb/ecp5/*.v tb/ecp5/*.sv tb/top/adc_model.sv tb/top/phy_model.sv tb/top/tb_top.sv \
+  tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/top/adc_model.sv tb/top/phy_model.sv tb/top/tb_top.sv \
   --top-module tb_top -Mdir "$build/obj" -o tb_top > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"; echo "RESULT build FAIL"; exit 1; }
 
@@ -63,6 +64,17 @@ generate() {
 run_case() {
   local name=$1 start=$SECONDS dir
   case $name in
+    queue_fill)
+      # Filling 2,048 slots takes about 2,048 dumps, far beyond a simulation. The case needs a
+      # queue depth parameter of the image that a simulation build can set to a few slots.
+      dir=$build/$name
+      mkdir -p "$dir"
+      if grep -q 'QUEUE_SLOTS' rtl/top/ffts_top.sv; then
+        echo "RESULT $name FAIL (not runnable: no case is written against QUEUE_SLOTS)" > "$dir/sim.log"
+      else
+        echo "RESULT $name FAIL (not runnable: ffts_top has no QUEUE_SLOTS parameter to shorten the queue)" \
+          > "$dir/sim.log"
+      fi ;;
     checker_selftest)
       generate normal_dumps --out "$build/selftest" \
         ${plant:+--plant "${plant/checker_selftest:/normal_dumps:}"}
@@ -90,7 +102,7 @@ run_case() {
 # cases are written first in one process, so the coefficients are derived once
 case_names=()
 for name in "${cases[@]}"; do
-  [[ $name == checker_selftest ]] || case_names+=("$name")
+  [[ $name == checker_selftest || $name == queue_fill ]] || case_names+=("$name")
 done
 if [[ ${#case_names[@]} -gt 0 ]]; then
   generate "${case_names[@]}" --out "$build" ${plant:+--plant "$plant"}

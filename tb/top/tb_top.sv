@@ -19,6 +19,7 @@ module tb_top;
   logic [9:0] offsets [2][4];
   bit     loopback;
   longint watchdog_ps;
+  int     drain_us;
 
   localparam int SETUP_MAX  = 1 << 17;
   localparam int ACTION_MAX = 1 << 12;
@@ -104,11 +105,50 @@ module tb_top;
   wire [15:0] sdram_dq;
   wire        flash_cs_n, flash_mosi, flash_wp_n, flash_hold_n;
 
+  wire        phy_mdio_drive, phy_mdio_value;
+
   pullup (mdio);
+  assign mdio = phy_mdio_drive ? phy_mdio_value : 1'bz;
 
   phy_model phy (
     .rxc(rgmii_rxc), .rxd(rgmii_rxd), .rx_ctl(rgmii_rx_ctl),
-    .txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl));
+    .txc(rgmii_txc), .txd(rgmii_txd), .tx_ctl(rgmii_tx_ctl),
+    .mdc, .mdio, .mdio_drive(phy_mdio_drive), .mdio_value(phy_mdio_value));
+
+  // SDRAM on the board, with the pad and trace delays of the read-capture budget (4.0 ns out,
+  // 2.0 ns in), so the read data reach the capture register near the middle of its window
+  localparam int SDRAM_OUT_PS = 4000;
+  localparam int SDRAM_IN_PS  = 2000;
+
+  wire        mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n;
+  wire  [1:0] mem_ba, mem_dqm;
+  wire [12:0] mem_a;
+  wire [15:0] mem_dq;
+  wire [15:0] to_memory;
+  wire [15:0] to_fpga;
+  wire        to_fpga_enable;
+
+  assign #(SDRAM_OUT_PS) {mem_clk, mem_cke, mem_cs_n, mem_ras_n, mem_cas_n, mem_we_n, mem_ba, mem_a, mem_dqm}
+    = {sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm};
+
+  // the FPGA pin is passed on whenever the SDRAM does not drive
+  assign #(SDRAM_OUT_PS) to_memory = sdram_dq;
+  assign #(SDRAM_IN_PS) to_fpga_enable = sdram.drive;
+  assign #(SDRAM_IN_PS) to_fpga = sdram.drive_value;
+  assign mem_dq   = (!sdram.drive && !to_fpga_enable) ? to_memory : 16'bz;
+  assign sdram_dq = to_fpga_enable ? to_fpga : 16'bz;
+
+  sdram_model sdram (
+    .clk(mem_clk), .cke(mem_cke), .cs_n(mem_cs_n), .ras_n(mem_ras_n), .cas_n(mem_cas_n),
+    .we_n(mem_we_n), .ba(mem_ba), .a(mem_a), .dqm(mem_dqm), .dq(mem_dq));
+
+  int dq_conflicts = 0;
+
+  always @(dut.sdram_pads.dq_enable or to_fpga_enable)
+    if (dut.sdram_pads.dq_enable === 1'b1 && to_fpga_enable === 1'b1) begin
+      dq_conflicts++;
+      if (dq_conflicts <= 3) fail($sformatf("both the image and the SDRAM drive DQ at %0t", $time));
+    end
 
   // a simulation build shortens the minimum dump length of the image
 `ifdef TB_MIN_DUMP_FRAMES
@@ -435,6 +475,8 @@ module tb_top;
   int          expect_index = 0;
   int          records_checked = 0;
   int          records_skipped = 0;
+  int          records_trailing = 0;
+  int          records_ended = 0;
   int          records_aborted = 0;
   int          record_word = 0;
   logic [31:0] record_buffer [5];
@@ -480,8 +522,11 @@ module tb_top;
         end
         // records of the lead dumps are skipped once their dump number is seen
         if (record_word == 4) begin
-          skipping = (rec_data < (lead_frames / dump_frames));
-          if (skipping) records_skipped++;
+          record_dump = int'(rec_data);
+          // records after the case part come while the queue drains and are not compared
+          skipping = (rec_data < (lead_frames / dump_frames)) || (rec_data >= lead_frames / dump_frames + case_dumps);
+          if (rec_data < (lead_frames / dump_frames)) records_skipped++;
+          else if (skipping) records_trailing++;
           else for (int w = 0; w <= 4; w++)
             compare_word(w, tag_buffer[w], record_buffer[w]);
         end else if (record_word > 4 && !skipping) begin
@@ -489,11 +534,249 @@ module tb_top;
         end
         record_word++;
         if (rec_tag == TAG_END) begin
+          records_ended++;
+          ended_dumps[record_dump] = 1'b1;
           if (!skipping) records_checked++;
           record_word = 0;
         end
       end
     end
+
+  // Dump datagrams as the host receives them. Every frame from the dump port is checked against
+  // the Ethernet, IPv4 and UDP rules, and the records are put together again from their
+  // fragments by run and sequence number. A partial record is dropped when its record restarts at
+  // fragment 0 after a rewind, and a repeated record must equal its first copy.
+  localparam logic [47:0] IMAGE_MAC = 48'h02_53_46_46_54_01;
+  localparam logic [31:0] IMAGE_IP  = 32'hC0A8_010A;
+  localparam logic [31:0] DATAGRAM_MAGIC = 32'h5346_4644;
+
+  logic [47:0] host_mac;
+  logic [31:0] host_ip;
+  logic [15:0] host_port;
+  logic [31:0] run_number = '0;
+  bit          run_known = 1'b0;
+  int          case_dumps;
+  int          datagram_records;
+  int          expect_rewinds;
+  bit          drops_allowed;
+  int          expected_start [int];
+  bit          ended_dumps [int];
+  int          record_dump = -1;
+  int          previous_dump = -1;
+  int          last_dump = -1;
+  int          drops_seen = 0;
+
+  int          datagrams = 0;
+  int          datagram_errors = 0;
+  int          bad_frames_seen = 0;
+  logic [15:0] next_ip_id = '0;
+  logic [31:0] next_record = '0;
+  int          next_fragment = 0;
+  int          fragment_count = 0;
+  logic [31:0] assembly [$];
+  logic [31:0] delivered [int][$];
+  int          dgram_checked = 0;
+  int          dgram_skipped = 0;
+  int          dgram_trailing = 0;
+  int          dgram_restarts = 0;
+  int          dgram_duplicates = 0;
+  int          dgram_lost = 0;
+
+  function automatic void datagram_fail(input string message);
+    datagram_errors++;
+    fail($sformatf("datagram %0d: %s", datagrams, message));
+  endfunction
+
+  function automatic logic [15:0] ones_sum(input logic [31:0] start, input byte unsigned data [$],
+                                          input int first, input int stop);
+    logic [31:0] sum = start;
+    for (int i = first; i < stop; i += 2)
+      sum += {data[i], (i + 1 < stop) ? data[i + 1] : 8'h00};
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return sum[15:0];
+  endfunction
+
+  function automatic logic [31:0] byte_word(input byte unsigned data [$], input int offset);
+    return {data[offset], data[offset + 1], data[offset + 2], data[offset + 3]};
+  endfunction
+
+  // a frame that the PHY model saw cut short explains one missing datagram
+  function automatic bit cut_frame_seen();
+    if (phy.bad_frames > bad_frames_seen) begin
+      bad_frames_seen = phy.bad_frames;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic take_datagram(input byte unsigned frame [$]);
+    int          ip_length;
+    int          payload;
+    logic [15:0] sum;
+    logic [31:0] words [$];
+    logic [31:0] sequence_number;
+    int          fragment;
+    int          count;
+    bit          cut;
+    datagrams++;
+    cut = cut_frame_seen();
+
+    // Ethernet, IPv4 and UDP headers
+    ip_length = {frame[16], frame[17]};
+    payload   = ip_length - 28;
+    if (frame.size() != ((14 + ip_length < 60) ? 60 : 14 + ip_length))
+      datagram_fail($sformatf("frame of %0d bytes for an IP length of %0d", frame.size(), ip_length));
+    if (payload < 16 || payload > 1040 || payload % 4 != 0) begin
+      datagram_fail($sformatf("payload of %0d bytes", payload));
+      return;
+    end
+    if ({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} != host_mac)
+      datagram_fail("destination MAC is not the host MAC of the case");
+    if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} != IMAGE_MAC)
+      datagram_fail("source MAC is not the image MAC");
+    if ({frame[14], frame[15]} != 16'h4500 || {frame[20], frame[21]} != 16'h4000
+        || frame[22] != 8'd64 || frame[23] != 8'h11)
+      datagram_fail($sformatf("IP header fields %02h%02h %02h%02h ttl %0d protocol %0d", frame[14], frame[15],
+                              frame[20], frame[21], frame[22], frame[23]));
+    if ({frame[18], frame[19]} != next_ip_id && !cut)
+      datagram_fail($sformatf("IP identification %0d, expected %0d", {frame[18], frame[19]}, next_ip_id));
+    next_ip_id = {frame[18], frame[19]} + 16'd1;
+    if (ones_sum(0, frame, 14, 34) != 16'hFFFF) datagram_fail("IP header checksum");
+    if (byte_word(frame, 26) != IMAGE_IP || byte_word(frame, 30) != host_ip)
+      datagram_fail($sformatf("IP addresses %08h to %08h", byte_word(frame, 26), byte_word(frame, 30)));
+    if ({frame[34], frame[35]} != 16'd7001 || {frame[36], frame[37]} != host_port)
+      datagram_fail($sformatf("UDP ports %0d to %0d", {frame[34], frame[35]}, {frame[36], frame[37]}));
+    if ({frame[38], frame[39]} != 16'(ip_length - 20)) datagram_fail("UDP length");
+    // pseudo header, then the UDP header and payload with the checksum field as sent
+    sum = ones_sum(32'(IMAGE_IP[31:16]) + IMAGE_IP[15:0] + host_ip[31:16] + host_ip[15:0] + 17
+                   + 32'(ip_length - 20), frame, 34, 14 + ip_length);
+    if ({frame[40], frame[41]} == 16'h0000 || sum != 16'hFFFF)
+      datagram_fail($sformatf("UDP checksum %02h%02h", frame[40], frame[41]));
+
+    // datagram header
+    for (int i = 42; i < 14 + ip_length; i += 4) words.push_back(byte_word(frame, i));
+    sequence_number = words[2];
+    fragment = words[3][31:16];
+    count    = words[3][15:0];
+    if (words[0] != DATAGRAM_MAGIC) datagram_fail($sformatf("header word 0 reads %08h", words[0]));
+    if (!run_known || words[1] != run_number)
+      datagram_fail($sformatf("run %08h, the image reports %08h", words[1], run_number));
+    if (count < 1 || count > 16 || fragment >= count) begin
+      datagram_fail($sformatf("fragment %0d of %0d", fragment, count));
+      return;
+    end
+    if (fragment < count - 1 && payload != 1040)
+      datagram_fail($sformatf("fragment %0d of %0d carries %0d bytes", fragment, count, payload));
+
+    // a record already delivered must come again unchanged
+    if (int'(sequence_number - next_record) < 0) begin
+      automatic logic [31:0] first_copy [$] = delivered[int'(sequence_number)];
+      dgram_duplicates++;
+      for (int i = 4; i < words.size(); i++)
+        if (256 * fragment + i - 4 >= first_copy.size() || first_copy[256 * fragment + i - 4] != words[i]) begin
+          datagram_fail($sformatf("record %0d sent again with word %0d changed", sequence_number,
+                                  256 * fragment + i - 4));
+          break;
+        end
+      return;
+    end
+
+    if (sequence_number != next_record) begin
+      if (cut && fragment == 0) begin
+        $display("INFO %s: record %0d lost with a cut frame", case_name, next_record);
+        dgram_lost++;
+      end else
+        datagram_fail($sformatf("sequence %0d, expected %0d", sequence_number, next_record));
+      next_record = sequence_number;
+      next_fragment = 0;
+      assembly.delete();
+    end
+
+    if (fragment == 0) begin
+      if (next_fragment != 0) begin
+        dgram_restarts++;
+        $display("INFO %s: record %0d restarts at fragment 0 after %0d of %0d fragments", case_name,
+                 sequence_number, next_fragment, fragment_count);
+      end
+      assembly.delete();
+      next_fragment  = 0;
+      fragment_count = count;
+    end else if (fragment != next_fragment || count != fragment_count) begin
+      if (cut) dgram_lost++;
+      else datagram_fail($sformatf("fragment %0d of %0d of record %0d, expected fragment %0d of %0d", fragment,
+                                   count, sequence_number, next_fragment, fragment_count));
+      next_fragment = 0;
+      assembly.delete();
+      return;
+    end
+    for (int i = 4; i < words.size(); i++) assembly.push_back(words[i]);
+    next_fragment++;
+    if (next_fragment == fragment_count) begin
+      take_record(sequence_number);
+      next_record   = sequence_number + 1;
+      next_fragment = 0;
+    end
+  endtask
+
+  // A whole record from the datagrams, compared with the model's record of the same dump, except
+  // for the words that the queue writes. Word 12 must count the records that passed the record
+  // FIFO whole between this dump and the one delivered before it, which the queue dropped.
+  task automatic take_record(input logic [31:0] sequence_number);
+    automatic int length = 16 + int'(assembly[1][15:0]);
+    automatic int dump = int'(assembly[4]);
+    automatic int dropped = 0;
+    automatic int index;
+    delivered[int'(sequence_number)] = assembly;
+    if (assembly.size() != length || (fragment_count - 1) * 256 >= length || fragment_count * 256 < length) begin
+      datagram_fail($sformatf("record %0d of %0d words in %0d fragments, its header gives %0d words",
+                              sequence_number, assembly.size(), fragment_count, length));
+      return;
+    end
+    if (assembly[2] != run_number || assembly[3] != sequence_number)
+      datagram_fail($sformatf("record %0d: words 2 and 3 read %08h %08h", sequence_number, assembly[2],
+                              assembly[3]));
+    for (int k = previous_dump + 1; k < dump; k++) if (ended_dumps.exists(k)) dropped++;
+    if (dump <= previous_dump)
+      datagram_fail($sformatf("record %0d carries dump %0d after dump %0d", sequence_number, dump, previous_dump));
+    if (assembly[12] != 32'(dropped))
+      datagram_fail($sformatf("record %0d (dump %0d): word 12 reads %0d, %0d records were not stored before it",
+                              sequence_number, dump, assembly[12], dropped));
+    if (!drops_allowed && dropped != 0)
+      datagram_fail($sformatf("%0d records before dump %0d were not delivered", dropped, dump));
+    drops_seen   += dropped;
+    previous_dump = dump;
+    last_dump     = dump;
+
+    if (dump < lead_frames / dump_frames) begin
+      dgram_skipped++;
+      return;
+    end
+    if (dump >= lead_frames / dump_frames + case_dumps) begin
+      dgram_trailing++;
+      return;
+    end
+    if (!expected_start.exists(dump)) begin
+      datagram_fail($sformatf("record %0d carries dump %0d, which the model does not expect", sequence_number, dump));
+      return;
+    end
+    index = expected_start[dump];
+    for (int i = 0; i < length; i++) begin
+      automatic logic [34:0] want;
+      automatic logic [31:0] got = assembly[i];
+      automatic logic [1:0]  tag = (i == 0) ? TAG_START : ((i == length - 1) ? TAG_END : TAG_DATA);
+      want = (index + i < expect_words) ? expected[index + i] : 35'h7_FFFF_FFFF;
+      if (i == 2) want[31:0] = run_number;
+      if (i == 3) want[31:0] = sequence_number;
+      if (i == 12) want[31:0] = 32'(dropped);
+      if (want[33:32] != tag || want[31:0] != got)
+        fail($sformatf("datagram record %0d (dump %0d) word %0d: expected %08h tag %0d, got %08h tag %0d",
+                       sequence_number, dump, i, want[31:0], want[33:32], got, tag), 1'b1);
+    end
+    dgram_checked++;
+  endtask
+
+  always @(posedge clk_sys)
+    while (phy.dump_frames.size() != 0) take_datagram(phy.dump_frames.pop_front());
 
   // actions at given cycles of the timeline
   localparam int WRITE_ACTION = 1;
@@ -639,6 +922,31 @@ module tb_top;
         end
       end
       7: ;
+      8: begin
+        // a queue that was cut off holds every record that passed the record FIFO and sent none
+        if (data != 0 && phy.link_mode == 0) begin
+          logic [31:0] write_pointer;
+          logic [31:0] send_pointer;
+          read_reg(32'h0810, write_pointer);
+          read_reg(32'h0814, send_pointer);
+          if (datagrams != 0 || send_pointer != 0)
+            fail($sformatf("%0d datagrams and S %0d while the PHY reported no link", datagrams, send_pointer));
+          if (write_pointer != 32'(records_ended))
+            fail($sformatf("W reads %0d with the link down, %0d records passed the record FIFO", write_pointer,
+                           records_ended));
+          $display("INFO %s: queue holds %0d records with the link down", case_name, write_pointer);
+        end
+        phy.set_link(int'(data));
+        $display("INFO %s: PHY link mode %0d at cycle %0d", case_name, data, sig_cycle);
+      end
+      9: begin
+        while (datagrams < int'(address)) @(posedge clk_sys);
+        phy.set_link(0);
+        $display("INFO %s: link pulled after %0d datagrams at cycle %0d", case_name, datagrams, sig_cycle);
+        wait_cycle(sig_cycle + longint'(data));
+        phy.set_link(1);
+        $display("INFO %s: link back at cycle %0d", case_name, sig_cycle);
+      end
       default: fail($sformatf("unknown action %0d", kind));
     endcase
     if (deadline != 0 && sig_cycle > deadline)
@@ -854,6 +1162,34 @@ module tb_top;
     if (status[1:0] != 2'b11) fail($sformatf("STATUS %08h at the end: a subband is not aligned", status));
   endtask
 
+  // queue and Ethernet counters at the end of a case
+  task automatic check_queue();
+    logic [31:0] value;
+    logic [31:0] pending;
+    read_reg(32'h081C, value);
+    if (!value[0]) fail("QUEUE_STATUS: SDRAM not ready");
+    read_reg(32'h0820, pending);
+    read_reg(32'h0824, value);
+    if (value != 32'(drops_seen) + pending)
+      fail($sformatf("DROPPED reads %0d, records carry %0d drops and %0d are pending", value, drops_seen, pending));
+    if (!drops_allowed && value != 0) fail($sformatf("DROPPED reads %0d", value));
+    read_reg(32'h0828, value);
+    if (value != 32'(records_aborted))
+      fail($sformatf("ABORTED reads %0d, %0d aborts passed the record FIFO", value, records_aborted));
+    read_reg(32'h082C, value);
+    if (value != 0) fail($sformatf("ACK_REJECTED reads %0d", value));
+    read_reg(32'h0830, value);
+    if (expect_rewinds >= 0 && value != 32'(expect_rewinds))
+      fail($sformatf("REWINDS reads %0d, expected %0d", value, expect_rewinds));
+    read_reg(32'h0758, value);
+    if (value != 0) fail($sformatf("TX_DISCARDED reads %0d", value));
+    read_reg(32'h075C, value);
+    if (value != 0) fail($sformatf("TX_UNDERRUNS reads %0d", value));
+    read_reg(32'h0810, value);
+    $display("INFO %s: queue W %0d, %0d datagrams, %0d lost, %0d restarts, %0d repeated, %0d PHY register reads",
+             case_name, value, datagrams, dgram_lost, dgram_restarts, dgram_duplicates, phy.management_reads);
+  endtask
+
   // sequence of a case
   task automatic load_case();
     string path;
@@ -880,6 +1216,21 @@ module tb_top;
     if (!$value$plusargs("preload=%d", value)) $fatal(1, "no +preload");
     preload = (value != 0);
     backdoor_only = $test$plusargs("backdoor");
+    if (!$value$plusargs("case_dumps=%d", case_dumps)) $fatal(1, "no +case_dumps");
+    if (!$value$plusargs("host_mac=%h", host_mac)) $fatal(1, "no +host_mac");
+    if (!$value$plusargs("host_ip=%h", host_ip)) $fatal(1, "no +host_ip");
+    if (!$value$plusargs("host_port=%d", value)) $fatal(1, "no +host_port");
+    host_port = value[15:0];
+    if (!$value$plusargs("datagram_records=%d", datagram_records)) $fatal(1, "no +datagram_records");
+    if (!$value$plusargs("rewinds=%d", expect_rewinds)) $fatal(1, "no +rewinds");
+    // the link state at power-up is not a link failure, so it does not latch
+    if (!$value$plusargs("link_start=%d", value)) $fatal(1, "no +link_start");
+    phy.link_mode = value;
+    drops_allowed = $test$plusargs("drops_allowed");
+    if ($value$plusargs("lose_datagram=%d", value)) phy.lose_dump_frame = value;
+    if (!$value$plusargs("drain_us=%d", drain_us)) $fatal(1, "no +drain_us");
+    // the checker self-test feeds the record FIFO checker only
+    if (loopback) datagram_records = 0;
 
     if (setup_count > SETUP_MAX || action_count > ACTION_MAX || expect_words > EXPECT_MAX
         || assumed_count > ASSUMED_MAX)
@@ -888,6 +1239,8 @@ module tb_top;
     if (action_count > 0)  $readmemh({case_dir, "/actions.hex"}, action_list, 0, action_count - 1);
     if (expect_words > 0)  $readmemh({case_dir, "/expect.hex"}, expected, 0, expect_words - 1);
     if (assumed_count > 0) $readmemh({case_dir, "/assumed.hex"}, assumed, 0, assumed_count - 1);
+    for (int i = 0; i + 4 < expect_words; i++)
+      if (expected[i][33:32] == TAG_START) expected_start[int'(expected[i + 4][31:0])] = i;
     if (loopback && expect_words > 0)
       $readmemh({case_dir, "/loopback.hex"}, loop_words, 0, expect_words - 1);
     adc_a.load_stream({case_dir, "/stream_a.hex"}, case_samples);
@@ -897,7 +1250,7 @@ module tb_top;
 
     // the case must end before the converters run out of case stream, and in any case within
     // its frames plus 2 ms from the start
-    watchdog_ps = (lead_frames + case_samples / 1024) * 1024 * 10000 + 2_000_000_000;
+    watchdog_ps = (lead_frames + case_samples / 1024) * 1024 * 10000 + 2_000_000_000 + longint'(drain_us) * 1_000_000;
   endtask
 
   task automatic setup_image();
@@ -908,6 +1261,8 @@ module tb_top;
 
     read_reg(32'h0000, value);
     if (value != 32'h5346_4654) fail($sformatf("ID reads %08h", value));
+    read_reg(32'h0010, run_number);
+    run_known = 1'b1;
 
     retries = 0;
     for (int i = 0; i < setup_count; ) begin
@@ -1033,7 +1388,8 @@ module tb_top;
   end
 
   always @(posedge clk_sig)
-    if (timeline_open && case_loaded && sig_cycle == lead_frames * 1024 + case_samples - 2048) begin
+    if (timeline_open && case_loaded && sig_cycle == lead_frames * 1024 + case_samples - 2048
+        && records_checked < expect_records) begin
       fail($sformatf("case stream used up with %0d of %0d records compared", records_checked, expect_records));
       finish_case();
     end
@@ -1043,8 +1399,13 @@ module tb_top;
     run_actions();
     while (!lanes_done[0] || !lanes_done[1]) @(posedge clk_sys);
     while (records_checked < expect_records) @(posedge clk_sys);
+    // the queue sends in order, so the case ends when the record of its last dump, or a later
+    // one, has come as datagrams
+    if (datagram_records != 0)
+      while (last_dump < lead_frames / dump_frames + case_dumps - 1) @(posedge clk_sys);
     repeat (100) @(posedge clk_sys);
     check_fault_rules();
+    check_queue();
     access_banks(1'b0);
     if (bank_words_checked == 0) fail("no coefficient word checked in the banks");
   endtask
@@ -1074,8 +1435,17 @@ module tb_top;
     if (sig_resets != 0) fail($sformatf("signal domain reset %0d times during the case", sig_resets));
     if (expect_index != expect_words && errors == 0)
       fail($sformatf("%0d of %0d expected words compared", expect_index, expect_words));
-    $display("INFO %s: %0d records compared, %0d lead records skipped, %0d aborted", case_name,
-             records_checked, records_skipped, records_aborted);
+    if (sdram.errors != 0) fail($sformatf("%0d SDRAM timing or protocol errors", sdram.errors));
+    if (datagram_records > 0 && (sdram.writes == 0 || sdram.reads == 0))
+      fail("the SDRAM was never written or read");
+    if (!drops_allowed && dgram_checked < datagram_records)
+      fail($sformatf("%0d of %0d records received as datagrams", dgram_checked, datagram_records));
+    $display("INFO %s: %0d records compared, %0d lead records skipped, %0d after the case, %0d aborted", case_name,
+             records_checked, records_skipped, records_trailing, records_aborted);
+    $display("INFO %s: %0d datagram records compared, %0d lead records, %0d after the case, %0d datagrams, %0d with errors",
+             case_name, dgram_checked, dgram_skipped, dgram_trailing, datagrams, datagram_errors);
+    $display("INFO %s: SDRAM %0d read bursts, %0d words written, %0d refreshes", case_name, sdram.reads,
+             sdram.writes, sdram.refreshes_total);
     $display("INFO %s: %0d register accesses, %0d of them by the backdoor, %0d frames sent, %0d received, %0d bad",
              case_name, bus_accesses, backdoor_accesses, phy.frames_sent, phy.frames_received, phy.bad_frames);
     $display("INFO %s: %0d coefficient words compared with the model, %0d differ", case_name,
