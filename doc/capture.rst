@@ -364,7 +364,7 @@ therefore never falls between two writes of one hold.
 Path                                   Added cycles of ``clk_sys``
 =====================================  =================================
 command pulse to the capture slot      2
-status and events to the sequencer     1 (``level_fault`` 2)
+status and events to the sequencer     1 (a reply and ``level_fault`` 2)
 sequencer write to the SPI master      2
 SPI_x_CONTROL write to the transfer    3
 SPI master status to SPI_x_DATA        2
@@ -455,12 +455,14 @@ host read racing the hold          two REALIGN requests, each with a host
                                    write
 =================================  ===========================================
 
-``tb/unit/capture/plant.sh`` plants three faults in copies of the RTL and
+``tb/unit/capture/plant.sh`` plants four faults in copies of the RTL and
 fails unless each stops the testbench with the check it aims at: a command
 pulse sent on every cycle of a stale ready (slot full), a sequencer write
-sent without waiting for its done (sequencer transfer waiting), and a first
+sent without waiting for its done (sequencer transfer waiting), a first
 write sent as soon as the hold starts (host transfer between two sequencer
-writes). A fault that only swaps the order of a waiting host and sequencer
+writes), and a status register that holds its value for one cycle only
+(status changed between the registered reply match and the step that reads
+it). A fault that only swaps the order of a waiting host and sequencer
 transfer in ``adc_spi`` is not caught, because the nine-cycle hold leaves the
 two never waiting together. It takes about two minutes on two cores.
 

@@ -213,8 +213,27 @@ module adc_align
   logic       send_command;
   logic [2:0] command_guard;
 
+  // The reply match is registered once more, because its compare fans out to every step of
+  // the sequencer. Statuses arrive at least four cycles apart and status_q holds until the next
+  // one, so the step still reads the status that it matched.
+  logic reply_match;
+
   assign send_command = command_state && !sent && cmd_ready_q && command_guard == '0;
-  assign reply        = sent && status_valid_q && !status_q.fault && status_q.op == cmd.op;
+  assign reply        = sent && reply_match;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reply_match <= 1'b0;
+    else     reply_match <= status_valid_q && !status_q.fault && status_q.op == cmd.op;
+
+`ifndef SYNTHESIS
+  status_t status_matched;
+
+  always_ff @(posedge clk) begin
+    status_matched <= status_q;
+    if (reply_match && status_q != status_matched)
+      $fatal(1, "adc_align: status changed between its match and its step");
+  end
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -46,6 +46,10 @@ plant rtl/control/adc_align.sv \
   "assign send_write = spi_state && !sent && spi_ready_q && spi_hold && write_guard == '0;" \
   "assign send_write = spi_state && !sent && spi_ready_q;" \
   "host transfer between two sequencer writes"
+plant rtl/control/adc_align.sv \
+  "    status_q <= status;" \
+  "    status_q <= status_valid ? status : '0;" \
+  "status changed between its match and its step"
 
 [ -n "${ONLY:-}" ] || echo "$count faults planted"
 exit $missed
