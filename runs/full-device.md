@@ -246,3 +246,46 @@ A variant floorplan that also bound the capture units' logic cells to the
 columns next to their banks entered the static placer's strict
 legalisation and had not left it after 10 minutes (P4), as in runs C and D.
 HeAP with the same regions is run P5.
+
+## Runs Q1 to Q3: 7413528
+
+The netlist of 7413528 added the register file of 9081790 and 5be7335, the
+measurement unit of fc81d8f, the clocks of 35ef883 and the Ethernet reset of
+7413528 to run P's. Its synthesis failed `flow/check_replicas.py`
+(`allocate_4_replica` had lost its copies, fixed in ba91476), so these runs
+carry that one fault. Static placer, router2, seeds 1 to 3, `--threads 2`,
+`--timing-allow-fail`. All three routed.
+
+| Clock | Target (MHz) | Q1 | Q2 | Q3 |
+|---|---|---|---|---|
+| clk_sig | 100 | 84.9 | 95.8 | 93.0 |
+| clk_sys | 100 | 86.5 | 94.1 | 90.0 |
+| clk_cap_a | 125 | 131.5 | 146.4 | 122.2 |
+| clk_cap_b | 125 | 110.4 | 132.4 | 149.7 |
+| clk_eth_tx | 125 | 148.0 | 152.9 | 168.6 |
+| rgmii_rxc | 125 | 188.8 | 182.7 | 206.6 |
+
+No run reported a hold violation. `flow/hold_check.py` on run P2 gave a
+worst hold slack of 0.264 ns (clk_sig) with the skew of the primary lines
+taken as zero.
+
+The worst paths and their fixes:
+
+- clk_sys, all three: the register decode's `target_addr` through the
+  Ethernet register read multiplexer, eight levels. The Ethernet registers
+  now take the request into registers and answer a cycle later (d198aa4).
+- clk_sig, Q1 and Q2: frame control's frame end, first-frame and last-frame
+  compares (a 20-bit carry compare) into the enables of the dump schedule.
+  These are registers now, last_frame a compare read only at a frame end
+  with a simulation check (d198aa4).
+- clk_sig, Q3: the measurement unit's 64-way slot-table select into the
+  capture read address. It is read through two registered selects of eight
+  (d198aa4).
+- clk_cap_a and clk_cap_b: the capture reset from a synchronizer near the
+  middle through an inverter to the DELAYF LOADN pins at the edge, 6.7 to
+  7.5 ns of one net:
+
+      Info:    routing  6.70  ... Net core.capture_b.rst_cap (74,78) -> (124,57)
+
+  The capture reset runs on a primary line through a DCCA now and LOADN
+  comes from a register per lane (57fa960).
