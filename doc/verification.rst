@@ -305,8 +305,10 @@ setup.hex          register writes of the lead, one ``{flag, address, data}``
                    per line, flag 2 for the signal reset that starts the
                    timeline
 actions.hex        timed actions: kind, group, cycle, deadline, address, data
-                   (kind 8 sets the PHY link, kind 9 pulls it for a number
-                   of cycles after a number of datagrams)
+                   (kind 8 sets the PHY link and, with address 1, first
+                   checks the queue held with the link down, kind 9 pulls
+                   the link for a number of cycles after a number of
+                   datagrams)
 stream_a/b.hex     case samples of each converter, four 10-bit cores per line,
                    core 0 first, 32 spare frames at the end
 lanes_a/b.hex      lane bits of the first 16 case samples, for the lane monitor
@@ -446,11 +448,12 @@ all`` at commit ``2e779f8``. A case marked learned ended its first run in
      - passes
    * - ``queue_link_pulled``
      - The PHY reports no link from power-up. Two lead and three case
-       dumps of 1,000 stitched words are made, and the queue must hold all
-       five records (W) and send nothing (S zero, no datagram) until the
-       link returns eight frames after the last case dump. The records then
-       drain in order with sequence numbers 0 to 4, and no rewind is
-       counted.
+       dumps of 1,000 stitched words are made. Once the image has polled
+       the PHY with the link down, at least eight frames after the last
+       case dump, ETH_STATUS must show the link down, S and the datagram
+       count must be zero and W must equal the records that left the record
+       FIFO. The link then returns and the records drain in order from
+       sequence number 0, with no rewind.
      - R1 (hold and drain)
      - see the run table
    * - ``queue_fill``

@@ -331,10 +331,23 @@ def case_queue_link_pulled(args, coefficients):
     tones = [Tone(channel_frequency(410.0), 240.0)]
     case = base_case("queue_link_pulled", args, 3, tones, tones, coefficients, stitch=(1000, 500, 500))
     case.datagrams = True
-    # no link from power-up until every case dump has been made, so the queue holds all of them
+    # No link from power-up until every case dump has been made and the image has polled the PHY
+    # with the link down, so the queue holds all of them. The testbench checks the held queue.
     case.link_start = LINK_DOWN
     frames = case.lead_dumps * args.dump_frames + 3 * args.dump_frames
-    case.actions.append(Action(LINK, (frames + 8) * FRAME, 0, LINK_1000_FULL))
+    case.actions.append(Action(LINK, (frames + 8) * FRAME, 1, LINK_1000_FULL))
+    return case
+
+
+def case_queue_rewind_mid_drain(args, coefficients):
+    # Whole records take longer to send than a 16-frame dump lasts, so a backlog builds up and the
+    # sender is busy when the image sees the short link loss at its next poll.
+    tones = [Tone(channel_frequency(1234.0), 230.0)]
+    case = base_case("queue_rewind_mid_drain", args, 5, tones, tones, coefficients)
+    case.datagrams = True
+    lead = case.lead_dumps * args.dump_frames * FRAME
+    case.actions.append(Action(LINK_PULSE, lead, 40, 2000))
+    case.rewinds = 1
     return case
 
 
@@ -347,6 +360,7 @@ CASES = {
     "coefficient_swap": case_coefficient_swap,
     "domain_resets": case_domain_resets,
     "queue_link_pulled": case_queue_link_pulled,
+    "queue_rewind_mid_drain": case_queue_rewind_mid_drain,
 }
 
 

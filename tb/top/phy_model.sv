@@ -194,10 +194,15 @@ module phy_model #(
   localparam int LINK_100_FULL  = 2;
 
   int          link_mode = LINK_1000_FULL;
+  int          management_reads = 0;
   bit          link_lost = 1'b0;
+  int          reads_at_loss = 0;
 
   task automatic set_link(input int mode);
-    if (mode == LINK_DOWN && link_mode != LINK_DOWN) link_lost = 1'b1;
+    if (mode == LINK_DOWN && link_mode != LINK_DOWN) begin
+      link_lost     = 1'b1;
+      reads_at_loss = management_reads;
+    end
     link_mode = mode;
   endtask
 
@@ -218,7 +223,6 @@ module phy_model #(
   int          bit_count = -1;
   logic [13:0] command = '0;
   logic [15:0] read_value = '0;
-  int          management_reads = 0;
 
   initial begin
     mdio_drive = 1'b0;

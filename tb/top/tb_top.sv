@@ -477,6 +477,7 @@ module tb_top;
   int          records_skipped = 0;
   int          records_trailing = 0;
   int          records_ended = 0;
+  longint      last_end_time = 0;
   int          records_aborted = 0;
   int          record_word = 0;
   logic [31:0] record_buffer [5];
@@ -535,6 +536,7 @@ module tb_top;
         record_word++;
         if (rec_tag == TAG_END) begin
           records_ended++;
+          last_end_time = $time;
           ended_dumps[record_dump] = 1'b1;
           if (!skipping) records_checked++;
           record_word = 0;
@@ -923,12 +925,20 @@ module tb_top;
       end
       7: ;
       8: begin
-        // a queue that was cut off holds every record that passed the record FIFO and sent none
-        if (data != 0 && phy.link_mode == 0) begin
+        // Address 1 asks for a queue cut off from the link: the image has polled the PHY with the
+        // link down and reports it down, sent nothing, and holds every record of the record FIFO.
+        if (address[0]) begin
+          logic [31:0] eth_status;
           logic [31:0] write_pointer;
           logic [31:0] send_pointer;
+          // a record commits up to a page write after its end entry, about 5 us
+          while (phy.management_reads < phy.reads_at_loss + 4 || $time - last_end_time < 64'd10_000_000)
+            @(posedge clk_sys);
+          repeat (100) @(posedge clk_sys);
+          read_reg(32'h0700, eth_status);
           read_reg(32'h0810, write_pointer);
           read_reg(32'h0814, send_pointer);
+          if (eth_status[0]) fail($sformatf("ETH_STATUS %08h: link up while the PHY reports none", eth_status));
           if (datagrams != 0 || send_pointer != 0)
             fail($sformatf("%0d datagrams and S %0d while the PHY reported no link", datagrams, send_pointer));
           if (write_pointer != 32'(records_ended))
