@@ -456,6 +456,14 @@ all`` at commit ``2e779f8``. A case marked learned ended its first run in
        sequence number 0, with no rewind.
      - R1 (hold and drain)
      - see the run table
+   * - ``queue_rewind_mid_drain``
+     - Five case dumps of whole records, which take longer to send than a
+       dump lasts, so a backlog builds up once the image sees the link. The
+       link is pulled for 2,000 cycles after datagram 40 and seen down at
+       the next poll while a record is being sent. Exactly one rewind is
+       counted, and the record in progress must come again from fragment 0.
+     - R1 (rewind in mid-drain)
+     - see the run table
    * - ``queue_fill``
      - Not runnable, see below.
      - R1, R8 (full queue)

@@ -931,10 +931,11 @@ module tb_top;
           logic [31:0] eth_status;
           logic [31:0] write_pointer;
           logic [31:0] send_pointer;
-          // a record commits up to a page write after its end entry, about 5 us
+          // The poll decides about 8 us after the PHY sees the address of its fourth read, and a
+          // record commits up to a page write (about 5 us) after its end entry.
           while (phy.management_reads < phy.reads_at_loss + 4 || $time - last_end_time < 64'd10_000_000)
             @(posedge clk_sys);
-          repeat (100) @(posedge clk_sys);
+          repeat (1500) @(posedge clk_sys);
           read_reg(32'h0700, eth_status);
           read_reg(32'h0810, write_pointer);
           read_reg(32'h0814, send_pointer);
