@@ -41,6 +41,7 @@ unit-lib:
 	tb/unit/lib/run.sh
 unit-capture:
 	tb/unit/capture/run.sh
+	tb/unit/capture/plant.sh $(BUILD)/capture/plant
 unit-fft:
 	tb/unit/fft/run.sh build/fft/unit
 unit-split:
@@ -105,6 +106,7 @@ release-ooc:
 release-gate:
 	tb/gate/run.sh normal_dumps
 	tb/xcheck/run.sh --plants
+	tb/control/plant.sh $(BUILD)/control/plant
 
 clean:
 	rm -rf $(BUILD)/*

@@ -281,7 +281,7 @@ COEF_SWAP              Queued behind the coefficient writes of each named subban
 The settings bundle (``sig_settings_t``) carries every setting that
 ``clk_sig`` uses, together with the coefficient set in use and its
 generation. Any accepted write to one of its registers sends the whole
-bundle again through one ``cdc_handshake``, about 10 ``clk_sig`` cycles after
+bundle again through one ``cdc_handshake``, about 12 ``clk_sig`` cycles after
 the write is answered. A write that arrives while a bundle is in flight is
 sent with the next bundle.
 
@@ -532,7 +532,7 @@ pending swap                      FIFO are dropped. COEF_STATUS clears and
 Settings and dump boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A setting arrives in ``clk_sig`` about 10 cycles after its write is answered
+A setting arrives in ``clk_sig`` about 12 cycles after its write is answered
 and takes effect at the point below. Settings written in one burst can arrive
 in different bundles, so a dump boundary can fall between them, and the
 record header words 7, 10, 14 and 15 show what each dump used.

@@ -155,22 +155,25 @@ module regfile
   logic [15:0]      pending_generation [2];
   logic [16:0]      last_re [2];
 
-  // address decode, taken from the bus in the cycle that holds the request
+  // The request is copied into local registers when it is taken, and the
+  // address is decoded from that copy one cycle later, because the bus
+  // decoder can sit far from the register file.
+  logic [31:0]        request_addr;
   logic               address_low;
   logic [SELECTS-1:0] select;
 
   always_comb begin
-    address_low = (reg_addr[31:16] == 16'h0000);
+    address_low = (request_addr[31:16] == 16'h0000);
     for (int i = 0; i < WORDS; i++)
-      select[i] = address_low && (reg_addr[15:0] == WORD_ADDRESS[i]);
+      select[i] = address_low && (request_addr[15:0] == WORD_ADDRESS[i]);
     select[R_OFFSET]    = 1'b0;
     select[R_MEAS_BINS] = 1'b0;
-    unique casez (reg_addr[15:0])
-      16'h014?, 16'h015?: select[R_OFFSET]    = address_low && (reg_addr[1:0] == 2'b00);
-      16'h02??, 16'h03??: select[R_MEAS_BINS] = address_low && (reg_addr[1:0] == 2'b00);
+    unique casez (request_addr[15:0])
+      16'h014?, 16'h015?: select[R_OFFSET]    = address_low && (request_addr[1:0] == 2'b00);
+      16'h02??, 16'h03??: select[R_MEAS_BINS] = address_low && (request_addr[1:0] == 2'b00);
       default: ;
     endcase
-    select[R_COEF] = (reg_addr[31:17] == 15'h0008);
+    select[R_COEF] = (request_addr[31:17] == 15'h0008);
   end
 
   // request held
@@ -179,6 +182,7 @@ module regfile
   logic [16:2]        held_addr;
   logic [31:0]        held_wdata;
   logic [SELECTS-1:0] hit;
+  logic               hit_valid;
   logic               take;
   logic               answer;
 
@@ -191,31 +195,40 @@ module regfile
   assign take = reg_valid && !reg_ready && !held;
 
   always_ff @(posedge clk_sys or posedge rst_sys)
-    if (rst_sys)     held <= 1'b0;
-    else if (take)   held <= 1'b1;
-    else if (answer) held <= 1'b0;
+    if (rst_sys) begin
+      held      <= 1'b0;
+      hit_valid <= 1'b0;
+    end else begin
+      if (take)        held <= 1'b1;
+      else if (answer) held <= 1'b0;
+      hit_valid <= held && !answer;
+    end
 
   always_ff @(posedge clk_sys)
     if (take) begin
-      held_write <= reg_write;
-      held_addr  <= reg_addr[16:2];
-      held_wdata <= reg_wdata;
-      hit        <= select;
-      frames_out_of_range    <= (reg_wdata < 32'(DUMP_FRAMES_LOW)) || (reg_wdata > 32'(DUMP_FRAMES_MAX));
-      stitch_out_of_range    <= (reg_wdata > 32'(STITCH_MAX));
-      bin_out_of_range       <= (reg_wdata > 32'd512);
-      bin_count_out_of_range <= (reg_wdata[6:0] > 7'd64) || (reg_wdata[22:16] > 7'd64);
+      held_write   <= reg_write;
+      request_addr <= reg_addr;
+      held_addr    <= reg_addr[16:2];
+      held_wdata   <= reg_wdata;
     end
 
-  // The wide read selects are narrowed every cycle from the bus address, which the master
-  // holds until the answer, so the held request finds them already settled.
+  // decode and range checks, one cycle after the request is taken
+  always_ff @(posedge clk_sys) begin
+    hit                    <= select;
+    frames_out_of_range    <= (held_wdata < 32'(DUMP_FRAMES_LOW)) || (held_wdata > 32'(DUMP_FRAMES_MAX));
+    stitch_out_of_range    <= (held_wdata > 32'(STITCH_MAX));
+    bin_out_of_range       <= (held_wdata > 32'd512);
+    bin_count_out_of_range <= (held_wdata[6:0] > 7'd64) || (held_wdata[22:16] > 7'd64);
+  end
+
+  // wide read selects, narrowed from the held address in the same cycle
   logic [7:0][9:0] bin_group;
   logic [9:0]      offset_word;
 
   always_ff @(posedge clk_sys) begin
     for (int g = 0; g < 8; g++)
-      bin_group[g] <= meas_bins[g / 4][(g % 4) * 16 + int'(reg_addr[5:2])];
-    offset_word <= offset[reg_addr[4]][reg_addr[3:2]];
+      bin_group[g] <= meas_bins[g / 4][(g % 4) * 16 + int'(request_addr[5:2])];
+    offset_word <= offset[request_addr[4]][request_addr[3:2]];
   end
 
   // address fields of the held request
@@ -309,7 +322,7 @@ module regfile
 
   always_ff @(posedge clk_sys or posedge rst_sys)
     if (rst_sys) decoded <= 1'b0;
-    else         decoded <= held && !answer;
+    else         decoded <= hit_valid && held && !answer;
 
   always_ff @(posedge clk_sys) begin
     refuse_q     <= refuse;

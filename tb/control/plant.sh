@@ -35,7 +35,7 @@ plant write_back rtl/control/regfile.sv \
   's/if (sig_sent && sig_src_ready && !sig_dirty && active_set_sys == set_in_use) ready_sig <= 1.b1;/ready_sig <= 1'"'"'b1;/' \
   REGFILE
 plant frames_range rtl/control/regfile.sv \
-  's/(reg_wdata > 32.(DUMP_FRAMES_MAX))/(reg_wdata > 32'"'"'(DUMP_FRAMES_MAX) + 1)/' \
+  's/(held_wdata > 32.(DUMP_FRAMES_MAX))/(held_wdata > 32'"'"'(DUMP_FRAMES_MAX) + 1)/' \
   REGFILE
 plant gain_mantissa rtl/control/regfile.sv \
   's/if ((hit\[R_GAIN_A\] || hit\[R_GAIN_B\]) \&\& !held_wdata\[16\]) refuse = 1.b1;//' \
