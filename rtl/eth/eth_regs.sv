@@ -67,6 +67,28 @@ module eth_regs #(
     end
   end
 
+  // A write takes effect in the cycle of its answer, from a registered select,
+  // so the address decode does not drive the enables of the wide registers.
+  logic [7:0] write_select;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) write_select <= '0;
+    else begin
+      write_select <= '0;
+      if (pending && write && !error)
+        case (addr)
+          8'h04: write_select[0] <= 1'b1;
+          8'h08: write_select[1] <= 1'b1;
+          8'h0C: write_select[2] <= 1'b1;
+          8'h10: write_select[3] <= 1'b1;
+          8'h14: write_select[4] <= 1'b1;
+          8'h18: write_select[5] <= 1'b1;
+          8'h1C: write_select[6] <= 1'b1;
+          8'h20: write_select[7] <= 1'b1;
+          default: ;
+        endcase
+    end
+
   always_comb begin
     rdata = '0;
     error = 1'b0;
@@ -96,18 +118,16 @@ module eth_regs #(
       host_mac    <= DEFAULT_HOST_MAC;
       host_ip     <= DEFAULT_HOST_IP;
       host_port   <= DEFAULT_HOST_PORT;
-    end else if (pending && write && !error)
-      case (addr)
-        8'h04: dump_enable       <= wdata[0];
-        8'h08: local_mac[47:32]  <= wdata[15:0];
-        8'h0C: local_mac[31:0]   <= wdata;
-        8'h10: local_ip          <= wdata;
-        8'h14: host_mac[47:32]   <= wdata[15:0];
-        8'h18: host_mac[31:0]    <= wdata;
-        8'h1C: host_ip           <= wdata;
-        8'h20: host_port         <= wdata[15:0];
-        default: ;
-      endcase
+    end else begin
+      if (write_select[0]) dump_enable      <= wdata[0];
+      if (write_select[1]) local_mac[47:32] <= wdata[15:0];
+      if (write_select[2]) local_mac[31:0]  <= wdata;
+      if (write_select[3]) local_ip         <= wdata;
+      if (write_select[4]) host_mac[47:32]  <= wdata[15:0];
+      if (write_select[5]) host_mac[31:0]   <= wdata;
+      if (write_select[6]) host_ip          <= wdata;
+      if (write_select[7]) host_port        <= wdata[15:0];
+    end
 
   // counters wrap and are never cleared except by reset
   for (genvar i = 0; i < 8; i++) begin : g_counter
