@@ -289,3 +289,44 @@ The worst paths and their fixes:
 
   The capture reset runs on a primary line through a DCCA now and LOADN
   comes from a register per lane (57fa960).
+
+## Runs R1 to R4: 57fa960, first run with every clock met
+
+The netlist of 57fa960 adds the registered system interfaces (adc_spi,
+adc_align, capture_regs, the capture units' clk_sys sides and the queue,
+record `runs/ooc-system-interfaces.md`), the Ethernet register answers,
+frame control's registered frame marks, the measurement unit's two-stage
+slot read and the capture reset on a primary line. Static placer, router2,
+seeds 1 to 4, `--threads 2`, still with `--timing-allow-fail` so that failing
+seeds would write their reports. All four routed, with 10.5 to 11 minutes of
+annealing and 6.5 to 10 minutes of router2 each, four runs side by side.
+
+| Clock | Target (MHz) | R1 | R2 | R3 | R4 |
+|---|---|---|---|---|---|
+| clk_sig | 100 | 102.1 | 102.8 | 110.3 | 101.6 |
+| clk_sys | 100 | 101.2 | **92.4** | **95.3** | **87.0** |
+| clk_cap_a | 125 | 135.1 | 145.6 | 138.6 | 145.8 |
+| clk_cap_b | 125 | 143.1 | 148.5 | 150.2 | 148.0 |
+| clk_eth_tx | 125 | 154.3 | 158.0 | 157.2 | 155.7 |
+| rgmii_rxc | 125 | 145.9 | 195.0 | 149.5 | 168.0 |
+
+Seed 1 met every clock and no run reported a hold violation. Resources:
+49,330 TRELLIS_COMB and 50,447 TRELLIS_FF of 83,640 (59 % and 60 %), 159 of
+208 DP16KD, 112 of 156 MULT18X18D.
+
+The clk_sys misses of seeds 2 to 4 had three causes. R2: the B alignment
+sequencer's reply match into its command enables (fixed in 5c23105, which
+these runs did not carry). R3: the Ethernet register address through the
+write decode into the enables of the 48-bit address registers, a 4.3 ns
+enable net (fixed in 49d72d3). R4: the bus decoder's target address into
+the register file's bin-list read narrowing, 3.8 and 5.6 ns of two nets
+(fixed in 05bca4c):
+
+    core.decode.target_addr_TRELLIS_FF_Q_3 -> core.registers.bin_group_TRELLIS_FF_Q_59 DI
+    11.50 ns: 0.72 ns logic, 10.38 ns routing, 4 levels
+
+The nearest clk_sig path, with 0.27 ns of slack in R2, is the correction's
+coefficient product: a sum register into a MULT18X18D without input
+registers and on to the product register (3.07 ns logic, 6.27 ns routing).
+
+![placement of run R1](full-device-placement-r1.png)
