@@ -315,8 +315,9 @@ Seed 1 met every clock and no run reported a hold violation. Resources:
 208 DP16KD, 112 of 156 MULT18X18D.
 
 The clk_sys misses of seeds 2 to 4 had three causes. R2: the B alignment
-sequencer's reply match into its command enables (fixed in 5c23105, which
-these runs did not carry). R3: the Ethernet register address through the
+sequencer's reply match into its command enables, the path that 5c23105
+registers once more (these runs did not carry it). R3: the Ethernet
+register address through the
 write decode into the enables of the 48-bit address registers, a 4.3 ns
 enable net (fixed in 49d72d3). R4: the bus decoder's target address into
 the register file's bin-list read narrowing, 3.8 and 5.6 ns of two nets
