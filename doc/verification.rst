@@ -426,7 +426,7 @@ all`` at commit ``2e779f8``. A case marked learned ended its first run in
        idle limit 32. The frame is not integrated, the dump is flagged and
        the subband realigns without the host.
      - R7 (P7), Q5
-     - fails, see below
+     - passes (learned) at ``ce5df32``, failed at ``2e779f8``
    * - ``coefficient_swap``
      - One group of 16 burst writes (1,024 words into the set not in use),
        COEF_SWAP (generation 2) and a refused coefficient write ends 400
@@ -469,13 +469,14 @@ all`` at commit ``2e779f8``. A case marked learned ended its first run in
      - R1, R8 (full queue)
      - fails, not runnable
 
-``lane_fault_mid_frame`` fails on the idle rule. Lane 5 of B is held low
+At ``2e779f8`` ``lane_fault_mid_frame`` failed on the idle rule. Lane 5 of B is held low
 from cycle 52,741. The sample before it ends in 0, so every stuck sample is
 idle, and the model faults the 33rd (cycle 52,773). The image sets
 ``sample_fault_b`` from cycle 52,774, one word later. With that fault range
 learned, all three records match the model. In ``capture_core`` the idle
-flag is registered from the count of the word stage and reaches the FIFO
-with the following word.
+flag was registered from the count of the word stage and reached the FIFO
+with the following word. The case passes at ``ce5df32``, with its faults
+learned.
 
 ``queue_fill`` cannot run yet. The queue holds 2,048 records, a local
 parameter of ``dump_queue`` (``localparam int SLOTS = 2048``), and filling it
@@ -515,39 +516,58 @@ consecutive across the drops.
 CI time
 ~~~~~~~
 
-Wall times of each case on one core at commit ``2e779f8``, from
-``TB_JOBS=2 tb/top/run.sh`` for the CI set and from the release run with
-coverage for the rest:
+Wall times of each case on one core. The rows with a commit were run from an
+export of that commit (``git archive``) with ``TB_JOBS=2 tb/top/run.sh`` for
+the CI set, or with the case files and binary of that commit run one case at
+a time, on a machine shared with other runs. The other rows are from
+``TB_JOBS=2 tb/top/run.sh --coverage all`` at commit ``2e779f8``, before the
+datagram path was checked.
 
-=============================  ========  ==========================
-Case                           Time (s)  Runs
-=============================  ========  ==========================
-``checker_selftest``           13        one
-``normal_dumps``               93        one
-``clipped_offset``             74        one
-``coefficient_swap``           98        one
-``lane_fault_mid_frame``       196       learned, then the failing run
-``realign_across_boundary``    187       learned, then passing
-``domain_resets``              209       learned, then passing
-``front_door_load``            584       one
-=============================  ========  ==========================
+=============================  ========  ===========  =========================
+Case                           Time (s)  Commit       Result
+=============================  ========  ===========  =========================
+``checker_selftest``           16        ``ce5df32``  passes
+``normal_dumps``               284       ``ce5df32``  passes, waits for 5
+                                                      records as datagrams
+``clipped_offset``             107       ``ce5df32``  passes
+``coefficient_swap``           126       ``ce5df32``  passes
+``lane_fault_mid_frame``       252       ``ce5df32``  passes, learned
+``queue_link_pulled``          280       ``ce5df32``  failed on the held-queue
+                                                      check, see below
+``queue_rewind_mid_drain``     463       ``801c03d``  passes
+``domain_resets``              265       ``ce5df32``  passes
+``realign_across_boundary``    187       ``2e779f8``  passes, learned
+``front_door_load``            584       ``2e779f8``  passes
+=============================  ========  ===========  =========================
 
-``TB_JOBS=2 tb/top/run.sh`` ran the CI set in 6 min 2 s on two cores at
-commit ``2e779f8``, of which about 95 s were the build. On four cores
-(``TB_JOBS=4``) the CI set is bounded by the build and the two runs of
-``lane_fault_mid_frame``, about 5 min. ``realign_across_boundary`` and
-``domain_resets`` need a learned second run and are left to the release set
-(``tb/top/run.sh all``) together with ``front_door_load``, whose lead of
-608 frames holds the 433,115-cycle load.
+At ``ce5df32`` the held-queue check of ``queue_link_pulled`` read W just
+after the end entry of a sixth record had passed the record FIFO and before
+the record was committed (W reads 5, 6 records). The check now reads W again
+whenever an end entry passed during the read or less than 10 us before it.
+
+The CI set took 15 min 50 s with ``TB_JOBS=2`` at ``ce5df32`` (build 3 min
+40 s), on a machine where other simulations and place-and-route ran at the
+same time. ``normal_dumps`` now simulates 2.4 ms in place of 1.15 ms,
+because it waits for the image's first PHY poll at about 1.05 ms and then
+for five records of 16 datagrams, about 270 us each.
+``queue_link_pulled`` waits for the second poll at about 2.15 ms. On four
+cores (``TB_JOBS=4``, as ``make top-short`` runs it) the set is bounded by
+the build and the longest of ``normal_dumps``, ``queue_link_pulled`` and the
+two runs of ``lane_fault_mid_frame``, about 5 min after the build. That
+figure is estimated from the times above and was not measured.
+``realign_across_boundary``, ``domain_resets``, ``front_door_load`` and
+``queue_rewind_mid_drain`` are left to the release set (``tb/top/run.sh
+all``). ``front_door_load`` checks the datagrams that arrive but does not
+wait for its own records, because its 608-frame lead leaves a backlog of
+lead records in the queue.
 
 Not covered yet: a reset of the signal domain and of the whole image in
 mid-case (both restart the model timeline and need a second model run), the
 lost DCO (the injector exists), a doubled and a missing PPS pulse (R12),
 measurement records with 64 adjacent bins (R11), the PHY at 100 Mb/s (R13),
-a full queue (R1, R8, ``queue_fill``), a link loss after the link was up
-(a rewind in mid-drain, action kind 9 exists), acknowledgements and a system
-reset in mid-drain (R6). The last three need 1.1 ms or more for each link
-change at the image's poll interval.
+a full queue (R1, R8, ``queue_fill``), acknowledgements by the host, a
+system reset in mid-drain and a late acknowledgement (R6). Every link
+change costs up to 1.1 ms of simulated time at the image's poll interval.
 
 Running
 -------
@@ -564,7 +584,8 @@ repository root::
     tb/top/run.sh --plant normal_dumps:bank
 
 The CI set is ``checker_selftest``, ``normal_dumps``,
-``lane_fault_mid_frame``, ``coefficient_swap`` and ``clipped_offset``. The
+``lane_fault_mid_frame``, ``coefficient_swap``, ``clipped_offset`` and
+``queue_link_pulled``. The
 script builds the testbench once into ``build/tb/obj``, writes every case in
 one generator run, and runs ``TB_JOBS`` cases at a time (2 by default). A
 case that ends in ``LEARN`` runs again with the learned faults. The script
@@ -582,6 +603,9 @@ all of them. The release target is 90 % of the RTL lines.
 ``dump_queue.sv`` (75 %) and ``eth_header_writer.sv`` (77 %). No case
 reads the converter registers, acknowledges a record or pulls the link. The coverage of ``checker_selftest`` is not counted, and each learned
 case counts its second run only.
+
+The plusarg ``+lose_datagram=N`` makes the PHY model lose the dump frame
+with index ``N`` (from 0) on its way to the host, to check the reassembly.
 
 ``--plant CASE:WORD`` flips bit 0 of one expected record word before the
 run, ``--plant CASE:lanes`` flips bit 7 of lane 3 of subband A in the lane
@@ -607,6 +631,33 @@ timeline count held at 1 in reset    fft_first is 1 at cycle 1 of the timeline
 2,048 cycles later, seven records    deadline 49088, and case stream used up with 4 of
 expected                             7 records compared
 ===================================  ===================================================
+
+The datagram and SDRAM checks were planted the same way, with the testbench
+of commit ``801c03d`` unless the table names another, each run by hand from case files written by
+``tb/top/cases.py`` and then altered as the table says.
+
+===================================  ===================================================
+Plant                                Errors of the run
+===================================  ===================================================
+``--plant normal_dumps:4200``        record 1 word 104: expected 4702eb01 tag 0, got
+                                     4702eb00 tag 0, and datagram record 3 (dump 3)
+                                     word 104 with the same values
+``+host_port=40002`` in the          datagram 1: UDP ports 7001 to 40001, and the same
+plusargs of ``normal_dumps``         for every datagram
+``+lose_datagram=37`` (the PHY       datagram 38: IP identification 38, expected 37,
+model loses dump frame 37)           fragment 6 of 16 of record 2, expected fragment 5
+                                     of 16, and 2 of 3 records received as datagrams
+``T_POWER`` of 110 us on the SDRAM   sdram_model: command during the power-up wait
+model (copy of ``tb_top.sv``,        (four times), then 4 SDRAM timing or protocol
+``checker_selftest``)                errors
+``+link_start=1`` in the plusargs    ETH_STATUS 38000003: link up while the PHY reports
+of ``queue_link_pulled`` (commit     none, and W reads 5 with the link down, 6 records
+``ce5df32``)                         passed the record FIFO
+===================================  ===================================================
+
+The last plant first passed at commit ``801c03d``, because the testbench read
+ETH_STATUS before the poll had decided. The check now waits 15 us after the
+fourth read of the poll.
 
 Simulation rate
 ~~~~~~~~~~~~~~~

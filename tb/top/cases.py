@@ -230,7 +230,11 @@ def case_normal_dumps(args, coefficients, name="normal_dumps", front_door=None):
 
 
 def case_front_door_load(args, coefficients):
-    return case_normal_dumps(args, coefficients, "front_door_load", front_door=True)
+    # The 608-frame lead leaves a backlog of lead records in the queue, so this case checks the
+    # datagrams that arrive but does not wait for its own.
+    case = case_normal_dumps(args, coefficients, "front_door_load", front_door=True)
+    case.datagrams = False
+    return case
 
 
 def case_clipped_offset(args, coefficients):

@@ -931,20 +931,25 @@ module tb_top;
           logic [31:0] eth_status;
           logic [31:0] write_pointer;
           logic [31:0] send_pointer;
-          // The poll decides about 8 us after the PHY sees the address of its fourth read, and a
-          // record commits up to a page write (about 5 us) after its end entry.
-          while (phy.management_reads < phy.reads_at_loss + 4 || $time - last_end_time < 64'd10_000_000)
-            @(posedge clk_sys);
+          // The poll decides about 8 us after the PHY sees the address of its fourth read. A record
+          // commits up to a page write (about 5 us) after its end entry, so W is read again when an
+          // end entry passed during the read or shortly before it.
+          automatic int ended;
+          while (phy.management_reads < phy.reads_at_loss + 4) @(posedge clk_sys);
           repeat (1500) @(posedge clk_sys);
           read_reg(32'h0700, eth_status);
-          read_reg(32'h0810, write_pointer);
+          do begin
+            while ($time - last_end_time < 64'd10_000_000) @(posedge clk_sys);
+            ended = records_ended;
+            read_reg(32'h0810, write_pointer);
+          end while (ended != records_ended || $time - last_end_time < 64'd10_000_000);
           read_reg(32'h0814, send_pointer);
           if (eth_status[0]) fail($sformatf("ETH_STATUS %08h: link up while the PHY reports none", eth_status));
           if (datagrams != 0 || send_pointer != 0)
             fail($sformatf("%0d datagrams and S %0d while the PHY reported no link", datagrams, send_pointer));
-          if (write_pointer != 32'(records_ended))
+          if (write_pointer != 32'(ended))
             fail($sformatf("W reads %0d with the link down, %0d records passed the record FIFO", write_pointer,
-                           records_ended));
+                           ended));
           $display("INFO %s: queue holds %0d records with the link down", case_name, write_pointer);
         end
         phy.set_link(int'(data));
