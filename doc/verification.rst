@@ -516,28 +516,29 @@ consecutive across the drops.
 CI time
 ~~~~~~~
 
-Wall times of each case on one core. The rows with a commit were run from an
-export of that commit (``git archive``) with ``TB_JOBS=2 tb/top/run.sh`` for
-the CI set, or with the case files and binary of that commit run one case at
-a time, on a machine shared with other runs. The other rows are from
-``TB_JOBS=2 tb/top/run.sh --coverage all`` at commit ``2e779f8``, before the
-datagram path was checked.
+Wall times of each case on one core, on a machine shared with other
+simulations and place-and-route runs. The CI set was run from an export of
+commit ``f74dcc7`` (``git archive``) with ``TB_JOBS=2 tb/top/run.sh``, and
+the release cases with the binary and case files of the same run, one case
+at a time, except where another commit is named.
 
 =============================  ========  ===========  =========================
 Case                           Time (s)  Commit       Result
 =============================  ========  ===========  =========================
-``checker_selftest``           16        ``ce5df32``  passes
-``normal_dumps``               284       ``ce5df32``  passes, waits for 5
-                                                      records as datagrams
-``clipped_offset``             107       ``ce5df32``  passes
-``coefficient_swap``           126       ``ce5df32``  passes
-``lane_fault_mid_frame``       252       ``ce5df32``  passes, learned
-``queue_link_pulled``          280       ``ce5df32``  failed on the held-queue
-                                                      check, see below
-``queue_rewind_mid_drain``     463       ``801c03d``  passes
+``checker_selftest``           21        ``f74dcc7``  passes
+``normal_dumps``               281       ``f74dcc7``  passes, 5 records as
+                                                      datagrams
+``clipped_offset``             91        ``f74dcc7``  passes
+``coefficient_swap``           111       ``f74dcc7``  passes
+``lane_fault_mid_frame``       244       ``f74dcc7``  passes, learned
+``queue_link_pulled``          217       ``f74dcc7``  passes
+``queue_rewind_mid_drain``     399       ``f74dcc7``  passes, one rewind, record
+                                                      4 restarts after 6 of 16
+                                                      fragments
 ``domain_resets``              265       ``ce5df32``  passes
-``realign_across_boundary``    187       ``2e779f8``  passes, learned
-``front_door_load``            584       ``2e779f8``  passes
+``realign_across_boundary``    233       ``ce5df32``  passes, learned
+``front_door_load``            584       ``2e779f8``  passed before the datagram
+                                                      checks
 =============================  ========  ===========  =========================
 
 At ``ce5df32`` the held-queue check of ``queue_link_pulled`` read W just
@@ -545,11 +546,10 @@ after the end entry of a sixth record had passed the record FIFO and before
 the record was committed (W reads 5, 6 records). The check now reads W again
 whenever an end entry passed during the read or less than 10 us before it.
 
-The CI set took 15 min 50 s with ``TB_JOBS=2`` at ``ce5df32`` (build 3 min
-40 s), on a machine where other simulations and place-and-route ran at the
-same time. ``normal_dumps`` now simulates 2.4 ms in place of 1.15 ms,
-because it waits for the image's first PHY poll at about 1.05 ms and then
-for five records of 16 datagrams, about 270 us each.
+The CI set took 12 min 25 s with ``TB_JOBS=2`` at ``f74dcc7``, of which
+2 min 17 s were the build. ``normal_dumps`` now simulates 2.4 ms in place of
+1.15 ms, because it waits for the image's first PHY poll at about 1.05 ms
+and then for five records of 16 datagrams, about 270 us each.
 ``queue_link_pulled`` waits for the second poll at about 2.15 ms. On four
 cores (``TB_JOBS=4``, as ``make top-short`` runs it) the set is bounded by
 the build and the longest of ``normal_dumps``, ``queue_link_pulled`` and the
@@ -590,7 +590,9 @@ script builds the testbench once into ``build/tb/obj``, writes every case in
 one generator run, and runs ``TB_JOBS`` cases at a time (2 by default). A
 case that ends in ``LEARN`` runs again with the learned faults. The script
 prints a ``RESULT`` line and the wall time of each case, then
-``N passed, N failed``, and exits non-zero on any failed case.
+``N passed, N failed``, and exits non-zero on any failed case. The release
+set therefore ends non-zero while ``queue_fill`` cannot run, and its result
+is judged against ``tests/known_failures.tsv`` as in ``make top-short``.
 ``TB_TIMEOUT`` (seconds, 3,600 by default) bounds each simulation in wall
 time on top of the watchdog.
 
