@@ -31,8 +31,10 @@ LPF frequency, when routing is incomplete or when nextpnr prints a hold
 violation (``flow/timing_summary.py``), and it packs the bitstream with
 ``ecppack`` only when every clock is met.
 
-After each seed, ``flow/full.sh`` bounds every clock crossing with the routed
-delays (``flow/crossings.py --routed``) and runs the hold check.
+Seed 1 is the committed seed. A release needs every clock and hold met on
+seed 1 and on at least one of seeds 2 to 4, and ``flow/full.sh`` reports all
+four. After each seed it bounds every clock crossing with the routed delays
+(``flow/crossings.py --routed``) and runs the hold check.
 
 Hold check
 ----------
