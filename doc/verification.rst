@@ -537,8 +537,8 @@ Case                           Time (s)  Commit       Result
                                                       fragments
 ``domain_resets``              265       ``ce5df32``  passes
 ``realign_across_boundary``    233       ``ce5df32``  passes, learned
-``front_door_load``            584       ``2e779f8``  passed before the datagram
-                                                      checks
+``front_door_load``            729       ``f74dcc7``  passes, datagrams checked
+                                                      as they arrive
 =============================  ========  ===========  =========================
 
 At ``ce5df32`` the held-queue check of ``queue_link_pulled`` read W just
