@@ -59,7 +59,8 @@ unit-queue:
 unit-control:
 	tb/control/run.sh $(BUILD)/control
 
-TOP_CI_CASES := checker_selftest normal_dumps lane_fault_mid_frame coefficient_swap clipped_offset
+TOP_CI_CASES := checker_selftest normal_dumps lane_fault_mid_frame coefficient_swap clipped_offset queue_link_pulled
+TOP_ALL_CASES := $(TOP_CI_CASES) realign_across_boundary domain_resets front_door_load queue_rewind_mid_drain queue_fill
 
 # a case listed in tests/known_failures.tsv must fail and every other case must pass
 top-short:
@@ -94,7 +95,9 @@ release-pnr:
 	flow/full.sh $(BUILD)/release 1 2 3 4
 
 release-top:
-	tb/top/run.sh --coverage all
+	mkdir -p $(BUILD)/tb
+	tb/top/run.sh --coverage all 2>&1 | tee $(BUILD)/tb/top_all.log || true
+	python3 flow/expect_results.py $(BUILD)/tb/top_all.log $(TOP_ALL_CASES)
 
 release-model:
 	python3 tools/model_acceptance.py images

@@ -80,6 +80,7 @@ clk, rst           in     signal clock and reset
 in_first           in     from ``fft1024.out_first``
 in_re, in_im       in     17-bit, bit-reversed order
 out_first          out    output cycle ``t = 0``
+out_first_early    out    one cycle ahead of ``out_first``, from a register
 out_pass           out    0 in the first pass, 1 in the second
 out_bin            out    core bin ``k`` (10 bits)
 out_addr           out    coefficient address ``a`` (10 bits)
@@ -148,6 +149,8 @@ Port                Dir    Meaning
 ==================  =====  =================================================
 clk, rst            in     signal clock and reset
 in_first, in_token  in     from the pair split and frame control
+in_first_early      in     ``out_first_early`` of the pair split, which
+                           loads the bin list a cycle ahead
 in_pass, in_bin     in     pass and core bin of the cycle
 in_p                in     four complex 17-bit core values
 bin_count           in     number of chosen bins, 0 to 64

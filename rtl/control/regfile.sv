@@ -225,9 +225,16 @@ module regfile
   logic [7:0][9:0] bin_group;
   logic [9:0]      offset_word;
 
+  // each group of sixteen bins has its own copy of the select, taken with the request
+  logic [7:0][3:0] bin_select_replica;
+
+  always_ff @(posedge clk_sys)
+    if (take)
+      for (int g = 0; g < 8; g++) bin_select_replica[g] <= reg_addr[5:2];
+
   always_ff @(posedge clk_sys) begin
     for (int g = 0; g < 8; g++)
-      bin_group[g] <= meas_bins[g / 4][(g % 4) * 16 + int'(request_addr[5:2])];
+      bin_group[g] <= meas_bins[g / 4][(g % 4) * 16 + int'(bin_select_replica[g])];
     offset_word <= offset[request_addr[4]][request_addr[3:2]];
   end
 
@@ -466,10 +473,20 @@ module regfile
     end
 
   // coefficient fifos into clk_sig
-  // The push leaves one cycle after the answer and the room flag is a register, so room is
-  // asked for two entries. Requests are more than three cycles apart, so one is enough.
+  // The push is registered once more, because the fifos sit next to the corrections, and
+  // leaves two cycles after the answer. The room flag is a register, so room is asked for
+  // two entries. Requests are more than three cycles apart, so one is enough.
   logic [1:0] coef_push;
   coef_cmd_t  push_cmd;
+  logic [1:0] coef_push_q;
+  coef_cmd_t  push_cmd_q;
+
+  always_ff @(posedge clk_sys or posedge rst_sys)
+    if (rst_sys) coef_push_q <= '0;
+    else         coef_push_q <= coef_push;
+
+  always_ff @(posedge clk_sys)
+    push_cmd_q <= push_cmd;
 
   assign coef_push[0] = (written[R_COEF] && coef_part && !coef_subband) ||
                         (written[R_COEF_SWAP] && swap_select[0]);
@@ -501,8 +518,8 @@ module regfile
       else         fifo_ready[s] <= wr_ready && (wr_level <= 6'd30);
 
     cdc_fifo #(.WIDTH($bits(coef_cmd_t)), .DEPTH_LOG2(5)) fifo (
-      .wr_clk(clk_sys), .wr_rst(rst_sys), .wr_valid(coef_push[s]), .wr_ready(wr_ready),
-      .wr_data(push_cmd), .wr_level(wr_level),
+      .wr_clk(clk_sys), .wr_rst(rst_sys), .wr_valid(coef_push_q[s]), .wr_ready(wr_ready),
+      .wr_data(push_cmd_q), .wr_level(wr_level),
       .rd_clk(clk_sig), .rd_rst(rst_sig), .rd_valid(coef_valid[s]), .rd_ready(coef_ready[s]),
       .rd_data(rd_data), .rd_level(rd_level));
 

@@ -220,6 +220,25 @@ module dump_stitch
       default: header_word = 32'd0;
     endcase
 
+  // The header word is registered, and a header word is issued only once the
+  // register holds the word of the current index, so header words go out at
+  // most every second cycle.
+  logic [31:0] header_word_q;
+  logic [3:0]  header_index_q;
+  logic        header_state_q;
+  logic        header_valid;
+
+  always_ff @(posedge clk) begin
+    header_word_q  <= header_word;
+    header_index_q <= header_index;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) header_state_q <= 1'b0;
+    else     header_state_q <= (state == HEADER);
+
+  assign header_valid = header_state_q && (header_index_q == header_index);
+
   // word issue
   logic [FIFO_DEPTH_LOG2:0] level_q;
   logic [5:0]               in_flight;
@@ -303,8 +322,8 @@ module dump_stitch
 
     case (state)
       HEADER: begin
-        issue       = can_issue;
-        issue_value = header_word;
+        issue       = can_issue && header_valid;
+        issue_value = header_word_q;
         if (header_index == 4'd0)                              issue_tag = TAG_START;
         else if (header_index == 4'd15 && payload_words == '0) issue_tag = TAG_END;
       end

@@ -5,6 +5,7 @@ module meas_accum
   input  logic                          rst,
 
   input  logic                          in_first,
+  input  logic                          in_first_early,
   input  frame_token_t                  in_token,
   input  logic                          in_pass,
   input  logic [9:0]                    in_bin,
@@ -37,12 +38,26 @@ module meas_accum
   logic [MEAS_BINS-1:0][9:0] list;
   logic [MEAS_BINS-1:0]      enabled;
 
+  // The load of about 700 flip-flops is registered from in_first_early, which
+  // leads in_first by one cycle. The token is stable around in_first, and the
+  // check below stops a simulation if the two ever disagree.
+  logic list_load;
+
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
-    if (rst || (in_first && in_token.first)) begin
+    list_load <= in_first_early && in_token.first;
+
+  always_ff @(posedge clk)
+    if (rst || list_load) begin
       list <= bin_list;
       for (int s = 0; s < MEAS_BINS; s++) enabled[s] <= 7'(s) < bin_count;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && list_load != (in_first && in_token.first))
+      $fatal(1, "meas_accum: bin-list load out of step with in_first");
+`endif
   /* verilator lint_on SYNCASYNCNET */
 
   // capture pipeline

@@ -9,6 +9,7 @@ module pair_split
   input  logic signed [FFT_W-1:0] in_im,
 
   output logic                  out_first,
+  output logic                  out_first_early,
   output logic                  out_pass,
   output logic [9:0]            out_bin,
   output logic [9:0]            out_addr,
@@ -187,5 +188,7 @@ module pair_split
   always_ff @(posedge clk or posedge rst)
     if (rst) out_first <= 1'b0;
     else     out_first <= first_pipe[3];
+
+  assign out_first_early = first_pipe[3];
 
 endmodule

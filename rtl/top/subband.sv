@@ -63,15 +63,18 @@ module subband
   logic [2*BIN_W-1:0] split_a [2];
   logic [2*BIN_W-1:0] split_b [2];
   logic               split_first_each [2];
+  logic               split_first_early;
 
   pair_split split0 (
     .clk, .rst, .in_first(fft_out_first[0]), .in_re(fft_out_re[0]), .in_im(fft_out_im[0]),
-    .out_first(split_first_each[0]), .out_pass(split_pass[0]), .out_bin(split_bin[0]),
+    .out_first(split_first_each[0]), .out_first_early(split_first_early),
+    .out_pass(split_pass[0]), .out_bin(split_bin[0]),
     .out_addr(split_addr[0]), .out_a(split_a[0]), .out_b(split_b[0]));
 
   pair_split split1 (
     .clk, .rst, .in_first(fft_out_first[1]), .in_re(fft_out_re[1]), .in_im(fft_out_im[1]),
-    .out_first(split_first_each[1]), .out_pass(split_pass[1]), .out_bin(split_bin[1]),
+    .out_first(split_first_each[1]), .out_first_early(),
+    .out_pass(split_pass[1]), .out_bin(split_bin[1]),
     .out_addr(split_addr[1]), .out_a(split_a[1]), .out_b(split_b[1]));
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -120,7 +123,8 @@ module subband
   // measurement accumulation
   meas_accum meas (
     .clk, .rst,
-    .in_first(split_first), .in_token(frame_token), .in_pass(split_pass[0]), .in_bin(split_bin[0]),
+    .in_first(split_first), .in_first_early(split_first_early), .in_token(frame_token),
+    .in_pass(split_pass[0]), .in_bin(split_bin[0]),
     .in_p(core_values), .bin_count, .bin_list,
     .frame_done(meas_done), .done_token(meas_token), .saturated(meas_saturated),
     .rd_bank(meas_rd_bank), .rd_addr(meas_rd_addr), .rd_data(meas_rd_data));

@@ -15,6 +15,7 @@ module tb_meas_accum;
 
   logic                      rst;
   logic                      in_first;
+  logic                      in_first_early;
   frame_token_t              in_token;
   logic                      in_pass;
   logic [9:0]                in_bin;
@@ -95,6 +96,7 @@ module tb_meas_accum;
   initial begin
     rst = 1'b1;
     in_first = 1'b0;
+    in_first_early = 1'b0;
     in_token = '0;
     in_pass = 1'b0;
     in_bin = '0;
@@ -113,21 +115,27 @@ module tb_meas_accum;
     if (cycle == reset_cycle) rst <= 1'b1;
     if (cycle == 4) select_bins(0);
 
+    // The token and the early first flag lead each frame by one cycle, as the
+    // subband's registered token and the pair split's out_first_early do.
+    in_first_early <= 1'b0;
+    if (cycle + 1 >= OFFSET && cycle + 1 < OFFSET + frames * 1024 && (cycle + 1 - OFFSET) % 1024 == 0) begin
+      frame_token_t token;
+      f = (cycle + 1 - OFFSET) / 1024;
+      token = '0;
+      token.first = plan_first[f][0];
+      token.last = plan_last[f][0];
+      token.bank = plan_bank[f][0];
+      token.meas = plan_meas[f][0];
+      token.accumulate = plan_accumulate[f][0];
+      in_token <= token;
+      sent_token[f] = token;
+      in_first_early <= 1'b1;
+    end
+
     // stream; the next dump's bins are offered during the last frame of the one before
     if (cycle >= OFFSET && cycle < OFFSET + frames * 1024) begin
       f = (cycle - OFFSET) / 1024;
       t = (cycle - OFFSET) % 1024;
-      if (t == 0) begin
-        frame_token_t token;
-        token = '0;
-        token.first = plan_first[f][0];
-        token.last = plan_last[f][0];
-        token.bank = plan_bank[f][0];
-        token.meas = plan_meas[f][0];
-        token.accumulate = plan_accumulate[f][0];
-        in_token <= token;
-        sent_token[f] = token;
-      end
       if (t == 700 && plan_last[f] != 0 && plan_dump[f] + 1 < dumps) select_bins(plan_dump[f] + 1);
       in_first <= t == 0;
       {in_pass, in_bin, in_p} <= data[f * 1024 + t];

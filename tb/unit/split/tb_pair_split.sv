@@ -7,6 +7,7 @@ module tb_pair_split;
   logic                     in_first;
   logic signed [FFT_W-1:0]  in_re, in_im;
   logic                     out_first, out_pass;
+  logic                     out_first_early;
   logic [9:0]               out_bin, out_addr;
   logic [2*BIN_W-1:0]       out_a, out_b;
 

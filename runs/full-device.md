@@ -331,3 +331,41 @@ coefficient product: a sum register into a MULT18X18D without input
 registers and on to the product register (3.07 ns logic, 6.27 ns routing).
 
 ![placement of run R1](full-device-placement-r1.png)
+
+## Release flow at 49d72d3
+
+The netlist of 49d72d3 (`flow/synth.sh`, all three fixes above) went through
+`flow/pnr.sh` on seeds 1 to 4 side by side (`PNR_THREADS=2`), the release
+flow: static placer, router2, no `--timing-allow-fail`. All four routed and
+none met every clock. nextpnr stopped each with an error after writing its
+report:
+
+    ERROR: Max frequency for clock                 '$glbnet$clk_sys': 96.21 MHz (FAIL at 100.00 MHz)
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sig | 100 | 106.5 | **87.6** | **98.8** | 113.0 |
+| clk_sys | 100 | **96.2** | **88.8** | **94.8** | **93.6** |
+| clk_cap_a | 125 | 142.7 | 145.8 | 143.4 | 129.8 |
+| clk_cap_b | 125 | 146.1 | 150.5 | 134.0 | 150.2 |
+| clk_eth_tx | 125 | 160.0 | 161.0 | 154.2 | 161.9 |
+| rgmii_rxc | 125 | 136.0 | 177.1 | 170.8 | 147.3 |
+
+No hold violation was reported. Each seed failed on a different path, each a
+few LUT levels spread over 20 to 40 rows or columns:
+
+| Seed | Clock | Path | Delay (ns) | Routing (ns) |
+|---|---|---|---|---|
+| 1 | clk_sys | register file coefficient push into the coefficient FIFO write enable | 10.39 | 9.01 |
+| 2 | clk_sig | readout header index through the header word select into the record pipeline | 11.42 | 10.12 |
+| 2 | clk_sys | Ethernet receive buffer EBR output into the frame decoder, one 6.99 ns net | 11.26 | 6.99 |
+| 3 | clk_sig | pair split first flag and frame token into the enable of the 640-bit bin list | 10.12 | 9.55 |
+| 3 | clk_sys | register file bin-list read select, 16 ways per group | 10.54 | 9.25 |
+| 4 | clk_sys | alignment sequencer state into the lane eye enables, seven levels | 10.68 | 9.03 |
+
+The next netlist registers the coefficient push a second time, gives each
+bin-list group of the register file its own copy of the read select, loads
+the measurement unit's bin list from a register set one cycle ahead by a new
+`out_first_early` of the pair split (with a simulation check), and issues
+header words from a register. The receive-buffer read and the alignment
+sequencer are left as they are.
