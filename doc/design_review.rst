@@ -29,8 +29,11 @@ Plan review
        only when its bank is needed again.
      - Queue unit tests ``queue_full_link_down`` and ``records_to_datagrams``
        (fill with the link down, restore it, every record of the drain whole
-       and in order); readout unit test of the paced record.
-     - unit tests pass; no top-level case
+       and in order); readout unit test of the paced record; top-level cases
+       ``queue_link_pulled`` (records held with no link, drained in order as
+       datagrams) and ``queue_fill``.
+     - unit tests and ``queue_link_pulled`` pass; ``queue_fill`` cannot run
+       until the queue depth is a parameter (known issues)
    * - P2
      - serious
      - With 18-bit parts the sums inside the three-multiplier product are 19

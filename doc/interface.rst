@@ -135,9 +135,8 @@ flash_hold_n       out    1      LVCMOS33  8     flash hold, held high
 
 The SDRAM outputs have fast slew. The flash clock is the dedicated
 configuration clock pin, which has no user I/O cell and is driven through
-USRMCLK. The SDRAM controller and the flash access are not yet part of the
-image (chapter on known issues). Until they are, the SDRAM pins hold CKE low,
-CS high and the data bus released, and the flash pins hold chip select high.
+USRMCLK. The flash access is not yet part of the image (chapter on known
+issues). Until it is, the flash pins hold chip select high.
 
 Register access
 ---------------
@@ -175,8 +174,8 @@ An access is refused (``reg_error``, answer status 1) when:
 
 A refused write changes nothing. Reads of the write-only registers (RESET,
 REALIGN, TIME_SET, COEF_SWAP and SPI_x_CONTROL) are not refused and return
-zero. The blocks at 0x0600, 0x0800 and 0x0900 are not yet in the image
-(chapter on known issues) and answer every access with an error.
+zero. The block at 0x0900 is not yet in the image (chapter on known issues)
+and answers every access with an error.
 
 Control and settings
 --------------------
