@@ -90,24 +90,30 @@ def main():
                 names.append(clock_name(bits[0]))
         return names
 
-    # routed net delays, by driver and sink cell
+    # Routed arrival times, by sink cell and pin. nextpnr's detailed timing gives, for every
+    # register input, the arrival time from the launching clock edge, so the whole path of a
+    # crossing is read at its sink. The packer renames the data pin of a flip-flop to M when
+    # no LUT of its own feeds it, so DI and M are one pin here.
     routed = None
     if args.routed:
-        routed = collections.defaultdict(float)
+        routed = collections.defaultdict(dict)
         for net in json.load(open(args.routed)).get("detailed_net_timings", []):
             for end in net["endpoints"]:
-                for key in ((net["driver"], end["cell"]), (net["net"], end["cell"])):
-                    routed[key] = max(routed[key], max(end["delay"]))
+                pin = "DI" if end["port"] in ("DI", "M") else end["port"]
+                launch = re.sub(r"^\S+ \$glbnet\$", "", net.get("event", ""))
+                arrivals = routed[(end["cell"], pin)]
+                arrivals[launch] = max(arrivals.get(launch, 0.0), max(end["delay"]))
         if not routed:
             sys.exit("crossings: routed report has no detailed net timings")
-    # a net missing from the routed report leaves its crossing without a bound
-    def net_delay(bit, sink):
-        if routed is None or isinstance(bit, str):
+
+    # a crossing whose sink pin is missing from the routed report is left without a bound
+    def routed_arrival(sink, port, domain):
+        if routed is None:
             return 0.0, 0
-        key = (driver[bit][0] if bit in driver else bit_name.get(bit, ""), sink)
-        if key not in routed:
+        arrivals = routed.get((sink, "DI" if port in ("DI", "M") else port))
+        if not arrivals:
             return 0.0, 1
-        return routed[key], 0
+        return arrivals.get(domain, max(arrivals.values())), 0
 
     # arrival: source domain -> (delay, levels, source cell), at a driver output
     memo = {}
@@ -150,11 +156,10 @@ def main():
                     sources = arrival(source_bit)
                     if not sources:
                         continue
-                    routing, missing_net = net_delay(source_bit, cell_name)
-                    step = routing + {"TRELLIS_DPR16X4": 1.0, "DCCA": 0.0}.get(kind, LUT_DELAY)
+                    step = {"TRELLIS_DPR16X4": 1.0, "DCCA": 0.0}.get(kind, LUT_DELAY)
                     level = 0 if kind == "DCCA" else 1
                     for domain, (delay, levels, source, missing) in sources.items():
-                        candidate = (delay + step, levels + level, source, missing + missing_net)
+                        candidate = (delay + step, levels + level, source, missing)
                         if domain not in result or candidate[0] > result[domain][0]:
                             result[domain] = candidate
         active.discard(bit)
@@ -181,9 +186,11 @@ def main():
                     if domain in clocks:
                         continue
                     clock = clocks[0]
-                    routing, missing_net = net_delay(bit, cell_name)
-                    crossings.append((domain, clock, cell_name, port, source, levels, delay + routing,
-                                      missing + missing_net))
+                    if routed is None:
+                        crossings.append((domain, clock, cell_name, port, source, levels, delay, 0))
+                    else:
+                        total, missing = routed_arrival(cell_name, port, domain)
+                        crossings.append((domain, clock, cell_name, port, source, levels, total, missing))
 
     # classification and bounds
     rows = collections.OrderedDict()
@@ -208,7 +215,9 @@ def main():
         if port in ("LSR", "RST", "RSTA", "RSTB"):
             method, bound = "asynchronous reset assertion", None
         elif sink_file == "cdc_sync.sv" and levels == 0:
-            method, bound = "two-flop synchronizer", period(clock)
+            # an asynchronous source such as a PLL lock has no launch edge to bound
+            method = "two-flop synchronizer"
+            bound = None if domain in ("pad", "async") else period(clock)
         elif domain in ("pad", "async"):
             method, bound = "interface input", None
         elif (sink_file == "cdc_fifo.sv" or ".rd_data" in sink) and \

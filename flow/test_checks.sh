@@ -39,6 +39,18 @@ yosys -q -p "read_slang --top crossing_fault rtl/lib/cdc_sync.sv tests/cases/cro
 expect_fail "unsynchronized crossing" python3 flow/crossings.py "$dir/crossing_fault.json"
 grep -q "UNSYNCHRONIZED" "$dir/last.log" || { echo "test_checks: FAIL, crossing not named"; status=1; }
 
+yosys -q -p "read_slang --top crossing_bound rtl/lib/cdc_sync.sv tests/cases/crossing_bound.sv
+             synth_ecp5 -nowidelut -top crossing_bound -json $dir/crossing_bound.json"
+python3 tests/cases/crossing_report.py "$dir/crossing_bound.json" "$dir/bound_met.json" 3.0
+python3 flow/crossings.py "$dir/crossing_bound.json" --routed "$dir/bound_met.json" > "$dir/bound.log" \
+  || { echo "test_checks: FAIL, routed crossing within its bound"; status=1; }
+python3 tests/cases/crossing_report.py "$dir/crossing_bound.json" "$dir/bound_over.json" 12.5
+expect_fail "routed crossing over its bound" python3 flow/crossings.py "$dir/crossing_bound.json" \
+  --routed "$dir/bound_over.json"
+python3 tests/cases/crossing_report.py "$dir/crossing_bound.json" "$dir/bound_missing.json" missing
+expect_fail "crossing missing from the routed report" python3 flow/crossings.py "$dir/crossing_bound.json" \
+  --routed "$dir/bound_missing.json"
+
 yosys -q -p "read_slang --top replica_fold tests/cases/replica_fold.sv; hierarchy -top replica_fold; proc
              splitcells w:*_replica %ci1 c:* %i
              setattr -set keep 1 w:*_replica %ci1 c:* %i
