@@ -147,26 +147,20 @@ of ef8dd0a) to give the placement picture and estimates of the current RTL.
 | clk_eth_tx | 125 | 189.43 | 207.86 |
 | rgmii_rxc | 125 | 181.26 | 165.34 |
 
-![placement of run J](full-device-placement.png)
+![placement of run J](full-device-placement-j.png)
 
 Subband A is red, subband B blue, the shared units green, block RAMs black
 and multipliers purple (`flow/placement_png.py`). Both subbands keep to
 their halves, while the shared units spread over the upper part of the
 device and into both halves, which lengthens the paths between them.
 
-## Not checked or failed
+## Not checked or failed (runs A to J)
 
-- No routed timing exists for the whole device. Routing of run G was stopped
-  unfinished, so the routed crossing bounds of `flow/crossings.py --routed`
-  and the bitstream were not produced either. The crossing listing from the
-  netlist passes (2,123 bits in 139 groups, 0 failures).
-- clk_sig and clk_sys fail by a wide margin in the placement estimate.
-- Hold is not checked, because nothing was routed.
-- The floorplan binds only block RAMs and multipliers. Logic regions as
-  planned did not place (runs C to F).
-- `--placer static` did not finish with logic regions (runs C and D); it
-  placed with block RAM and multiplier regions only (run H).
-- Flash access is not built, so its logic is not in any run.
+These notes describe the state after run J; the sections below replace
+them. Routing of runs G to I was stopped unfinished, so run J has no routed
+timing, crossing bound, hold figure or bitstream. The floorplan binds only
+block RAMs and multipliers, because logic regions did not place (runs C to
+F).
 
 ## Runs K to P: congestion maps and the first routes
 
@@ -369,3 +363,89 @@ the measurement unit's bin list from a register set one cycle ahead by a new
 `out_first_early` of the pair split (with a simulation check), and issues
 header words from a register. The receive-buffer read and the alignment
 sequencer are left as they are.
+
+## Release flow at cfa52c3: seeds 1 and 4 meet every clock
+
+The netlist of cfa52c3 (fixes of the previous section) went through the
+release flow on seeds 1 to 4 side by side: `flow/pnr.sh SEED` with
+`PNR_THREADS=3` (static placer, router2, no `--timing-allow-fail`, no
+`--lpf-allow-unconstrained`), then `CHECK_ONLY=1 flow/seeds.sh DIR 1 2 3 4`
+for the routed crossing bounds and the hold check of each seed. Synthesis
+took about 7 minutes, annealing 7 to 11 minutes and router2 6 to 7 minutes
+per seed. The RTL of cfa52c3 is unchanged up to the commit of this record.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sig | 100 | 100.04 | **99.93** | 106.95 | 102.12 |
+| clk_sys | 100 | 100.45 | **96.70** | **89.41** | 104.22 |
+| clk_cap_a | 125 | 130.14 | 135.59 | 130.17 | 137.14 |
+| clk_cap_b | 125 | 133.83 | 141.70 | 135.04 | 145.67 |
+| clk_eth_tx | 125 | 172.74 | 166.50 | 149.59 | 154.32 |
+| rgmii_rxc | 125 | 178.95 | 183.32 | 179.76 | 159.85 |
+| hold violations (nextpnr) | 0 | none | none | none | none |
+| worst hold slack (`flow/hold_check.py`, ns) | above 0 | 0.264 | 0.264 | 0.264 | 0.264 |
+| routed crossings over their bound | 0 | 0 | 0 | 0 | 0 |
+| bitstream (`ecppack`) | | packed | not packed | not packed | packed |
+
+    seeds met: 1 4 of 1 2 3 4
+    seeds.sh: committed seed 1 and 2 of 4 seeds met
+
+Seed 1, the committed seed, and seed 4 meet every clock and hold. Seed 1
+meets clk_sig by 0.04 MHz and clk_sys by 0.45 MHz, so its margin is small.
+Resources of seed 1:
+
+    Info: 	        TRELLIS_COMB:   49385/  83640    59%
+    Info: 	          TRELLIS_FF:   50608/  83640    60%
+    Info: 	              DP16KD:     159/    208    76%
+    Info: 	          MULT18X18D:     112/    156    71%
+    Info: 	          TRELLIS_IO:      97/    365    26%
+    Info: 	                DCCA:      14/     56    25%
+
+The 97 I/O cells carry the 118 pins. The hold check took the skew of the
+primary lines as zero and assumed 0.258 ns for the six I/O cell pins that the
+Trellis database has no hold figure for (flow chapter). The crossing listing
+has 2,115 bits in 126 groups, and every bounded one is within its bound in
+the routed delays of each seed.
+
+The worst paths of seed 1 are a reset release and a carry chain:
+
+    Info: Critical path report for clock '$glbnet$clk_sig' (posedge -> posedge):
+    Info:   clk-to-q  0.40  0.40 Source clocks.rst_sig_local_TRELLIS_FF_Q.Q
+    Info:    routing  3.06  3.46 Net clocks.rst_sig_local (48,41) -> (3,46)
+    Info:      logic  0.00  3.46 Source clocks.rst_sig_buffer.CLKO
+    Info: 1.49 ns logic, 8.50 ns routing
+
+    clk_sys: core.ethernet.sys.rx_proc.head[8] through 22 levels with a carry chain
+    into the reply write enable, 9.96 ns (3.14 ns logic, 6.81 ns routing)
+
+The misses of seeds 2 and 3 and the nearest paths of the others:
+
+| Seed | Clock | Path | Delay (ns) |
+|---|---|---|---|
+| 2 | clk_sig | correction sum register through a MULT18X18D without registers into the product register, one 4.19 ns net | 10.01 |
+| 2 | clk_sys | Ethernet frame decoder's reply writer index into its staging registers | 10.34 |
+| 3 | clk_sys | Ethernet register address through the read multiplexer into the answer register, fields spread over the upper middle | 11.18 |
+| 1, 3 | clk_sig | signal reset synchronizer to its DCCA at the left edge (3.1 ns), then through the coefficient FIFO's read-side logic | 9.35 to 10.00 |
+
+Next fixes, not made: register the Ethernet read multiplexer in two stages,
+place the reset synchronizers' DCCA use so the synchronizer output does not
+cross to the edge first (or take the FIFO read-side reset from a local
+register), and give the correction's multipliers their input registers by
+instantiating MULT18X18D with REG_INPUTA and REG_INPUTB.
+
+![placement of the release run, seed 1](full-device-placement.png)
+
+Subband A is red, subband B blue, the shared units green, block RAMs black
+and multipliers purple.
+
+## Not checked or failed (release flow at cfa52c3)
+
+- Seeds 2 and 3 miss clk_sig (99.93 MHz) and clk_sys (96.70 and 89.41 MHz).
+  The requirement of the committed seed and one of three others is met by
+  seeds 1 and 4, with 0.04 MHz of margin on seed 1's clk_sig.
+- Hold is nextpnr's own check, which printed no violation, and the
+  project's `flow/hold_check.py` with zero skew on the primary lines; clock
+  insertion delays and the six I/O cell pins without a database figure are
+  assumptions.
+- The bitstreams were packed but not loaded on a device.
+- The flash access is not built, so its logic is in no run.
