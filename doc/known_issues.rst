@@ -31,38 +31,37 @@ Checks not run or not met
 Whole device
 ~~~~~~~~~~~~
 
-- No run of the whole device has been routed, so no clock is met, no routed
-  hold figure exists, the routed crossing bounds of ``flow/crossings.py``
-  were not produced and no bitstream has been packed. Every run placed, and
-  the placement estimates fail two clocks by a wide margin: clk_sig 66 to
-  82 MHz and clk_sys 45 to 52 MHz against 100 MHz, while the capture and
-  Ethernet clocks pass (full-device run record). Router1 was stopped after
-  14 minutes with four fifths of the arcs unrouted, and router2 did not
-  converge (overused wires rose again after 33 iterations on one run and
-  stood near 29,000 after 6 on another).
-- The cause of the clk_sig and clk_sys estimates has not been read from a
-  critical path report, because nextpnr writes it only after routing. Every
-  unit meets its clock alone except the register file, so the suspects are
-  paths between units that cross the device: the frame token, formed in
-  frame control from the pair split's first flag and taken by the
-  correction in the same cycle, and the settings handshakes, whose source
-  registers are over a thousand bits wide with one enable. The register
-  decode is the worst path of clk_sys alone.
+- The release flow at cfa52c3 (full-device run record) meets every clock
+  and hold on the committed seed 1 and on seed 4, with the routed crossing
+  bounds met on all four seeds. Seed 2 misses clk_sig (99.93 MHz) and
+  clk_sys (96.70 MHz), and seed 3 misses clk_sys (89.41 MHz). Seed 1 meets
+  clk_sig by 0.04 MHz and clk_sys by 0.45 MHz, so a change of the netlist
+  can lose the committed seed. The paths left are the Ethernet register read
+  multiplexer and frame decoder in clk_sys, the signal reset release through
+  its DCCA at the device edge, and the correction's multipliers, which yosys
+  maps without their input and output registers.
+- nextpnr-ecp5 0.11.1 prints hold violations only when it finds them and
+  gives no hold slack otherwise. ``flow/hold_check.py`` gives the slack from
+  the routed netlist, with the skew of the primary clock lines taken as zero
+  and assumed hold figures for six I/O cell pins that the Trellis database
+  lacks (flow chapter). Neither is a sign-off hold analysis with clock
+  insertion delays.
 - The floorplan binds only block RAMs and multipliers. Regions for all logic
-  did not place with nextpnr 0.11. The static placer placed the whole device
-  with these regions in about 20 minutes (run H), after it had not finished
-  legalising with logic regions (runs C and D).
-- Hold time is not checked, because nothing has been routed. nextpnr-ecp5
-  0.11.1 contains a hold analysis and prints violations when it finds them.
+  did not place with nextpnr 0.11 (runs C to F), and regions for the capture
+  units' logic alone did not either: the static placer did not leave its
+  strict legalisation (run P4) and HeAP found no legal place for a capture
+  cell (run P5).
+- The correction's and the FFTs' multipliers are mapped by yosys without
+  their input or output registers, so a product path runs from a fabric
+  register through the MULT18X18D to a fabric register (about 3.1 ns of cell
+  delay). It is the nearest clk_sig path on several seeds.
 
 Units alone
 ~~~~~~~~~~~
 
-- The register file misses 133 MHz alone in clk_sys (125.9 and 120.6 MHz on
-  seeds 1 and 2) and ``eth_sys`` misses it on seed 2 (131.7 MHz). Every other
-  unit meets its target on both seeds (record of every unit alone).
-- Seeds 3 and 4 of the units, ``reg_decode`` and ``adc_spi`` alone were not
-  run.
+- Every unit meets a third above its clock alone on seeds 1 and 2 at
+  cb319b7 (record of every unit alone). Seeds 3 and 4 and ``reg_decode``
+  alone were not run, and the changes after cb319b7 were not timed alone.
 
 Top-level testbench
 ~~~~~~~~~~~~~~~~~~~
@@ -71,11 +70,13 @@ Top-level testbench
   coefficient banks are preloaded through a backdoor except in
   ``coefficient_swap`` (1,024 words through the register protocol) and
   ``front_door_load`` (the full set, release list only).
-- Records are taken at the record FIFO inside ``ffts_core``. The testbench
-  has no SDRAM model, so no datagram is checked at the top level and the
-  queue cases of the plan (fill with the link pulled, reset in mid-drain,
-  queue fill in measurement mode) run only in the queue unit testbench or
-  not at all.
+- Records are checked twice, at the record FIFO inside ``ffts_core`` and
+  as UDP datagrams from the PHY model, through the SDRAM model on the image's
+  pins. ``queue_fill`` (fill the 2,048-slot queue with the link pulled) cannot
+  run, because the queue depth is a fixed local parameter and filling it
+  takes about 2,048 dumps; it is listed in ``tests/known_failures.tsv``.
+  Host acknowledgements and a system reset in mid-drain with a late
+  acknowledgement run only in the queue unit testbench.
 - No top-level case runs measurement mode, PPS faults, 64 adjacent chosen
   bins or a PHY at 100 Mb/s. These are covered by unit and model tests only.
 - Fault ranges after a stuck lane or a realignment are learned from the run
@@ -100,7 +101,6 @@ Design limits and other
 - The words between the moment a data lane stops and the moment its idle
   limit is reached are wrong and not flagged (capture chapter).
 - The run number repeats after an image load because LOAD_COUNT reads zero.
-- The crossing report does not cover the flash access, which is not built,
-  and has not been run on a netlist with the PLL lock synchronizer of STATUS.
+- The crossing report does not cover the flash access, which is not built.
 - The release target (``make release``) has not been run from a clean
   checkout.
