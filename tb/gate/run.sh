@@ -89,7 +89,7 @@ verilator --binary --timing -j "${GATE_JOBS:-2}" --timescale 1ps/1ps -Wno-fatal 
   --output-split 20000 --output-split-cfuncs 2000 \
   "${defines[@]}" \
   rtl/ffts_pkg.sv tb/gate/DP16KD.v tb/gate/MULT18X18D.v "$simulated" "$build/ffts_top_gate.sv" \
-  tb/ecp5/*.v tb/ecp5/*.sv tb/top/adc_model.sv tb/top/phy_model.sv "$build/tb_top.sv" \
+  tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/top/adc_model.sv tb/top/phy_model.sv "$build/tb_top.sv" \
   --top-module tb_top -Mdir "$build/obj" -o tb_gate > "$build/build.log" 2>&1 || {
   tail -30 "$build/build.log"; echo "RESULT gate FAIL (build)"; exit 1; }
 echo "gate: testbench built after $((SECONDS - start)) s"
