@@ -85,9 +85,9 @@ Top-level testbench
   still let a realignment that lasts longer than needed pass, as long as it
   ends before the last dump. ``realign_across_boundary`` and
   ``domain_resets`` pass only on their learned rerun.
-- Line coverage of 91.6 % was measured on the release list at 2e779f8,
-  before the last changes of the capture unit, the register file and the PHY
-  reset.
+- Line coverage is 94.1 % on the release list at 9b237fe (the RTL of
+  cfa52c3). The register blocks of the queue and the converters are the
+  least covered (67 % and 68 %).
 - The reset of each domain alone in mid-traffic is run by
   ``domain_resets``. RESET bit 3 keeping the Ethernet registers is tested on
   ``eth_top`` alone.

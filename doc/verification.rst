@@ -599,11 +599,12 @@ time on top of the watchdog.
 ``--coverage`` builds with ``--coverage-line`` and writes
 ``build/tb/coverage.txt`` with the line coverage of each RTL file and of
 all of them. The release target is 90 % of the RTL lines.
-``TB_JOBS=2 tb/top/run.sh --coverage all`` at commit ``2e779f8`` covered
-4,259 of 4,649 lines (91.6 %). The lowest files were ``capture_regs.sv``
-(53 %), ``eth_tx_dgram.sv`` (65 %), ``queue_regs.sv`` (74 %),
-``dump_queue.sv`` (75 %) and ``eth_header_writer.sv`` (77 %). No case
-reads the converter registers, acknowledges a record or pulls the link. The coverage of ``checker_selftest`` is not counted, and each learned
+``TB_JOBS=5 tb/top/run.sh --coverage all`` at commit ``9b237fe`` (the RTL of
+``cfa52c3``) covered 4,647 of 4,939 lines (94.1 %), with ten cases passed and
+``queue_fill`` not runnable. The lowest files were ``queue_regs.sv`` (67 %),
+``capture_regs.sv`` (68 %), ``eth_header_writer.sv`` (77 %),
+``eth_mac_rx.sv`` (79 %) and ``dump_stitch.sv`` (81 %). No case acknowledges
+a record or reads every converter register. The coverage of ``checker_selftest`` is not counted, and each learned
 case counts its second run only.
 
 The plusarg ``+lose_datagram=N`` makes the PHY model lose the dump frame

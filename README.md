@@ -33,7 +33,7 @@ test` run on every landing.
 | Device resources and bitstream | 49,385 logic cells (59 %), 50,608 flip-flops (60 %), 159 of 208 EBR, 112 of 156 MULT18X18D, 97 I/O cells for 118 of 259 pins; `ecppack` packs seeds 1 and 4 | `runs/full-device.md`, cfa52c3 |
 | Pins, banks and I/O standards against the Trellis database | 97 ports, 0 errors | `python3 flow/check_pins.py` |
 | Every clock crossing listed and synchronized in the netlist | 2,115 bits in 126 groups, 0 failures | `make synth`, cfa52c3 |
-| Line coverage of the RTL by the top-level testbench, release list | 91.6 % (90 % required) | `doc/verification.rst`, 2e779f8 |
+| Line coverage of the RTL by the top-level testbench, release list | 94.1 % (90 % required), 10 of 11 cases pass, `queue_fill` not runnable | `doc/verification.rst`, 9b237fe (RTL of cfa52c3) |
 | No unknown control output after reset (Icarus, four-state) | passes, 272 signals | `runs/xcheck.md`, fbd14df; also in `make test` |
 | Smoke test on the synthesized netlist | `normal_dumps` bit for bit, coefficients through the register protocol | `runs/gate-smoke.md`, 609f3b7 |
 
@@ -55,9 +55,10 @@ test` run on every landing.
 - The queue fill case cannot run at the top level, because the queue depth
   is a fixed local parameter; measurement mode, PPS faults and a 100 Mb/s
   PHY are checked only by unit and model tests.
-- Line coverage (2e779f8), the netlist smoke test (609f3b7) and the
-  four-state planted faults are older than the last RTL changes, and the
-  release target has not been run from a clean checkout.
+- The netlist smoke test (609f3b7) and the four-state planted faults are
+  older than the last RTL changes, and the release target has not been run
+  as one command from a clean checkout; its parts were run from clean
+  exports (records above).
 
 Every open item, miss and untested case is listed with its reason in
 `doc/known_issues.rst`, and every review finding with its test in
