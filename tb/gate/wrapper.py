@@ -21,7 +21,14 @@ def netlist_testbench(text):
         sys.exit("wrapper.py: the bank backdoor of the testbench is not where it was, the copy cannot be made")
     end = text.index("\n  end\n", start) + len("\n  end\n")
     text = text[:start] + text[end:]
+    # a net of another instance under the top is read through a wire of the wrapper
+    text = re.sub(r"\bdut\.(?!core\.)(\w+)\.(\w+)", r"dut.\1__\2", text)
     return text.replace(BANK_CHECK, "")
+
+
+def netlist_name(probe):
+    """The flattened netlist name of a top-level probe; inst__net stands for inst.net."""
+    return probe.replace("__", ".", 1) if "__" in probe else probe
 
 
 def probes(testbench):
@@ -58,7 +65,7 @@ def main():
 
     top, core = probes(args.testbench)
     if args.keep:
-        print(" ".join([f"w:{n}" for n in top] + [f"w:core.{n}" for n in core]))
+        print(" ".join([f"w:{netlist_name(n)}" for n in top] + [f"w:core.{n}" for n in core]))
         return 0
 
     body = netlist_module(args.netlist, "ffts_top_netlist")
@@ -70,7 +77,8 @@ def main():
             ports.append((kind, width, name))
         declared.setdefault(name, width)
 
-    missing = [n for n in top if n not in declared] + [f"core.{n}" for n in core if f"core.{n}" not in declared]
+    missing = [n for n in top if netlist_name(n) not in declared] + \
+        [f"core.{n}" for n in core if f"core.{n}" not in declared]
     if missing:
         sys.exit("wrapper.py: nets read by the testbench are not in the netlist: " + ", ".join(missing))
 
@@ -92,8 +100,9 @@ def main():
     lines.append("  );")
     lines.append("")
     for name in top:
-        width = declared[name]
-        lines.append(f"  wire {width + ' ' if width else ''}{name} = netlist.{name};")
+        width = declared[netlist_name(name)]
+        source = f"\\{netlist_name(name)} " if "__" in name else name
+        lines.append(f"  wire {width + ' ' if width else ''}{name} = netlist.{source};")
     lines.append("")
     lines.append("  ffts_core_probes core (")
     lines.append(",\n".join(f"    .{name}(netlist.\\core.{name} )" for name in core))
