@@ -438,11 +438,31 @@ instantiating MULT18X18D with REG_INPUTA and REG_INPUTB.
 Subband A is red, subband B blue, the shared units green, block RAMs black
 and multipliers purple.
 
+### Seeds 5 to 8
+
+To see how often the cfa52c3 netlist closes, `flow/pnr.sh` ran seeds 5 to 8
+afterwards with `PNR_THREADS=2`, the same flow. Seed 7 meets every clock;
+the others miss one clock by 0.15 to 5.1 MHz. None printed a hold violation.
+Their crossings and hold check were not run.
+
+| Clock | Target (MHz) | Seed 5 | Seed 6 | Seed 7 | Seed 8 |
+|---|---|---|---|---|---|
+| clk_sig | 100 | **99.85** | 101.12 | 101.14 | 104.46 |
+| clk_sys | 100 | 102.73 | **98.06** | 102.22 | **94.91** |
+| clk_cap_a | 125 | 144.18 | 141.82 | 141.46 | 139.49 |
+| clk_cap_b | 125 | 158.30 | 138.99 | 140.10 | 141.98 |
+| clk_eth_tx | 125 | 143.41 | 160.82 | 160.31 | 145.39 |
+| rgmii_rxc | 125 | 177.12 | 171.56 | 161.24 | 156.94 |
+
+Three of eight seeds (1, 4 and 7) meet every clock. clk_sig misses on two
+seeds by less than 0.2 MHz and clk_sys on four seeds by 1.9 to 10.6 MHz.
+
 ## Not checked or failed (release flow at cfa52c3)
 
 - Seeds 2 and 3 miss clk_sig (99.93 MHz) and clk_sys (96.70 and 89.41 MHz).
   The requirement of the committed seed and one of three others is met by
-  seeds 1 and 4, with 0.04 MHz of margin on seed 1's clk_sig.
+  seeds 1 and 4, with 0.04 MHz of margin on seed 1's clk_sig. Of seeds 1 to
+  8, three meet every clock.
 - Hold is nextpnr's own check, which printed no violation, and the
   project's `flow/hold_check.py` with zero skew on the primary lines; clock
   insertion delays and the six I/O cell pins without a database figure are
