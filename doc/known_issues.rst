@@ -36,7 +36,7 @@ Whole device
   bounds met on all four seeds. Seed 2 misses clk_sig (99.93 MHz) and
   clk_sys (96.70 MHz), and seed 3 misses clk_sys (89.41 MHz). Seed 1 meets
   clk_sig by 0.04 MHz and clk_sys by 0.45 MHz, so a change of the netlist
-  can lose the committed seed. The paths left are the Ethernet register read
+  can lose the committed seed. Of seeds 1 to 8, three meet every clock. The paths left are the Ethernet register read
   multiplexer and frame decoder in clk_sys, the signal reset release through
   its DCCA at the device edge, and the correction's multipliers, which yosys
   maps without their input and output registers.

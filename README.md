@@ -42,7 +42,8 @@ test` run on every landing.
 - **Timing margin on the whole device is thin.** The release flow meets
   every clock on seeds 1 and 4 only; seed 2 misses clk_sig by 0.07 MHz and
   clk_sys at 96.70 MHz, seed 3 misses clk_sys at 89.41 MHz, and seed 1
-  meets clk_sig by 0.04 MHz. The paths left are the Ethernet register read
+  meets clk_sig by 0.04 MHz; of seeds 1 to 8, three (1, 4 and 7) meet
+  every clock. The paths left are the Ethernet register read
   multiplexer and frame decoder, the signal reset release through its DCCA,
   and the correction's unregistered multipliers (`runs/full-device.md`).
   Hold rests on nextpnr's own check and on the project's check with zero
