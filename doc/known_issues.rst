@@ -103,4 +103,7 @@ Design limits and other
 - The run number repeats after an image load because LOAD_COUNT reads zero.
 - The crossing report does not cover the flash access, which is not built.
 - The release target (``make release``) has not been run from a clean
-  checkout.
+  checkout as one command.
+- The netlist smoke test last passed at 609f3b7. Its rerun at d7f53ac had not
+  ended 110,000 cycles past where the RTL case ends when the session
+  stopped; the cause was not looked for (netlist smoke record).

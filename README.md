@@ -56,10 +56,13 @@ test` run on every landing.
 - The queue fill case cannot run at the top level, because the queue depth
   is a fixed local parameter; measurement mode, PPS faults and a 100 Mb/s
   PHY are checked only by unit and model tests.
-- The netlist smoke test (609f3b7) and the four-state planted faults are
-  older than the last RTL changes, and the release target has not been run
-  as one command from a clean checkout; its parts were run from clean
-  exports (records above).
+- The netlist smoke test last passed at 609f3b7. Its rerun on the current
+  netlist (d7f53ac, after fixing its build for the new SDRAM model) had not
+  ended 110,000 cycles past where the RTL case ends when the session
+  stopped, and was not diagnosed (`runs/gate-smoke.md`). The four-state
+  planted faults are older than the last RTL changes, and the release target
+  has not been run as one command from a clean checkout; its parts were run
+  from clean exports (records above).
 
 Every open item, miss and untested case is listed with its reason in
 `doc/known_issues.rst`, and every review finding with its test in

@@ -119,3 +119,20 @@ simulated as zero (the four-state run covers unknown values on the RTL).
 The cell models of yosys and of `tb/gate` are assumed to match the device,
 and only the DP16KD modes and multiplier modes that the image uses are
 modelled.
+
+## Rerun at d7f53ac
+
+When the top-level testbench gained its SDRAM model and datagram checks, the
+smoke test stopped building: its file list lacked the SDRAM model and its
+testbench copy read `dut.sdram_pads.dq_enable`, a net of another top-level
+instance that the wrapper did not bring out (eaa826b, d7f53ac). With both
+fixed, `GATE_JOBS=4 tb/gate/run.sh normal_dumps` from a clean export of
+d7f53ac built the netlist in 508 s and the testbench in 1,275 s, and the
+cell checks passed (`mult_check`, `lut_check`, six `bram_check` runs). The
+netlist case loaded its 32,791 setup writes through the register protocol
+by cycle 556,885 and started its case at cycle 622,592. It had not ended at
+cycle 933,888, about 110,000 cycles past the point where the RTL run ends
+relative to its case start, when this record was written, and the session
+ended before it did. The cause was not looked for, so the smoke test on the
+current netlist is neither passed nor failed; the last pass is the one at
+609f3b7 above.
