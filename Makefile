@@ -136,6 +136,7 @@ release-ooc:
 release-gate:
 	tb/gate/run.sh normal_dumps
 	tb/xcheck/run.sh --plants
+	tb/unit/corr/plant.sh
 	tb/control/plant.sh $(BUILD)/control/plant
 	tb/top/plant.sh $(BUILD)/tb_plant
 

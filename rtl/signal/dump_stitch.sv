@@ -76,7 +76,9 @@ module dump_stitch
   logic [1:0] start_slot;
   logic       copying;
   logic [5:0] copy_index;
-  logic [19:0] bin_table [256];
+  // A dump's bins are copied into a place that the readout reaches two dumps later at the
+  // earliest, so a read never meets a write of its word and synthesis leaves out the bypass.
+  (* no_rw_check *) logic [19:0] bin_table [256];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -463,6 +465,12 @@ module dump_stitch
     {bin_read_a, bin_read_b} <= bin_table[{current_slot, slot}];
     if (state == MEAS_BIN) bin <= meas_subband ? bin_read_b : bin_read_a;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (state == MEAS_LOAD && copy_write_2 && copy_addr_2 == {current_slot, slot})
+      $fatal(1, "dump_stitch: bin table word read and written in one cycle");
+`endif
 
   always_ff @(posedge clk) begin
     if (state == IDLE && desc_valid) begin

@@ -189,15 +189,6 @@ module meas_accum
   logic [2*CW:0] capture_read_6;
   logic [SLOT_W+1:0] capture_read_addr;
 
-  corr_sdp_ram #(.WIDTH(2 * CW + 1), .DEPTH(4 * MEAS_BINS)) u_capture (
-    .clk          (clk),
-    .write_enable (capture_enable_5),
-    .write_addr   (capture_addr_5),
-    .write_data   (capture_word_5),
-    .read_addr    (capture_read_addr),
-    .read_data    (capture_read_6)
-  );
-
   // product schedule: starts once the last item of a whole frame is
   // written, 8 cycles per slot, fetching one slot ahead
   logic         whole;
@@ -242,6 +233,16 @@ module meas_accum
 
   assign fetch_slot = step[SLOT_W+2:3];
   assign phase      = step[2:0];
+
+  corr_sdp_ram #(.WIDTH(2 * CW + 1), .DEPTH(4 * MEAS_BINS)) u_capture (
+    .clk          (clk),
+    .write_enable (capture_enable_5),
+    .write_addr   (capture_addr_5),
+    .write_data   (capture_word_5),
+    .read_used    (fetching && (phase == 3'd2 || phase == 3'd3)),
+    .read_addr    (capture_read_addr),
+    .read_data    (capture_read_6)
+  );
 
   // The slot tables are read through a registered select of eight in phase 0
   // and a select of eight in phase 1, so the two reads of a slot go out in
@@ -382,6 +383,7 @@ module meas_accum
       .write_enable (write_enable_7 && compute_token.meas && compute_token.bank == 1'(b)),
       .write_addr   (write_addr_7),
       .write_data   (write_word_7),
+      .read_used    (compute_read[b]),
       .read_addr    (compute_read[b] ? entry_2 : rd_addr_1),
       .read_data    (bank_word_3[b])
     );

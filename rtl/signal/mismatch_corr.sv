@@ -63,27 +63,29 @@ module mismatch_corr
   always_ff @(posedge clk)
     if (take && cmd.swap) pending_generation <= cmd.generation;
 
-  // shadow set writes
-  logic        write_enable;
-  logic [2:0]  write_bank;
-  logic [10:0] write_addr;
-  logic [33:0] write_data;
+  // shadow set writes, one registered copy per bank, because one write address and word
+  // across the correction's two halves was the longest net in the whole device
+  logic [7:0]        write_enable_replica;
+  logic [7:0][10:0]  write_addr_replica;
+  logic [7:0][33:0]  write_data_replica;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) write_enable <= 1'b0;
-    else     write_enable <= take && !cmd.swap;
+    if (rst) write_enable_replica <= {8{1'b0}};
+    else
+      for (int b = 0; b < 8; b++)
+        write_enable_replica[b] <= take && !cmd.swap && {cmd.half, cmd.core} == 3'(b);
 
-  always_ff @(posedge clk) begin
-    write_bank <= {cmd.half, cmd.core};
-    write_addr <= {!active_set, cmd.addr};
-    write_data <= {cmd.re, cmd.im};
-  end
+  always_ff @(posedge clk)
+    for (int b = 0; b < 8; b++) begin
+      write_addr_replica[b] <= {!active_set, cmd.addr};
+      write_data_replica[b] <= {cmd.re, cmd.im};
+    end
 
-  // input stage
+  // input stage, with the bank read address and the core values registered once per half
   frame_token_t             frame_token;
   frame_token_t             token_in;
-  logic [10:0]              read_addr;
-  logic [CORES*2*BIN_W-1:0] p_1, p_2, p_3;
+  logic [1:0][10:0]         read_addr_replica;
+  logic [CORES*2*BIN_W-1:0] p_1, p_2;
 
   always_comb begin
     token_in          = in_first ? in_token : frame_token;
@@ -91,11 +93,11 @@ module mismatch_corr
   end
 
   always_ff @(posedge clk) begin
-    frame_token <= token_in;
-    read_addr   <= {read_set, in_addr};
-    p_1         <= in_p;
-    p_2         <= p_1;
-    p_3         <= p_2;
+    frame_token          <= token_in;
+    read_addr_replica[0] <= {read_set, in_addr};
+    read_addr_replica[1] <= {read_set, in_addr};
+    p_1                  <= in_p;
+    p_2                  <= p_1;
   end
 
   // frame marks along the pipeline
@@ -120,18 +122,19 @@ module mismatch_corr
   assign out_token = token_pipe[LATENCY-1];
   assign out_addr  = addr_pipe[LATENCY-1];
 
-  // data sums, shared by both halves
-  logic signed [17:0] data_re_3 [CORES];
-  logic signed [17:0] data_im_3 [CORES];
-  logic signed [17:0] data_sum_3 [CORES];
+  // core values and their sums at stage 3, one copy per half next to its multipliers
+  logic [1:0][3:0][17:0] data_re_3_replica;
+  logic [1:0][3:0][17:0] data_im_3_replica;
+  logic [1:0][3:0][17:0] data_sum_3_replica;
 
-  always_comb
-    for (int m = 0; m < CORES; m++) begin
-      data_re_3[m]  = 18'($signed(p_3[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W]));
-      data_im_3[m]  = 18'($signed(p_3[(CORES-1-m)*2*BIN_W       +: BIN_W]));
-      data_sum_3[m] = 18'($signed(p_3[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W]))
-                    + 18'($signed(p_3[(CORES-1-m)*2*BIN_W       +: BIN_W]));
-    end
+  always_ff @(posedge clk)
+    for (int h = 0; h < 2; h++)
+      for (int m = 0; m < CORES; m++) begin
+        data_re_3_replica[h][m]  <= 18'($signed(p_2[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W]));
+        data_im_3_replica[h][m]  <= 18'($signed(p_2[(CORES-1-m)*2*BIN_W       +: BIN_W]));
+        data_sum_3_replica[h][m] <= 18'($signed(p_2[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W]))
+                                  + 18'($signed(p_2[(CORES-1-m)*2*BIN_W       +: BIN_W]));
+      end
 
   // banks and complex products
   logic signed [KW-1:0] product_re [2][CORES];
@@ -146,10 +149,11 @@ module mismatch_corr
       // the two zero bits of the bank word are not stored
       corr_sdp_ram #(.WIDTH(34), .DEPTH(2048)) u_bank (
         .clk          (clk),
-        .write_enable (write_enable && write_bank == 3'(h * 4 + m)),
-        .write_addr   (write_addr),
-        .write_data   (write_data),
-        .read_addr    (read_addr),
+        .write_enable (write_enable_replica[h * 4 + m]),
+        .write_addr   (write_addr_replica[h * 4 + m]),
+        .write_data   (write_data_replica[h * 4 + m]),
+        .read_used    (1'b1),
+        .read_addr    (read_addr_replica[h]),
         .read_data    (word_2)
       );
 
@@ -160,9 +164,9 @@ module mismatch_corr
       assign coef_diff_3 = 18'($signed(word_3[16:0])) - 18'($signed(word_3[33:17]));
 
       // operands are registered in the multiplier at stage 4 and the products at stage 5
-      mult18_reg #(.WIDTH(KW)) k1_mult (.clk, .a(coef_re_3),    .b(data_sum_3[m]), .p(k1_5));
-      mult18_reg #(.WIDTH(KW)) k2_mult (.clk, .a(data_re_3[m]), .b(coef_diff_3),   .p(k2_5));
-      mult18_reg #(.WIDTH(KW)) k3_mult (.clk, .a(data_im_3[m]), .b(coef_sum_3),    .p(k3_5));
+      mult18_reg #(.WIDTH(KW)) k1_mult (.clk, .a(coef_re_3), .b(data_sum_3_replica[h][m]), .p(k1_5));
+      mult18_reg #(.WIDTH(KW)) k2_mult (.clk, .a(data_re_3_replica[h][m]), .b(coef_diff_3), .p(k2_5));
+      mult18_reg #(.WIDTH(KW)) k3_mult (.clk, .a(data_im_3_replica[h][m]), .b(coef_sum_3), .p(k3_5));
 
       always_ff @(posedge clk) begin
         product_re[h][m] <= k1_5 - k3_5;

@@ -84,6 +84,7 @@ module power_integ
         .write_enable (write_enable_6 && write_bank_6 == 1'(b)),
         .write_addr   (write_addr_6),
         .write_data   (write_word_6[h]),
+        .read_used    (integrate_read[b]),
         .read_addr    (integrate_read[b] ? addr_1 : rd_addr_1),
         .read_data    (bank_word_2[b][h])
       );

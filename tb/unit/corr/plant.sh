@@ -35,7 +35,7 @@ PY
 }
 
 plant corr  rtl/signal/mismatch_corr.sv "(SW-15)'(total_8[14])" "(SW-15)'(1'b0)"
-plant corr  rtl/signal/mismatch_corr.sv "write_addr <= {!active_set, cmd.addr};" "write_addr <= {active_set, cmd.addr};"
+plant corr  rtl/signal/mismatch_corr.sv "write_addr_replica[b] <= {!active_set, cmd.addr};" "write_addr_replica[b] <= {active_set, cmd.addr};"
 plant corr  rtl/signal/mismatch_corr.sv "(in_token.coef_set != active_set)" "1'b1"
 plant corr  rtl/signal/mismatch_corr.sv "assign out_first = first_pipe[LATENCY-1];" "assign out_first = first_pipe[LATENCY-2];"
 plant corr  rtl/signal/mismatch_corr.sv "{swap_request, cmd_ready} <= 2'b00;" "{swap_request, cmd_ready} <= 2'b01;"
@@ -52,5 +52,6 @@ plant meas  rtl/signal/meas_accum.sv "if (rst || list_load) begin" "if (1'b1) be
 plant meas  rtl/signal/meas_accum.sv "frame_done <= write_enable_7 && final_entry_7;" "frame_done <= write_enable_7 && entry_6 == 9'd511;"
 plant meas  rtl/signal/meas_accum.sv "else if (saturating_7)    saturated" "else if (1'b0)    saturated"
 plant meas  rtl/signal/meas_accum.sv "if (compute_token.first)  saturated" "if (1'b0)  saturated"
+plant meas  rtl/signal/meas_accum.sv "capture_read_addr <= {compute_parity," "capture_read_addr <= {fill," "" "read and written in one cycle"
 
 exit $missed
