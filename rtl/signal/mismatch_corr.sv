@@ -123,15 +123,15 @@ module mismatch_corr
   assign out_addr  = addr_pipe[LATENCY-1];
 
   // core values and their sums at stage 3, one copy per half next to its multipliers
-  logic [1:0][3:0][17:0] data_re_3_replica;
-  logic [1:0][3:0][17:0] data_im_3_replica;
+  logic [1:0][3:0][16:0] data_re_3_replica;
+  logic [1:0][3:0][16:0] data_im_3_replica;
   logic [1:0][3:0][17:0] data_sum_3_replica;
 
   always_ff @(posedge clk)
     for (int h = 0; h < 2; h++)
       for (int m = 0; m < CORES; m++) begin
-        data_re_3_replica[h][m]  <= 18'($signed(p_2[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W]));
-        data_im_3_replica[h][m]  <= 18'($signed(p_2[(CORES-1-m)*2*BIN_W       +: BIN_W]));
+        data_re_3_replica[h][m]  <= p_2[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W];
+        data_im_3_replica[h][m]  <= p_2[(CORES-1-m)*2*BIN_W       +: BIN_W];
         data_sum_3_replica[h][m] <= 18'($signed(p_2[(CORES-1-m)*2*BIN_W+BIN_W +: BIN_W]))
                                   + 18'($signed(p_2[(CORES-1-m)*2*BIN_W       +: BIN_W]));
       end
@@ -165,8 +165,8 @@ module mismatch_corr
 
       // operands are registered in the multiplier at stage 4 and the products at stage 5
       mult18_reg #(.WIDTH(KW)) k1_mult (.clk, .a(coef_re_3), .b(data_sum_3_replica[h][m]), .p(k1_5));
-      mult18_reg #(.WIDTH(KW)) k2_mult (.clk, .a(data_re_3_replica[h][m]), .b(coef_diff_3), .p(k2_5));
-      mult18_reg #(.WIDTH(KW)) k3_mult (.clk, .a(data_im_3_replica[h][m]), .b(coef_sum_3), .p(k3_5));
+      mult18_reg #(.WIDTH(KW)) k2_mult (.clk, .a(18'($signed(data_re_3_replica[h][m]))), .b(coef_diff_3), .p(k2_5));
+      mult18_reg #(.WIDTH(KW)) k3_mult (.clk, .a(18'($signed(data_im_3_replica[h][m]))), .b(coef_sum_3), .p(k3_5));
 
       always_ff @(posedge clk) begin
         product_re[h][m] <= k1_5 - k3_5;
