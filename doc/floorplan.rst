@@ -97,10 +97,24 @@ only its multi-bit cell and still lost its copies.
 ``flow/check_replicas.py`` then fails the synthesis if a declared copy has
 fewer flip-flops in the netlist than bits in the source.
 
-=================================  ======  ===============================
-Register                           Copies  Sinks per copy
-=================================  ======  ===============================
-``meas_accum.bin_1_replica``       8       eight 10-bit slot compares
-``dump_stitch.copy_low_replica``   8       one 8-way select of 20 bits
-``meas_accum.allocate_4_replica``  8       eight slot-table updates
-=================================  ======  ===============================
+=========================================  ======  ======================================
+Register                                   Copies  Sinks per copy
+=========================================  ======  ======================================
+``meas_accum.bin_1_replica``               8       eight 10-bit slot compares
+``dump_stitch.copy_low_replica``           8       one 8-way select of 20 bits
+``meas_accum.allocate_4_replica``          8       eight slot-table updates
+``mismatch_corr.write_enable_replica``     8       one coefficient bank (one per bank)
+``mismatch_corr.write_addr_replica``       8       the write port of one bank
+``mismatch_corr.write_data_replica``       8       the write port of one bank
+``mismatch_corr.read_addr_replica``        2       the read ports of the four banks of a half
+``mismatch_corr.data_re_3_replica``        2       the four multipliers of a half
+``mismatch_corr.data_im_3_replica``        2       the four multipliers of a half
+``mismatch_corr.data_sum_3_replica``       2       the four multipliers of a half
+=========================================  ======  ======================================
+
+The correction's copies answer a different problem. In the release run at
+805d869 its longest clk_sig nets were one write address that crossed both
+halves of a subband (5.03 ns on one net) and one core value that fed the
+multipliers of both halves through an adder (6.27 ns and 2.93 ns). Each bank
+now has its own write port registers and each half its own read address and
+core values, with the sum formed before the register.

@@ -17,6 +17,59 @@ lost. ``make synth`` then lists every clock crossing of the netlist
 (``flow/crossings.py``) and checks that the settings handshake has no wide
 or gate-driven enable or reset (``tb/control/enable_fanout.py``).
 
+Read and write collisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Yosys gives an inferred memory the behaviour of its source when a read and a
+write of the same word fall in one cycle. The block RAM does not define that
+case, so synthesis adds an address compare, a multiplexer and a copy of the
+write data in the fabric around every such memory. In the release run at
+805d869 those compares carried the worst clk_sig paths of three seeds.
+A memory whose used reads can never meet a write of their word carries
+``(* no_rw_check *)``, which leaves the bypass out, and a simulation check
+(``$fatal`` under ``ifndef SYNTHESIS``) stops every testbench in which such
+a read and write do meet. Only ``fft_delay`` has no such check, because its
+read and write addresses are two counters that are reset together and move
+in every cycle, a fixed distance apart.
+
+============================  ================================================
+Memory                        Why its used reads never meet a write
+============================  ================================================
+correction banks              the active set is read and the shadow set
+                              written, and the set changes at a frame start
+                              after the last write
+integrator banks              a word is read one frame after its write, and
+                              the readout reads the bank not being integrated
+measurement banks             as the integrator banks
+measurement capture buffer    the products read the half of the previous
+                              frame while the capture fills the other
+readout bin table             a dump's bins are read two dumps after the place
+                              that is being filled
+FFT delay lines               the read address runs a fixed distance ahead of
+                              the write address
+Ethernet receive buffer       a slot is written while it is not full and read
+                              only while it is full
+============================  ================================================
+
+For the integrator and measurement banks only the integration's own reads
+are checked, because the units cannot tell a readout read from an idle one.
+The readout's reads are compared bit for bit against the model in the
+top-level cases that check spectra, and a stale word would show there.
+``tb/unit/corr/plant.sh`` plants a collision in the capture buffer, and
+one-off runs of the readout and Ethernet testbenches with a planted fault
+(a bin-table write held on, a receive slot marked full while it is written)
+show the other checks firing (full-device record).
+
+Logic depth
+~~~~~~~~~~~
+
+``flow/logic_depth.py NETLIST --clock NAME`` ranks the register, block RAM
+and multiplier inputs of a synthesized netlist by an estimated arrival, with
+0.5 ns per routed hop plus 0.3 ns per doubling of fanout. It is no timing
+analysis. In the whole device a clk_sys path gains about 1 ns of routing per
+LUT level, so the ranking finds the paths that a unit run alone passes and
+the whole device does not.
+
 Place and route
 ---------------
 

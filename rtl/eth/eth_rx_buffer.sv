@@ -87,6 +87,13 @@ module eth_rx_buffer
     read_data         <= memory_data;
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (accept && !word_index[10] && full[read_slot]
+        && {write_slot, word_index[9:0]} == {read_slot, read_index})
+      $fatal(1, "eth_rx_buffer: word of a full slot read and written in one cycle");
+`endif
+
   // the layer 4 sum stops at the end given by the IP total length, so padding stays out
   always_ff @(posedge clk) begin
     term_first    <= word.first;
