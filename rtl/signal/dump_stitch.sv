@@ -99,13 +99,14 @@ module dump_stitch
   // because one select over all 1,280 bits did not route.
   logic [7:0][2:0]  copy_low_replica;
   logic [2:0]       copy_high_1, copy_high_2;
-  logic [7:0]       copy_addr_1, copy_addr_2;
-  logic             copy_write_1, copy_write_2;
+  logic [7:0]       copy_addr_1, copy_addr_2, copy_addr_3;
+  logic             copy_write_1, copy_write_2, copy_write_3;
   logic [7:0][19:0] copy_group_2;
+  logic [19:0]      copy_word_3;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) {copy_write_1, copy_write_2} <= '0;
-    else     {copy_write_1, copy_write_2} <= {copying, copy_write_1};
+    if (rst) {copy_write_1, copy_write_2, copy_write_3} <= '0;
+    else     {copy_write_1, copy_write_2, copy_write_3} <= {copying, copy_write_1, copy_write_2};
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 8; g++) copy_low_replica[g] <= copy_index[2:0];
@@ -118,7 +119,11 @@ module dump_stitch
     copy_high_2  <= copy_high_1;
     copy_addr_2  <= copy_addr_1;
 
-    if (copy_write_2) bin_table[copy_addr_2] <= copy_group_2[copy_high_2];
+    // the block RAM can sit far from the selects, so its write port is fed from registers
+    copy_word_3  <= copy_group_2[copy_high_2];
+    copy_addr_3  <= copy_addr_2;
+
+    if (copy_write_3) bin_table[copy_addr_3] <= copy_word_3;
   end
 
   // readout settings, latched at the end of a dump's last frame
@@ -468,7 +473,7 @@ module dump_stitch
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (state == MEAS_LOAD && copy_write_2 && copy_addr_2 == {current_slot, slot})
+    if (state == MEAS_LOAD && copy_write_3 && copy_addr_3 == {current_slot, slot})
       $fatal(1, "dump_stitch: bin table word read and written in one cycle");
 `endif
 
