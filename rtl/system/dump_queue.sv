@@ -13,7 +13,9 @@ module dump_queue
   // record stream from the record FIFO
   input  logic        rec_valid,
   output logic        rec_ready,
-  input  record_tag_t rec_tag,
+  input  logic        rec_start,
+  input  logic        rec_end,
+  input  logic        rec_abort,
   input  logic [31:0] rec_data,
 
   // datagram payloads to the Ethernet transmitter
@@ -25,7 +27,8 @@ module dump_queue
   // settings and acknowledgements
   input  logic        ack_enable,
   input  logic [11:0] window,
-  input  logic [31:0] ack_timeout,
+  input  logic [31:0] ack_limit,
+  input  logic        ack_timeout_on,
   input  logic        ack_valid,
   input  logic [31:0] ack_run,
   input  logic [31:0] ack_sequence,
@@ -81,6 +84,7 @@ module dump_queue
   typedef enum logic [1:0] { P_IDLE, P_WRITE, P_DISCARD, P_COMMIT } producer_t;
 
   producer_t   producer;
+  producer_t   producer_next;
   logic [11:0] word_index;
   logic        fill_page;
   logic [8:0]  fill_count;
@@ -99,6 +103,17 @@ module dump_queue
   logic        store;
   logic [31:0] store_data;
   logic [7:0]  fill_offset;
+  logic        page_close;
+  logic [1:0]  page_busy_next;
+  logic        record_dropped;
+
+  // Flags kept beside the state and counters they decode, so that an entry reaches the page
+  // registers' enables in two levels.
+  logic        in_write;
+  logic        can_start;
+  logic        page_free;
+  logic        count_full;
+  logic        index_ok;
 
   // The room check is a register. A commit in the cycle before counts as taken, because W
   // grows a cycle after it, and a stale A can only hold a record back.
@@ -106,9 +121,9 @@ module dump_queue
     if (rst) space <= 1'b0;
     else     space <= used + 12'(commit) < 12'(SLOTS);
 
-  assign is_start = rec_tag == TAG_START;
-  assign is_end   = rec_tag == TAG_END;
-  assign is_abort = rec_tag == TAG_ABORT;
+  assign is_start = rec_start;
+  assign is_end   = rec_end;
+  assign is_abort = rec_abort;
 
   // nothing is taken in the first cycle after reset, so no entry is lost to a reset
   logic running;
@@ -117,22 +132,24 @@ module dump_queue
     if (rst) running <= 1'b0;
     else     running <= 1'b1;
 
-  always_comb
-    case (producer)
-      P_IDLE:    rec_ready = running && (!is_start || !page_busy[fill_page]);
-      P_WRITE:   rec_ready = is_abort || !page_busy[fill_page];
-      P_DISCARD: rec_ready = !is_start || !page_busy[fill_page];
-      default:   rec_ready = 1'b0;
-    endcase
-
+  // a start needs a free page in every state but P_COMMIT, and only P_WRITE stores other entries
+  assign rec_ready   = is_start ? can_start && page_free : in_write ? is_abort || page_free : can_start;
   assign take        = rec_valid && rec_ready;
   assign record_open = producer != P_IDLE;
 
   // a start opens a record in any state, so a record cut short by a signal reset is dropped
   assign store = take && ((is_start && space)
-                        || (producer == P_WRITE && !is_start && !is_abort && word_index != '0));
+                        || (producer == P_WRITE && !is_start && !is_abort && index_ok));
 
   assign fill_offset = is_start ? 8'd0 : fill_count[7:0];
+  assign page_close  = rec_valid && in_write && page_free && index_ok && !is_start && !is_abort
+                    && (count_full || is_end);
+
+  always_comb begin
+    page_busy_next = page_busy;
+    if (page_close) page_busy_next[fill_page] = 1'b1;
+    if (mem_write_done) page_busy_next[write_page] = 1'b0;
+  end
 
   always_comb begin
     store_data = rec_data;
@@ -145,68 +162,102 @@ module dump_queue
       endcase
   end
 
+  always_comb begin
+    producer_next = producer;
+    if (take && is_start)
+      producer_next = space ? P_WRITE : P_DISCARD;
+    else if (take && producer == P_WRITE) begin
+      if (is_abort) producer_next = P_IDLE;
+      // longer than a slot: the record is discarded like an abort
+      else if (!index_ok) producer_next = P_DISCARD;
+      else if (is_end) producer_next = P_COMMIT;
+    end else if (take && producer == P_DISCARD && (is_end || is_abort))
+      producer_next = P_IDLE;
+    if (commit) producer_next = P_IDLE;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      producer      <= P_IDLE;
-      word_index    <= '0;
-      fill_page     <= 1'b0;
-      fill_count    <= '0;
-      page_busy     <= '0;
-      page_last     <= '0;
-      page_row      <= '{default: '0};
-      page_words    <= '{default: '0};
-      d             <= '0;
-      dropped_total <= '0;
-      aborted_total <= '0;
+      producer       <= P_IDLE;
+      in_write       <= 1'b0;
+      can_start      <= 1'b0;
+      word_index     <= '0;
+      index_ok       <= 1'b0;
+      fill_page      <= 1'b0;
+      fill_count     <= '0;
+      count_full     <= 1'b0;
+      page_busy      <= '0;
+      page_free      <= 1'b1;
+      page_last      <= '0;
+      page_row       <= '{default: '0};
+      page_words     <= '{default: '0};
+      d              <= '0;
+      dropped_total  <= '0;
+      aborted_total  <= '0;
+      record_dropped <= 1'b0;
     end else begin
+      producer  <= producer_next;
+      in_write  <= producer_next == P_WRITE;
+      can_start <= producer_next != P_COMMIT;
+
       if (take && is_start) begin
         word_index <= 12'd1;
+        index_ok   <= 1'b1;
         fill_count <= 9'd1;
+        count_full <= 1'b0;
         if (producer == P_WRITE) aborted_total <= aborted_total + 32'd1;
-        if (space) producer <= P_WRITE;
-        else begin
-          producer      <= P_DISCARD;
-          d             <= d + 32'd1;
-          dropped_total <= dropped_total + 32'd1;
-        end
       end else if (take && producer == P_WRITE) begin
-        if (is_abort) begin
-          producer      <= P_IDLE;
+        if (is_abort || !index_ok) begin
           fill_count    <= '0;
-          aborted_total <= aborted_total + 32'd1;
-        end else if (word_index == 12'd0) begin
-          // longer than a slot: the record is discarded like an abort
-          producer      <= P_DISCARD;
-          fill_count    <= '0;
+          count_full    <= 1'b0;
           aborted_total <= aborted_total + 32'd1;
         end else begin
           word_index <= word_index + 12'd1;
+          index_ok   <= word_index != 12'hFFF;
           fill_count <= fill_count + 9'd1;
-          if (is_end) producer <= P_COMMIT;
+          count_full <= fill_count[7:0] == 8'd254;
         end
-      end else if (take && producer == P_DISCARD && (is_end || is_abort))
-        producer <= P_IDLE;
+      end
+
+      // The drop is counted a cycle after its start entry to keep the counters' enables off the
+      // take. The next stored word 12 comes at least 11 cycles after that entry.
+      record_dropped <= take && is_start && !space;
+      if (record_dropped) begin
+        d             <= d + 32'd1;
+        dropped_total <= dropped_total + 32'd1;
+      end
 
       // close the page when full or at the end entry
-      if (store && (fill_offset == 8'd255 || is_end)) begin
-        page_busy[fill_page]  <= 1'b1;
+      if (page_close) begin
         page_row[fill_page]   <= word_index[11:8];
         page_words[fill_page] <= {1'b0, fill_offset} + 9'd1;
         page_last[fill_page]  <= is_end;
         fill_page             <= !fill_page;
         fill_count            <= '0;
+        count_full            <= 1'b0;
       end
 
-      if (mem_write_done) page_busy[write_page] <= 1'b0;
+      page_busy <= page_busy_next;
+      page_free <= !page_busy_next[fill_page ^ page_close];
 
       if (commit) begin
-        producer <= P_IDLE;
         d        <= '0;
       end
     end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (running && (in_write != (producer == P_WRITE) || can_start != (producer != P_COMMIT)
+                    || page_free == page_busy[fill_page] || count_full != (fill_count[7:0] == 8'd255)
+                    || index_ok != (word_index != '0)
+                    || page_close != (store && (fill_offset == 8'd255 || is_end))))
+      $fatal(1, "dump_queue: producer flags disagree with their state and counters");
+`endif
+
   // record buffer, two pages of 256 words
-  logic [31:0] record_buffer [512];
+  // The producer writes only a free page and the writer reads only a busy one, so a read whose
+  // word goes to the SDRAM never meets a write and synthesis is told to leave out the bypass.
+  (* no_rw_check *) logic [31:0] record_buffer [512];
   logic [8:0]  buffer_read_address;
   logic [31:0] buffer_word;
 
@@ -257,8 +308,17 @@ module dump_queue
     mem_wr_data     <= write_half_held ? buffer_word[15:0] : buffer_word[31:16];
   end
 
+`ifndef SYNTHESIS
+  // the word read in a cycle of mem_wr_request reaches the SDRAM two cycles later
+  always_ff @(posedge clk)
+    if (running && store && mem_wr_request && {fill_page, fill_offset} == buffer_read_address)
+      $fatal(1, "dump_queue: record buffer write meets the read of its word");
+`endif
+
   // record lengths per slot, in words less one
-  logic [11:0] length_table [2048];
+  // A commit writes slot W, and the sender reads its slot in T_LENGTH only while S < W and
+  // W - A < 2,048 with A <= S, so the two slots differ and the bypass is left out.
+  (* no_rw_check *) logic [11:0] length_table [2048];
   logic [11:0] length_word;
   logic [10:0] length_address;
 
@@ -268,11 +328,18 @@ module dump_queue
   always_ff @(posedge clk)
     length_word <= length_table[length_address];
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (running && commit && sender == T_LENGTH && (w[10:0] & SLOT_MASK) == length_address)
+      $fatal(1, "dump_queue: length table write meets the read of its slot");
+`endif
+
   // sender
   typedef enum logic [2:0] { T_IDLE, T_LENGTH, T_SIZE, T_FETCH, T_FILL, T_SEND } sender_t;
 
   sender_t     sender;
   logic [31:0] current;
+  logic [31:0] current_next;
   logic        cancelled;
   logic [7:0]  last_words;
   logic [3:0]  fragment;
@@ -292,6 +359,7 @@ module dump_queue
   logic        rewind;
   logic        start;
   logic        done;
+  logic        tx_final;
   logic        advance;
   logic        load;
 
@@ -333,12 +401,13 @@ module dump_queue
 
   assign advance = !tx_valid || tx_ready;
   assign load    = sender == T_SEND && advance && position_open;
-  assign done    = sender == T_SEND && tx_valid && tx_ready && tx_last && last_fragment;
+  assign done    = tx_valid && tx_ready && tx_final;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       sender         <= T_IDLE;
       current        <= '0;
+      current_next   <= 32'd1;
       cancelled      <= 1'b0;
       last_words     <= '0;
       fragment       <= '0;
@@ -355,10 +424,11 @@ module dump_queue
       case (sender)
         T_IDLE:
           if (start) begin
-            sender    <= T_LENGTH;
-            current   <= s;
-            cancelled <= 1'b0;
-            fragment  <= '0;
+            sender       <= T_LENGTH;
+            current      <= s;
+            current_next <= s + 32'd1;
+            cancelled    <= 1'b0;
+            fragment     <= '0;
           end
         T_LENGTH:
           sender <= T_SIZE;
@@ -404,13 +474,17 @@ module dump_queue
     end
 
   // fragment buffer
-  logic [31:0] fragment_buffer [256];
+  // The buffer is filled in T_FILL and its words are sent in T_SEND, so a read whose word is
+  // sent never meets a write and the bypass is left out.
+  (* no_rw_check *) logic [31:0] fragment_buffer [256];
   logic [7:0]  fragment_read_address;
   logic [31:0] fragment_word;
+  logic        fragment_write;
+
+  assign fragment_write = sender == T_FILL && mem_rd_valid && fill_half;
 
   always_ff @(posedge clk)
-    if (sender == T_FILL && mem_rd_valid && fill_half)
-      fragment_buffer[fill_word] <= {fill_high, mem_rd_data};
+    if (fragment_write) fragment_buffer[fill_word] <= {fill_high, mem_rd_data};
 
   // the next word's address is kept as a register, so the EBR address is a select of two
   always_comb begin
@@ -434,9 +508,21 @@ module dump_queue
     end
 
 `ifndef SYNTHESIS
+  logic fragment_collision;
+
+  always_ff @(posedge clk) begin
+    fragment_collision <= fragment_write && fill_word == fragment_read_address;
+    if (running && fragment_collision && load && position >= 11'd16)
+      $fatal(1, "dump_queue: fragment buffer write meets the read of a sent word");
+  end
+`endif
+
+`ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (space && used >= 12'(SLOTS))
       $fatal(1, "dump_queue: room flag set while the ring is full");
+    if (running && current_next != current + 32'd1)
+      $fatal(1, "dump_queue: current_next is not current + 1");
     if (sender == T_SEND && (position_open != (position <= position_last) || send_word_plus != send_word + 8'd1))
       $fatal(1, "dump_queue: send position flags stale in T_SEND");
   end
@@ -459,16 +545,26 @@ module dump_queue
     endcase
   end
 
+  // The last byte of a last fragment is marked as it is loaded, so the completion is a gate
+  // of three registers. The sender stays in T_SEND until that byte is taken.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       tx_valid <= 1'b0;
       tx_data  <= '0;
       tx_last  <= 1'b0;
+      tx_final <= 1'b0;
     end else if (advance) begin
       tx_valid <= load;
       tx_data  <= (position < 11'd16) ? header_byte : data_byte;
       tx_last  <= position == position_last;
+      tx_final <= sender == T_SEND && last_fragment && position == position_last;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (running && done != (sender == T_SEND && tx_valid && tx_ready && tx_last && last_fragment))
+      $fatal(1, "dump_queue: final byte flag disagrees with the sender");
+`endif
 
   // SDRAM requests, taken in turn
   logic prefer_read;
@@ -546,13 +642,11 @@ module dump_queue
   assign rewind = timeout || (link_held && !link_up);
 
   // pointers, in the order of the outcome table
-  logic [31:0] current_next;
   logic [31:0] a_other;
   logic [31:0] s_other;
   logic [31:0] a_next;
   logic [31:0] s_next;
 
-  assign current_next = current + 32'd1;
   assign accept       = ack_pending && !ack_moved && ack_enable && ack_run_match && ack_in_range;
   assign a_other      = (complete && !ack_enable) ? current_next : a;
   assign s_other      = complete ? current_next : s;
@@ -580,7 +674,7 @@ module dump_queue
       // the expiry is registered for timing, so the rewind comes one cycle after it
       timeout <= 1'b0;
       if (accept || (complete && !ack_enable) || in_flight == 12'd0 || timeout) ack_timer <= '0;
-      else if (ack_timeout != '0 && ack_timer >= ack_timeout - 32'd1) begin
+      else if (ack_timeout_on && ack_timer >= ack_limit) begin
         ack_timer <= '0;
         timeout   <= 1'b1;
       end else ack_timer <= ack_timer + 32'd1;

@@ -44,7 +44,8 @@ module queue_unit
 
   logic        ack_enable;
   logic [11:0] window;
-  logic [31:0] ack_timeout;
+  logic [31:0] ack_limit;
+  logic        ack_timeout_on;
   logic        ack_valid;
   logic [31:0] ack_run;
   logic [31:0] ack_sequence;
@@ -111,10 +112,14 @@ module queue_unit
   // record input, a skid buffer of two entries with a registered ready
   logic        record_valid;
   logic        record_ready;
-  record_tag_t record_tag;
+  logic        record_start;
+  logic        record_end;
+  logic        record_abort;
   logic [31:0] record_data;
   logic        record_spare_valid;
-  record_tag_t record_spare_tag;
+  logic        record_spare_start;
+  logic        record_spare_end;
+  logic        record_spare_abort;
   logic [31:0] record_spare_data;
   logic        record_take;
   logic        record_move;
@@ -134,17 +139,24 @@ module queue_unit
       rec_ready <= record_move || (!record_spare_valid && !record_take);
     end
 
+  // the tag is decoded on entry, so the queue's producer starts from flags
   always_ff @(posedge clk) begin
     if (record_move && record_spare_valid) begin
-      record_tag  <= record_spare_tag;
-      record_data <= record_spare_data;
+      record_start <= record_spare_start;
+      record_end   <= record_spare_end;
+      record_abort <= record_spare_abort;
+      record_data  <= record_spare_data;
     end else if (record_move) begin
-      record_tag  <= rec_tag;
-      record_data <= rec_data;
+      record_start <= rec_tag == TAG_START;
+      record_end   <= rec_tag == TAG_END;
+      record_abort <= rec_tag == TAG_ABORT;
+      record_data  <= rec_data;
     end
     if (record_take && !record_move) begin
-      record_spare_tag  <= rec_tag;
-      record_spare_data <= rec_data;
+      record_spare_start <= rec_tag == TAG_START;
+      record_spare_end   <= rec_tag == TAG_END;
+      record_spare_abort <= rec_tag == TAG_ABORT;
+      record_spare_data  <= rec_data;
     end
   end
 
@@ -192,15 +204,16 @@ module queue_unit
     .clk, .rst,
     .regs_valid(request), .regs_write(request_write), .regs_addr(request_addr),
     .regs_wdata(request_wdata), .regs_ready, .regs_rdata, .regs_error,
-    .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
-    .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
-    .rejected_total, .rewind_total, .mem_ready, .sender_busy, .record_open);
+    .ack_enable, .window, .ack_limit, .ack_timeout_on, .ack_valid, .ack_run,
+    .ack_sequence, .write_count, .send_count, .ack_count, .drops_pending, .dropped_total,
+    .aborted_total, .rejected_total, .rewind_total, .mem_ready, .sender_busy, .record_open);
 
   dump_queue #(.QUEUE_SLOTS(QUEUE_SLOTS)) queue (
     .clk, .rst, .run_number(run_number_q), .link_up(link_up_q),
-    .rec_valid(record_valid), .rec_ready(record_ready), .rec_tag(record_tag), .rec_data(record_data),
+    .rec_valid(record_valid), .rec_ready(record_ready), .rec_start(record_start), .rec_end(record_end),
+    .rec_abort(record_abort), .rec_data(record_data),
     .tx_valid(byte_valid), .tx_ready(byte_ready), .tx_data(byte_data), .tx_last(byte_last),
-    .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
+    .ack_enable, .window, .ack_limit, .ack_timeout_on, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
     .rejected_total, .rewind_total, .sender_busy, .record_open,
     .mem_ready, .mem_req_valid, .mem_req_ready, .mem_req_write, .mem_req_address, .mem_req_count,
