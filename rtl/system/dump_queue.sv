@@ -16,6 +16,7 @@ module dump_queue
   input  logic        rec_start,
   input  logic        rec_end,
   input  logic        rec_abort,
+  input  logic        rec_body,
   input  logic [31:0] rec_data,
 
   // datagram payloads to the Ethernet transmitter
@@ -99,6 +100,7 @@ module dump_queue
   logic        is_start;
   logic        is_end;
   logic        is_abort;
+  logic        is_body;
   logic        space;
   logic        store;
   logic [31:0] store_data;
@@ -106,6 +108,10 @@ module dump_queue
   logic        page_close;
   logic [1:0]  page_busy_next;
   logic        record_dropped;
+  logic        start_take;
+  logic        abort_take;
+  logic        body_take;
+  logic        discard_take;
 
   // Flags kept beside the state and counters they decode, so that an entry reaches the page
   // registers' enables in two levels.
@@ -124,6 +130,7 @@ module dump_queue
   assign is_start = rec_start;
   assign is_end   = rec_end;
   assign is_abort = rec_abort;
+  assign is_body  = rec_body;
 
   // nothing is taken in the first cycle after reset, so no entry is lost to a reset
   logic running;
@@ -137,13 +144,17 @@ module dump_queue
   assign take        = rec_valid && rec_ready;
   assign record_open = producer != P_IDLE;
 
+  // entries taken, each decoded from registers alone
+  assign start_take   = rec_valid && is_start && can_start && page_free;
+  assign abort_take   = rec_valid && in_write && is_abort;
+  assign body_take    = rec_valid && in_write && is_body && page_free;
+  assign discard_take = rec_valid && producer == P_DISCARD && (is_end || is_abort);
+
   // a start opens a record in any state, so a record cut short by a signal reset is dropped
-  assign store = take && ((is_start && space)
-                        || (producer == P_WRITE && !is_start && !is_abort && index_ok));
+  assign store = (start_take && space) || (body_take && index_ok);
 
   assign fill_offset = is_start ? 8'd0 : fill_count[7:0];
-  assign page_close  = rec_valid && in_write && page_free && index_ok && !is_start && !is_abort
-                    && (count_full || is_end);
+  assign page_close  = body_take && index_ok && (count_full || is_end);
 
   always_comb begin
     page_busy_next = page_busy;
@@ -164,15 +175,11 @@ module dump_queue
 
   always_comb begin
     producer_next = producer;
-    if (take && is_start)
-      producer_next = space ? P_WRITE : P_DISCARD;
-    else if (take && producer == P_WRITE) begin
-      if (is_abort) producer_next = P_IDLE;
-      // longer than a slot: the record is discarded like an abort
-      else if (!index_ok) producer_next = P_DISCARD;
-      else if (is_end) producer_next = P_COMMIT;
-    end else if (take && producer == P_DISCARD && (is_end || is_abort))
-      producer_next = P_IDLE;
+    if (start_take) producer_next = space ? P_WRITE : P_DISCARD;
+    else if (abort_take || discard_take) producer_next = P_IDLE;
+    // longer than a slot: the record is discarded like an abort
+    else if (body_take && !index_ok) producer_next = P_DISCARD;
+    else if (body_take && is_end) producer_next = P_COMMIT;
     if (commit) producer_next = P_IDLE;
   end
 
@@ -200,28 +207,26 @@ module dump_queue
       in_write  <= producer_next == P_WRITE;
       can_start <= producer_next != P_COMMIT;
 
-      if (take && is_start) begin
+      if (start_take) begin
         word_index <= 12'd1;
         index_ok   <= 1'b1;
         fill_count <= 9'd1;
         count_full <= 1'b0;
         if (producer == P_WRITE) aborted_total <= aborted_total + 32'd1;
-      end else if (take && producer == P_WRITE) begin
-        if (is_abort || !index_ok) begin
-          fill_count    <= '0;
-          count_full    <= 1'b0;
-          aborted_total <= aborted_total + 32'd1;
-        end else begin
-          word_index <= word_index + 12'd1;
-          index_ok   <= word_index != 12'hFFF;
-          fill_count <= fill_count + 9'd1;
-          count_full <= fill_count[7:0] == 8'd254;
-        end
+      end else if (abort_take || (body_take && !index_ok)) begin
+        fill_count    <= '0;
+        count_full    <= 1'b0;
+        aborted_total <= aborted_total + 32'd1;
+      end else if (body_take) begin
+        word_index <= word_index + 12'd1;
+        index_ok   <= word_index != 12'hFFF;
+        fill_count <= fill_count + 9'd1;
+        count_full <= fill_count[7:0] == 8'd254;
       end
 
       // The drop is counted a cycle after its start entry to keep the counters' enables off the
       // take. The next stored word 12 comes at least 11 cycles after that entry.
-      record_dropped <= take && is_start && !space;
+      record_dropped <= start_take && !space;
       if (record_dropped) begin
         d             <= d + 32'd1;
         dropped_total <= dropped_total + 32'd1;
@@ -249,8 +254,12 @@ module dump_queue
   always_ff @(posedge clk)
     if (running && (in_write != (producer == P_WRITE) || can_start != (producer != P_COMMIT)
                     || page_free == page_busy[fill_page] || count_full != (fill_count[7:0] == 8'd255)
-                    || index_ok != (word_index != '0)
-                    || page_close != (store && (fill_offset == 8'd255 || is_end))))
+                    || index_ok != (word_index != '0) || is_body != (!is_start && !is_abort)
+                    || page_close != (store && (fill_offset == 8'd255 || is_end))
+                    || start_take != (take && is_start)
+                    || (abort_take || body_take) != (take && producer == P_WRITE && !is_start)
+                    || store != (take && ((is_start && space)
+                                         || (producer == P_WRITE && !is_start && !is_abort && index_ok)))))
       $fatal(1, "dump_queue: producer flags disagree with their state and counters");
 `endif
 
@@ -287,11 +296,12 @@ module dump_queue
       commit        <= 1'b0;
     end else begin
       commit <= 1'b0;
-      if (write_grant) begin
-        writer_active <= 1'b1;
-        write_word    <= '0;
-        write_half    <= 1'b0;
+      // the word count is cleared while the writer waits, so the grant drives one enable
+      if (!writer_active) begin
+        write_word <= '0;
+        write_half <= 1'b0;
       end
+      if (write_grant) writer_active <= 1'b1;
       if (mem_wr_request) begin
         write_half <= !write_half;
         if (write_half) write_word <= write_word + 8'd1;
@@ -437,12 +447,11 @@ module dump_queue
           fragment_last <= length_word[11:8];
           sender        <= T_FETCH;
         end
-        T_FETCH:
-          if (read_grant) begin
-            sender    <= T_FILL;
-            fill_word <= '0;
-            fill_half <= 1'b0;
-          end
+        T_FETCH: begin
+          fill_word <= '0;
+          fill_half <= 1'b0;
+          if (read_grant) sender <= T_FILL;
+        end
         T_FILL:
           if (mem_rd_valid) begin
             fill_half <= !fill_half;
@@ -487,10 +496,10 @@ module dump_queue
     if (fragment_write) fragment_buffer[fill_word] <= {fill_high, mem_rd_data};
 
   // the next word's address is kept as a register, so the EBR address is a select of two
-  always_comb begin
-    fragment_read_address = send_word;
-    if (load && position[10:4] != '0 && position[1:0] == 2'd3) fragment_read_address = send_word_plus;
-  end
+  logic send_step;
+
+  assign send_step             = load && position[10:4] != '0 && position[1:0] == 2'd3;
+  assign fragment_read_address = send_step ? send_word_plus : send_word;
 
   always_ff @(posedge clk)
     fragment_word <= fragment_buffer[fragment_read_address];
@@ -502,9 +511,9 @@ module dump_queue
     end else if (sender != T_SEND) begin
       send_word      <= '0;
       send_word_plus <= 8'd1;
-    end else begin
-      send_word      <= fragment_read_address;
-      send_word_plus <= fragment_read_address + 8'd1;
+    end else if (send_step) begin
+      send_word      <= send_word_plus;
+      send_word_plus <= send_word_plus + 8'd1;
     end
 
 `ifndef SYNTHESIS

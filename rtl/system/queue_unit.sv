@@ -115,11 +115,13 @@ module queue_unit
   logic        record_start;
   logic        record_end;
   logic        record_abort;
+  logic        record_body;
   logic [31:0] record_data;
   logic        record_spare_valid;
   logic        record_spare_start;
   logic        record_spare_end;
   logic        record_spare_abort;
+  logic        record_spare_body;
   logic [31:0] record_spare_data;
   logic        record_take;
   logic        record_move;
@@ -145,17 +147,20 @@ module queue_unit
       record_start <= record_spare_start;
       record_end   <= record_spare_end;
       record_abort <= record_spare_abort;
+      record_body  <= record_spare_body;
       record_data  <= record_spare_data;
     end else if (record_move) begin
       record_start <= rec_tag == TAG_START;
       record_end   <= rec_tag == TAG_END;
       record_abort <= rec_tag == TAG_ABORT;
+      record_body  <= rec_tag == TAG_DATA || rec_tag == TAG_END;
       record_data  <= rec_data;
     end
     if (record_take && !record_move) begin
       record_spare_start <= rec_tag == TAG_START;
       record_spare_end   <= rec_tag == TAG_END;
       record_spare_abort <= rec_tag == TAG_ABORT;
+      record_spare_body  <= rec_tag == TAG_DATA || rec_tag == TAG_END;
       record_spare_data  <= rec_data;
     end
   end
@@ -211,7 +216,7 @@ module queue_unit
   dump_queue #(.QUEUE_SLOTS(QUEUE_SLOTS)) queue (
     .clk, .rst, .run_number(run_number_q), .link_up(link_up_q),
     .rec_valid(record_valid), .rec_ready(record_ready), .rec_start(record_start), .rec_end(record_end),
-    .rec_abort(record_abort), .rec_data(record_data),
+    .rec_abort(record_abort), .rec_body(record_body), .rec_data(record_data),
     .tx_valid(byte_valid), .tx_ready(byte_ready), .tx_data(byte_data), .tx_last(byte_last),
     .ack_enable, .window, .ack_limit, .ack_timeout_on, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
