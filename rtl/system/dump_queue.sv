@@ -28,8 +28,7 @@ module dump_queue
   // settings and acknowledgements
   input  logic        ack_enable,
   input  logic [11:0] window,
-  input  logic [31:0] ack_limit,
-  input  logic        ack_timeout_on,
+  input  logic [31:0] ack_timeout,
   input  logic        ack_valid,
   input  logic [31:0] ack_run,
   input  logic [31:0] ack_sequence,
@@ -357,6 +356,7 @@ module dump_queue
   logic [8:0]  fragment_words;
   logic [10:0] position;
   logic [10:0] position_last;
+  logic        position_word_end;
   logic [7:0]  fill_word;
   logic        fill_half;
   logic [15:0] fill_high;
@@ -482,6 +482,12 @@ module dump_queue
       end
     end
 
+  // the next data word follows byte 3 of a word, never in the header
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                   position_word_end <= 1'b0;
+    else if (sender != T_SEND) position_word_end <= 1'b0;
+    else if (load)             position_word_end <= position[10:4] != '0 && position[1:0] == 2'd2;
+
   // fragment buffer
   // The buffer is filled in T_FILL and its words are sent in T_SEND, so a read whose word is
   // sent never meets a write and the bypass is left out.
@@ -498,7 +504,7 @@ module dump_queue
   // the next word's address is kept as a register, so the EBR address is a select of two
   logic send_step;
 
-  assign send_step             = load && position[10:4] != '0 && position[1:0] == 2'd3;
+  assign send_step             = load && position_word_end;
   assign fragment_read_address = send_step ? send_word_plus : send_word;
 
   always_ff @(posedge clk)
@@ -530,6 +536,8 @@ module dump_queue
   always_ff @(posedge clk) begin
     if (space && used >= 12'(SLOTS))
       $fatal(1, "dump_queue: room flag set while the ring is full");
+    if (running && sender == T_SEND && position_word_end != (position[10:4] != '0 && position[1:0] == 2'd3))
+      $fatal(1, "dump_queue: word end flag disagrees with the send position");
     if (running && current_next != current + 32'd1)
       $fatal(1, "dump_queue: current_next is not current + 1");
     if (sender == T_SEND && (position_open != (position <= position_last) || send_word_plus != send_word + 8'd1))
@@ -647,6 +655,18 @@ module dump_queue
 
   // timeout and link loss
   logic [31:0] ack_timer;
+  logic [31:0] ack_limit;
+  logic        ack_timeout_on;
+
+  // the limit is registered, so a new ACK_TIMEOUT takes effect a cycle after it is written
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ack_limit      <= '0;
+      ack_timeout_on <= 1'b0;
+    end else begin
+      ack_limit      <= ack_timeout - 32'd1;
+      ack_timeout_on <= ack_timeout != '0;
+    end
 
   assign rewind = timeout || (link_held && !link_up);
 

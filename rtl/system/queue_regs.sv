@@ -12,8 +12,7 @@ module queue_regs (
 
   output logic        ack_enable,
   output logic [11:0] window,
-  output logic [31:0] ack_limit,
-  output logic        ack_timeout_on,
+  output logic [31:0] ack_timeout,
   output logic        ack_valid,
   output logic [31:0] ack_run,
   output logic [31:0] ack_sequence,
@@ -48,7 +47,6 @@ module queue_regs (
   localparam logic [11:0] WINDOW_RESET  = 12'd64;
   localparam logic [31:0] TIMEOUT_RESET = 32'd10_000_000;
 
-  logic [31:0] ack_timeout;
   logic [11:0] level;
   logic [23:0] unused_address;
 
@@ -83,17 +81,15 @@ module queue_regs (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      regs_ready     <= 1'b0;
-      regs_rdata     <= '0;
-      regs_error     <= 1'b0;
-      ack_enable     <= 1'b0;
-      window         <= WINDOW_RESET;
-      ack_timeout    <= TIMEOUT_RESET;
-      ack_limit      <= TIMEOUT_RESET - 32'd1;
-      ack_timeout_on <= 1'b1;
-      ack_valid      <= 1'b0;
-      ack_run        <= '0;
-      ack_sequence   <= '0;
+      regs_ready   <= 1'b0;
+      regs_rdata   <= '0;
+      regs_error   <= 1'b0;
+      ack_enable   <= 1'b0;
+      window       <= WINDOW_RESET;
+      ack_timeout  <= TIMEOUT_RESET;
+      ack_valid    <= 1'b0;
+      ack_run      <= '0;
+      ack_sequence <= '0;
     end else begin
       regs_ready <= 1'b0;
       regs_error <= 1'b0;
@@ -109,12 +105,7 @@ module queue_regs (
               ack_enable <= regs_wdata[0];
               window     <= regs_wdata[27:16];
             end
-            // the queue compares its timer with the limit, so the subtraction is made here
-            A_ACK_TIMEOUT: begin
-              ack_timeout    <= regs_wdata;
-              ack_limit      <= regs_wdata - 32'd1;
-              ack_timeout_on <= regs_wdata != '0;
-            end
+            A_ACK_TIMEOUT: ack_timeout <= regs_wdata;
             A_ACK_RUN:     ack_run <= regs_wdata;
             A_ACK_SEQUENCE: begin
               ack_sequence <= regs_wdata;

@@ -44,8 +44,7 @@ module queue_unit
 
   logic        ack_enable;
   logic [11:0] window;
-  logic [31:0] ack_limit;
-  logic        ack_timeout_on;
+  logic [31:0] ack_timeout;
   logic        ack_valid;
   logic [31:0] ack_run;
   logic [31:0] ack_sequence;
@@ -209,16 +208,16 @@ module queue_unit
     .clk, .rst,
     .regs_valid(request), .regs_write(request_write), .regs_addr(request_addr),
     .regs_wdata(request_wdata), .regs_ready, .regs_rdata, .regs_error,
-    .ack_enable, .window, .ack_limit, .ack_timeout_on, .ack_valid, .ack_run,
-    .ack_sequence, .write_count, .send_count, .ack_count, .drops_pending, .dropped_total,
-    .aborted_total, .rejected_total, .rewind_total, .mem_ready, .sender_busy, .record_open);
+    .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
+    .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
+    .rejected_total, .rewind_total, .mem_ready, .sender_busy, .record_open);
 
   dump_queue #(.QUEUE_SLOTS(QUEUE_SLOTS)) queue (
     .clk, .rst, .run_number(run_number_q), .link_up(link_up_q),
     .rec_valid(record_valid), .rec_ready(record_ready), .rec_start(record_start), .rec_end(record_end),
     .rec_abort(record_abort), .rec_body(record_body), .rec_data(record_data),
     .tx_valid(byte_valid), .tx_ready(byte_ready), .tx_data(byte_data), .tx_last(byte_last),
-    .ack_enable, .window, .ack_limit, .ack_timeout_on, .ack_valid, .ack_run, .ack_sequence,
+    .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
     .rejected_total, .rewind_total, .sender_busy, .record_open,
     .mem_ready, .mem_req_valid, .mem_req_ready, .mem_req_write, .mem_req_address, .mem_req_count,
