@@ -120,6 +120,13 @@ module dump_queue
   logic        count_full;
   logic        index_ok;
 
+  // The word index is kept a second time while it is below 16, so the header word compares
+  // below are four bits wide.
+  logic [3:0]  header_count;
+  logic [11:0] header_word;
+
+  assign header_word = {8'd0, header_count};
+
   // The room check is a register. A commit in the cycle before counts as taken, because W
   // grows a cycle after it, and a stale A can only hold a record back.
   always_ff @(posedge clk or posedge rst)
@@ -164,7 +171,7 @@ module dump_queue
   always_comb begin
     store_data = rec_data;
     if (!is_start)
-      case (word_index)
+      case (header_word)
         12'd2:   store_data = run_number;
         12'd3:   store_data = w;
         12'd12:  store_data = d;
@@ -188,6 +195,7 @@ module dump_queue
       in_write       <= 1'b0;
       can_start      <= 1'b0;
       word_index     <= '0;
+      header_count   <= '0;
       index_ok       <= 1'b0;
       fill_page      <= 1'b0;
       fill_count     <= '0;
@@ -207,20 +215,22 @@ module dump_queue
       can_start <= producer_next != P_COMMIT;
 
       if (start_take) begin
-        word_index <= 12'd1;
-        index_ok   <= 1'b1;
-        fill_count <= 9'd1;
-        count_full <= 1'b0;
+        word_index   <= 12'd1;
+        header_count <= 4'd1;
+        index_ok     <= 1'b1;
+        fill_count   <= 9'd1;
+        count_full   <= 1'b0;
         if (producer == P_WRITE) aborted_total <= aborted_total + 32'd1;
       end else if (abort_take || (body_take && !index_ok)) begin
         fill_count    <= '0;
         count_full    <= 1'b0;
         aborted_total <= aborted_total + 32'd1;
       end else if (body_take) begin
-        word_index <= word_index + 12'd1;
-        index_ok   <= word_index != 12'hFFF;
-        fill_count <= fill_count + 9'd1;
-        count_full <= fill_count[7:0] == 8'd254;
+        word_index   <= word_index + 12'd1;
+        header_count <= (header_count == '0 || header_count == 4'd15) ? 4'd0 : header_count + 4'd1;
+        index_ok     <= word_index != 12'hFFF;
+        fill_count   <= fill_count + 9'd1;
+        count_full   <= fill_count[7:0] == 8'd254;
       end
 
       // The drop is counted a cycle after its start entry to keep the counters' enables off the
@@ -254,6 +264,7 @@ module dump_queue
     if (running && (in_write != (producer == P_WRITE) || can_start != (producer != P_COMMIT)
                     || page_free == page_busy[fill_page] || count_full != (fill_count[7:0] == 8'd255)
                     || index_ok != (word_index != '0) || is_body != (!is_start && !is_abort)
+                    || header_word != (word_index < 12'd16 ? word_index : '0)
                     || page_close != (store && (fill_offset == 8'd255 || is_end))
                     || start_take != (take && is_start)
                     || (abort_take || body_take) != (take && producer == P_WRITE && !is_start)

@@ -57,25 +57,26 @@ module queue_regs (
 
   assign level = write_count[11:0] - ack_count[11:0];
 
+  // the registers are words below 0x40, so four address bits select the read value
   always_comb begin
-    known      = 1'b1;
+    known      = regs_addr[7:6] == '0 && regs_addr[1:0] == '0;
     writable   = 1'b0;
     read_value = '0;
-    case (regs_addr[7:0])
-      A_QUEUE_CONTROL: begin read_value = {4'd0, window, 15'd0, ack_enable}; writable = 1'b1; end
-      A_ACK_TIMEOUT:   begin read_value = ack_timeout;  writable = 1'b1; end
-      A_ACK_RUN:       begin read_value = ack_run;      writable = 1'b1; end
-      A_ACK_SEQUENCE:  begin read_value = ack_sequence; writable = 1'b1; end
-      A_QUEUE_WRITE:   read_value = write_count;
-      A_QUEUE_SEND:    read_value = send_count;
-      A_QUEUE_ACK:     read_value = ack_count;
-      A_QUEUE_STATUS:  read_value = {4'd0, level, 13'd0, record_open, sender_busy, mem_ready};
-      A_DROPS_PENDING: read_value = drops_pending;
-      A_DROPPED:       read_value = dropped_total;
-      A_ABORTED:       read_value = aborted_total;
-      A_ACK_REJECTED:  read_value = rejected_total;
-      A_REWINDS:       read_value = rewind_total;
-      default:         known = 1'b0;
+    case (regs_addr[5:2])
+      A_QUEUE_CONTROL[5:2]: begin read_value = {4'd0, window, 15'd0, ack_enable}; writable = 1'b1; end
+      A_ACK_TIMEOUT[5:2]:   begin read_value = ack_timeout; writable = 1'b1; end
+      A_ACK_RUN[5:2]:       begin read_value = ack_run; writable = 1'b1; end
+      A_ACK_SEQUENCE[5:2]:  begin read_value = ack_sequence; writable = 1'b1; end
+      A_QUEUE_WRITE[5:2]:   read_value = write_count;
+      A_QUEUE_SEND[5:2]:    read_value = send_count;
+      A_QUEUE_ACK[5:2]:     read_value = ack_count;
+      A_QUEUE_STATUS[5:2]:  read_value = {4'd0, level, 13'd0, record_open, sender_busy, mem_ready};
+      A_DROPS_PENDING[5:2]: read_value = drops_pending;
+      A_DROPPED[5:2]:       read_value = dropped_total;
+      A_ABORTED[5:2]:       read_value = aborted_total;
+      A_ACK_REJECTED[5:2]:  read_value = rejected_total;
+      A_REWINDS[5:2]:       read_value = rewind_total;
+      default:              known = 1'b0;
     endcase
   end
 
@@ -100,14 +101,14 @@ module queue_regs (
         if (!known || (regs_write && !writable)) regs_error <= 1'b1;
         else if (!regs_write) regs_rdata <= read_value;
         else
-          case (regs_addr[7:0])
-            A_QUEUE_CONTROL: begin
+          case (regs_addr[5:2])
+            A_QUEUE_CONTROL[5:2]: begin
               ack_enable <= regs_wdata[0];
               window     <= regs_wdata[27:16];
             end
-            A_ACK_TIMEOUT: ack_timeout <= regs_wdata;
-            A_ACK_RUN:     ack_run <= regs_wdata;
-            A_ACK_SEQUENCE: begin
+            A_ACK_TIMEOUT[5:2]: ack_timeout <= regs_wdata;
+            A_ACK_RUN[5:2]:     ack_run <= regs_wdata;
+            A_ACK_SEQUENCE[5:2]: begin
               ack_sequence <= regs_wdata;
               ack_valid    <= 1'b1;
             end
