@@ -84,7 +84,6 @@ module dump_queue
   typedef enum logic [1:0] { P_IDLE, P_WRITE, P_DISCARD, P_COMMIT } producer_t;
 
   producer_t   producer;
-  producer_t   producer_next;
   logic [11:0] word_index;
   logic        fill_page;
   logic [8:0]  fill_count;
@@ -112,9 +111,11 @@ module dump_queue
   logic        body_take;
   logic        discard_take;
 
-  // Flags kept beside the state and counters they decode, so that an entry reaches the page
-  // registers' enables in two levels.
+  // The state is held one-hot and the counters keep flags of their own, so that an entry
+  // reaches the page registers' enables in two levels.
   logic        in_write;
+  logic        in_discard;
+  logic        in_commit;
   logic        can_start;
   logic        page_free;
   logic        count_full;
@@ -149,12 +150,13 @@ module dump_queue
   assign rec_ready   = is_start ? can_start && page_free : in_write ? is_abort || page_free : can_start;
   assign take        = rec_valid && rec_ready;
   assign record_open = producer != P_IDLE;
+  assign producer    = in_write ? P_WRITE : in_discard ? P_DISCARD : in_commit ? P_COMMIT : P_IDLE;
 
   // entries taken, each decoded from registers alone
   assign start_take   = rec_valid && is_start && can_start && page_free;
   assign abort_take   = rec_valid && in_write && is_abort;
   assign body_take    = rec_valid && in_write && is_body && page_free;
-  assign discard_take = rec_valid && producer == P_DISCARD && (is_end || is_abort);
+  assign discard_take = rec_valid && in_discard && (is_end || is_abort);
 
   // a start opens a record in any state, so a record cut short by a signal reset is dropped
   assign store = (start_take && space) || (body_take && index_ok);
@@ -179,20 +181,11 @@ module dump_queue
       endcase
   end
 
-  always_comb begin
-    producer_next = producer;
-    if (start_take) producer_next = space ? P_WRITE : P_DISCARD;
-    else if (abort_take || discard_take) producer_next = P_IDLE;
-    // longer than a slot: the record is discarded like an abort
-    else if (body_take && !index_ok) producer_next = P_DISCARD;
-    else if (body_take && is_end) producer_next = P_COMMIT;
-    if (commit) producer_next = P_IDLE;
-  end
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      producer       <= P_IDLE;
       in_write       <= 1'b0;
+      in_discard     <= 1'b0;
+      in_commit      <= 1'b0;
       can_start      <= 1'b0;
       word_index     <= '0;
       header_count   <= '0;
@@ -210,9 +203,19 @@ module dump_queue
       aborted_total  <= '0;
       record_dropped <= 1'b0;
     end else begin
-      producer  <= producer_next;
-      in_write  <= producer_next == P_WRITE;
-      can_start <= producer_next != P_COMMIT;
+      // A start opens a record in any state but P_COMMIT, a body entry longer than a slot
+      // discards the record, and only a commit leaves P_COMMIT.
+      if (start_take) begin
+        in_write   <= space;
+        in_discard <= !space;
+      end else begin
+        if (abort_take || body_take && (!index_ok || is_end)) in_write <= 1'b0;
+        if (discard_take) in_discard <= 1'b0;
+        else if (body_take && !index_ok) in_discard <= 1'b1;
+      end
+      if (commit) in_commit <= 1'b0;
+      else if (body_take && index_ok && is_end) in_commit <= 1'b1;
+      can_start <= in_commit ? commit : !(body_take && index_ok && is_end);
 
       if (start_take) begin
         word_index   <= 12'd1;
@@ -261,7 +264,7 @@ module dump_queue
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (running && (in_write != (producer == P_WRITE) || can_start != (producer != P_COMMIT)
+    if (running && (in_write + in_discard + in_commit > 2'd1 || can_start != !in_commit
                     || page_free == page_busy[fill_page] || count_full != (fill_count[7:0] == 8'd255)
                     || index_ok != (word_index != '0) || is_body != (!is_start && !is_abort)
                     || header_word != (word_index < 12'd16 ? word_index : '0)
@@ -271,6 +274,38 @@ module dump_queue
                     || store != (take && ((is_start && space)
                                          || (producer == P_WRITE && !is_start && !is_abort && index_ok)))))
       $fatal(1, "dump_queue: producer flags disagree with their state and counters");
+
+  // the state as the outcome table of the producer gives it
+  producer_t producer_model;
+  producer_t producer_model_next;
+
+  always_comb begin
+    producer_model_next = producer_model;
+    if (take && is_start) producer_model_next = space ? P_WRITE : P_DISCARD;
+    else if (take && producer_model == P_WRITE) begin
+      if (is_abort) producer_model_next = P_IDLE;
+      else if (word_index == 12'd0) producer_model_next = P_DISCARD;
+      else if (is_end) producer_model_next = P_COMMIT;
+    end else if (take && producer_model == P_DISCARD && (is_end || is_abort))
+      producer_model_next = P_IDLE;
+    if (commit) producer_model_next = P_IDLE;
+  end
+
+  logic ready_model;
+
+  always_comb
+    case (producer_model)
+      P_IDLE:    ready_model = running && (!is_start || !page_busy[fill_page]);
+      P_WRITE:   ready_model = is_abort || !page_busy[fill_page];
+      P_DISCARD: ready_model = !is_start || !page_busy[fill_page];
+      default:   ready_model = 1'b0;
+    endcase
+
+  always_ff @(posedge clk) begin
+    producer_model <= running ? producer_model_next : P_IDLE;
+    if (running && (producer != producer_model || rec_ready != ready_model || (commit && !in_commit)))
+      $fatal(1, "dump_queue: producer state %0d differs from the model's %0d", producer, producer_model);
+  end
 `endif
 
   // record buffer, two pages of 256 words
