@@ -255,7 +255,8 @@ module dump_queue
       end
 
       page_busy <= page_busy_next;
-      page_free <= !page_busy_next[fill_page ^ page_close];
+      page_free <= page_close ? !page_busy[!fill_page] || (mem_write_done && write_page != fill_page)
+                              : page_free || (mem_write_done && write_page == fill_page);
 
       if (commit) begin
         d        <= '0;
@@ -403,6 +404,8 @@ module dump_queue
   logic [10:0] position;
   logic [10:0] position_last;
   logic        position_word_end;
+  logic [3:0]  byte_lane;
+  logic        in_header;
   logic [7:0]  fill_word;
   logic        fill_half;
   logic [15:0] fill_high;
@@ -470,6 +473,8 @@ module dump_queue
       fragment_last  <= '0;
       position       <= '0;
       position_last  <= '0;
+      byte_lane      <= 4'b0001;
+      in_header      <= 1'b1;
       fill_word      <= '0;
       fill_half      <= 1'b0;
       fill_high      <= '0;
@@ -505,6 +510,8 @@ module dump_queue
             else fill_word <= fill_word + 8'd1;
             if (mem_rd_last) begin
               position      <= '0;
+              byte_lane     <= 4'b0001;
+              in_header     <= 1'b1;
               position_last <= 11'd15 + {fragment_words, 2'b00};
               position_open <= 1'b1;
               sender        <= (cancelled || rewind) ? T_IDLE : T_SEND;
@@ -525,6 +532,8 @@ module dump_queue
       if (load) begin
         position      <= position + 11'd1;
         position_open <= position != position_last;
+        byte_lane     <= {byte_lane[2:0], byte_lane[3]};
+        in_header     <= position < 11'd15;
       end
     end
 
@@ -582,6 +591,8 @@ module dump_queue
   always_ff @(posedge clk) begin
     if (space && used >= 12'(SLOTS))
       $fatal(1, "dump_queue: room flag set while the ring is full");
+    if (running && (byte_lane != 4'(1 << position[1:0]) || in_header != (position < 11'd16)))
+      $fatal(1, "dump_queue: byte lane flags disagree with the send position");
     if (running && sender == T_SEND && position_word_end != (position[10:4] != '0 && position[1:0] == 2'd3))
       $fatal(1, "dump_queue: word end flag disagrees with the send position");
     if (running && current_next != current + 32'd1)
@@ -593,20 +604,21 @@ module dump_queue
 
   // datagram bytes
   logic [127:0] header;
+  logic [3:0]   header_index;
   logic [7:0]   header_byte;
   logic [7:0]   data_byte;
 
   assign header = {DATAGRAM_MAGIC, run_number, current, 12'd0, fragment, 11'd0, {1'b0, fragment_last} + 5'd1};
 
-  always_comb begin
-    header_byte = header[8 * (15 - position[3:0]) +: 8];
-    case (position[1:0])
-      2'd0:    data_byte = fragment_word[31:24];
-      2'd1:    data_byte = fragment_word[23:16];
-      2'd2:    data_byte = fragment_word[15:8];
-      default: data_byte = fragment_word[7:0];
-    endcase
-  end
+  // The fragment buffer's output is not registered and arrives late, so its byte is picked by a
+  // one-hot lane and the header byte is registered a cycle ahead. The header does not change in
+  // T_FILL or T_SEND.
+  assign header_index = sender != T_SEND ? 4'd0 : load ? position[3:0] + 4'd1 : position[3:0];
+
+  always_ff @(posedge clk) header_byte <= header[8 * (15 - header_index) +: 8];
+
+  assign data_byte = ({8{byte_lane[0]}} & fragment_word[31:24]) | ({8{byte_lane[1]}} & fragment_word[23:16])
+                   | ({8{byte_lane[2]}} & fragment_word[15:8])  | ({8{byte_lane[3]}} & fragment_word[7:0]);
 
   // The last byte of a last fragment is marked as it is loaded, so the completion is a gate
   // of three registers. The sender stays in T_SEND until that byte is taken.
@@ -618,15 +630,18 @@ module dump_queue
       tx_final <= 1'b0;
     end else if (advance) begin
       tx_valid <= load;
-      tx_data  <= (position < 11'd16) ? header_byte : data_byte;
+      tx_data  <= in_header ? header_byte : data_byte;
       tx_last  <= position == position_last;
       tx_final <= sender == T_SEND && last_fragment && position == position_last;
     end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (running && done != (sender == T_SEND && tx_valid && tx_ready && tx_last && last_fragment))
       $fatal(1, "dump_queue: final byte flag disagrees with the sender");
+    if (running && sender == T_SEND && header_byte != header[8 * (15 - position[3:0]) +: 8])
+      $fatal(1, "dump_queue: registered header byte disagrees with the position");
+  end
 `endif
 
   // SDRAM requests, taken in turn
