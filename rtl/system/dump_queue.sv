@@ -313,11 +313,14 @@ module dump_queue
   // The producer writes only a free page and the writer reads only a busy one, so a read whose
   // word goes to the SDRAM never meets a write and synthesis is told to leave out the bypass.
   (* no_rw_check *) logic [31:0] record_buffer [512];
+  logic [8:0]  buffer_write_address;
   logic [8:0]  buffer_read_address;
   logic [31:0] buffer_word;
 
+  assign buffer_write_address = {fill_page, fill_offset};
+
   always_ff @(posedge clk)
-    if (store) record_buffer[{fill_page, fill_offset}] <= store_data;
+    if (store) record_buffer[buffer_write_address] <= store_data;
 
   always_ff @(posedge clk)
     buffer_word <= record_buffer[buffer_read_address];
@@ -367,7 +370,7 @@ module dump_queue
 `ifndef SYNTHESIS
   // the word read in a cycle of mem_wr_request reaches the SDRAM two cycles later
   always_ff @(posedge clk)
-    if (running && store && mem_wr_request && {fill_page, fill_offset} == buffer_read_address)
+    if (running && store && mem_wr_request && buffer_write_address == buffer_read_address)
       $fatal(1, "dump_queue: record buffer write meets the read of its word");
 `endif
 
@@ -376,17 +379,20 @@ module dump_queue
   // W - A < 2,048 with A <= S, so the two slots differ and the bypass is left out.
   (* no_rw_check *) logic [11:0] length_table [2048];
   logic [11:0] length_word;
+  logic [10:0] length_write_address;
   logic [10:0] length_address;
 
+  assign length_write_address = w[10:0] & SLOT_MASK;
+
   always_ff @(posedge clk)
-    if (commit) length_table[w[10:0] & SLOT_MASK] <= word_index - 12'd1;
+    if (commit) length_table[length_write_address] <= word_index - 12'd1;
 
   always_ff @(posedge clk)
     length_word <= length_table[length_address];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (running && commit && sender == T_LENGTH && (w[10:0] & SLOT_MASK) == length_address)
+    if (running && commit && sender == T_LENGTH && length_write_address == length_address)
       $fatal(1, "dump_queue: length table write meets the read of its slot");
 `endif
 
