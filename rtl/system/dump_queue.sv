@@ -209,7 +209,7 @@ module dump_queue
         in_write   <= space;
         in_discard <= !space;
       end else begin
-        if (abort_take || body_take && (!index_ok || is_end)) in_write <= 1'b0;
+        if (abort_take || (body_take && (!index_ok || is_end))) in_write <= 1'b0;
         if (discard_take) in_discard <= 1'b0;
         else if (body_take && !index_ok) in_discard <= 1'b1;
       end
@@ -375,8 +375,9 @@ module dump_queue
 `endif
 
   // record lengths per slot, in words less one
-  // A commit writes slot W, and the sender reads its slot in T_LENGTH only while S < W and
-  // W - A < 2,048 with A <= S, so the two slots differ and the bypass is left out.
+  // A commit writes slot W, and the slot read in T_LENGTH is that of a record behind W and no
+  // further back than A, while W - A is below the ring depth, so the two slots differ and the
+  // bypass is left out.
   (* no_rw_check *) logic [11:0] length_table [2048];
   logic [11:0] length_word;
   logic [10:0] length_write_address;

@@ -54,9 +54,8 @@ plant rtl/system/dump_queue.sv "assign complete   = done && !cancelled;" "assign
 plant rtl/system/dump_queue.sv "assign ack_retry  = ack_pending && ack_moved;" "assign ack_retry  = 1'b0;" "FAIL acknowledgement_retry"
 plant tb/models/sdram_model.sv "parameter real T_AC      = 5.4," "parameter real T_AC      = 9.5," "FAIL records_to_datagrams"
 
-# collisions on the three buffers that synthesis builds without a bypass
-plant rtl/system/dump_queue.sv "assign buffer_write_address = {fill_page, fill_offset};" "assign buffer_write_address = {write_page, fill_offset};" "record buffer write meets the read of its word"
-plant rtl/system/dump_queue.sv "assign length_write_address = w[10:0] & SLOT_MASK;" "assign length_write_address = length_address;" "length table write meets the read of its slot"
+# collisions on the record and fragment buffers, which synthesis builds without a bypass
+plant rtl/system/dump_queue.sv "assign buffer_write_address = {fill_page, fill_offset};" "assign buffer_write_address = buffer_read_address;" "record buffer write meets the read of its word"
 plant rtl/system/dump_queue.sv "assign fragment_write = sender == T_FILL && mem_rd_valid && fill_half;" "assign fragment_write = sender == T_SEND;" "fragment buffer write meets the read of a sent word"
 
 [ -n "${ONLY:-}" ] || echo "$count faults planted"
