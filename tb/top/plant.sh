@@ -53,7 +53,7 @@ plant rtl/signal/frame_ctrl.sv \
 
 # an acknowledgement taken whatever its run number
 plant rtl/system/dump_queue.sv \
-  "ack_run_match <= ack_run == run_number;" \
+  "ack_run_match <= ack_entry_run == run_number;" \
   "ack_run_match <= 1'b1;" \
   late_ack_after_reset "ACK_REJECTED reads 0 after the late acknowledgement"
 

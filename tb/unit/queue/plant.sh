@@ -42,7 +42,7 @@ plant rtl/system/dump_queue.sv "assign s_next       = rewind ? a_next : s_other;
 plant rtl/system/dump_queue.sv "12'd3:   store_data = w;" "12'd3:   store_data = w + d;" "FAIL queue_sequence_after_drop"
 plant rtl/system/dump_queue.sv "        d        <= '0;" "" "expected 0 drops"
 plant rtl/system/dump_queue.sv "ack_enable && ack_run_match &&" "ack_enable &&" "FAIL acknowledgement_checks"
-plant rtl/system/dump_queue.sv "< {20'd0, in_flight}" "<= {20'd0, in_flight}" "FAIL acknowledgement_checks"
+plant rtl/system/dump_queue.sv "< {20'd0, in_flight}" "<= {20'd0, in_flight}" "room flag set while the ring is full"
 plant rtl/system/dump_queue.sv "if (producer == P_WRITE) aborted_total" "if (1'b0) aborted_total" "FAIL abort_entries"
 plant rtl/system/dump_queue.sv "11'd0, {1'b0, fragment_last} + 5'd1" "12'd0, fragment_last + 4'd1" "FAIL records_to_datagrams"
 plant rtl/system/sdram_ctrl.sv "parameter int CAPTURE_DELAY  = 2," "parameter int CAPTURE_DELAY  = 1," "FAIL records_to_datagrams"
