@@ -87,7 +87,9 @@ Rewind
 
 If ``A`` has not advanced for ``ACK_TIMEOUT`` while ``S != A``, or when the
 link goes down, ``S`` is set back to ``A`` (go-back-N). The host drops
-duplicates by run and sequence number.
+duplicates by run and sequence number. The queue keeps the time-out limit in
+a register of its own, so a new ``ACK_TIMEOUT`` applies from the second
+cycle after the write.
 
 Where requests meet
 -------------------
