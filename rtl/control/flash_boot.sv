@@ -61,8 +61,23 @@ module flash_boot #(
   logic        valid;
 
   assign middle = 15'((16'(low) + 16'(high)) >> 1);
-  assign erased = op_rdata == 32'hFFFF_FFFF;
-  assign valid  = op_rdata[31:16] == ~op_rdata[15:0];
+
+  // The word checks are registered, because the read word is in place several cycles before
+  // its operation ends: the engine keeps chip select high for eight cycles after the last bit.
+  always_ff @(posedge clk) begin
+    erased <= op_rdata == 32'hFFFF_FFFF;
+    valid  <= op_rdata[31:16] == ~op_rdata[15:0];
+  end
+
+`ifndef SYNTHESIS
+  logic [31:0] rdata_before;
+
+  always_ff @(posedge clk) begin
+    rdata_before <= op_rdata;
+    if (enable && waiting && op_done && op_rdata != rdata_before)
+      $fatal(1, "flash_boot: read word changed in the cycle before its operation ended");
+  end
+`endif
 
   // results of the sequence
   // These registers have no reset: a system reset must not make the image count its load again.
@@ -104,7 +119,7 @@ module flash_boot #(
       if (reload_set)   reload      <= 1'b1;
     end
 
-  assign mark_found = op_rdata != 32'hFFFF_FFFF ? 2'd2 : mark_word0 ? 2'd1 : 2'd0;
+  assign mark_found = !erased ? 2'd2 : mark_word0 ? 2'd1 : 2'd0;
 
   always_comb begin
     finished_set = 1'b0;

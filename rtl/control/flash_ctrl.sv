@@ -70,10 +70,11 @@ module flash_ctrl #(
   logic [1:0]  mark_state;
   logic        boot_reload;
   owner_t      owner;
+  logic        boot_owner;
 
   flash_boot #(.GOLDEN(GOLDEN)) sequencer (
     .clk, .rst,
-    .enable(owner == C_BOOT), .ready_sig,
+    .enable(boot_owner), .ready_sig,
     .op_start(boot_start), .op_kind(boot_kind), .op_address(boot_address),
     .op_wdata(boot_wdata), .op_done(boot_done), .op_failed(boot_failed), .op_rdata(boot_rdata),
     .finished(boot_finished), .count_valid, .load_count(boot_count), .mark_state,
@@ -95,6 +96,7 @@ module flash_ctrl #(
   logic [31:0] spi_rdata;
 
   op_state_t   op_state;
+  logic        op_idle;
   logic        issued;
   logic [1:0]  op_kind;
   logic [23:0] op_address;
@@ -151,8 +153,6 @@ module flash_ctrl #(
   assign poll_expired = poll_time[POLL_LIMIT];
   assign op_end = spi_done && ((op_state == O_MAIN && op_kind == OP_READ) ||
                                (op_state == O_POLL && (!flash_status[0] || poll_expired)));
-  assign boot_done = owner == C_BOOT && op_end;
-  assign boot_failed = op_state == O_POLL && poll_expired;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -167,11 +167,8 @@ module flash_ctrl #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       op_state     <= O_IDLE;
+      op_idle      <= 1'b1;
       issued       <= 1'b0;
-      op_kind      <= OP_POLL;
-      op_address   <= '0;
-      op_words     <= '0;
-      op_host      <= 1'b0;
       flash_status <= '0;
     end else begin
       if (spi_start) issued <= 1'b1;
@@ -180,13 +177,10 @@ module flash_ctrl #(
       case (op_state)
         O_IDLE:
           if (op_go) begin
-            op_kind    <= op_go_kind;
-            op_address <= op_go_address;
-            op_words   <= op_go_words;
-            op_host    <= op_go_host;
-            issued     <= 1'b0;
-            op_state   <= op_go_kind == OP_POLL ? O_POLL :
-                          op_go_kind == OP_READ ? O_MAIN : O_ENABLE;
+            issued   <= 1'b0;
+            op_idle  <= 1'b0;
+            op_state <= op_go_kind == OP_POLL ? O_POLL :
+                        op_go_kind == OP_READ ? O_MAIN : O_ENABLE;
           end
 
         O_ENABLE:
@@ -198,6 +192,7 @@ module flash_ctrl #(
         O_MAIN:
           if (spi_done) begin
             issued   <= 1'b0;
+            op_idle  <= op_kind == OP_READ;
             op_state <= op_kind == OP_READ ? O_IDLE : O_POLL;
           end
 
@@ -205,21 +200,45 @@ module flash_ctrl #(
         O_POLL:
           if (spi_done) begin
             issued <= 1'b0;
-            if (!flash_status[0] || poll_expired) op_state <= O_IDLE;
+            if (!flash_status[0] || poll_expired) begin
+              op_idle  <= 1'b1;
+              op_state <= O_IDLE;
+            end
           end
 
-        default:
+        default: begin
+          op_idle  <= 1'b1;
           op_state <= O_IDLE;
+        end
       endcase
     end
 
-  // data buffer, written by the host or by a host read
-  logic [31:0] buffer [32];
+  // The operation fields follow the offered operation for as long as no operation runs, so
+  // their enable is the idle flag alone and not the start decision. Nothing reads them while
+  // op_state is O_IDLE.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      op_kind    <= OP_POLL;
+      op_address <= '0;
+      op_words   <= '0;
+      op_host    <= 1'b0;
+    end else if (op_idle) begin
+      op_kind    <= op_go_kind;
+      op_address <= op_go_address;
+      op_words   <= op_go_words;
+      op_host    <= op_go_host;
+    end
+
+  // Data buffer, written by the host or by a host read. The host and the SPI engine read it
+  // through ports of their own, so the owner and the reload request gate only the answer.
+  // Neither read that is used can meet a write: the host's buffer reads are refused while
+  // busy, which covers every fill, and the engine reads it only for a host program, during
+  // which the fill is idle and host writes are refused. Synthesis leaves out the bypass.
+  (* no_rw_check *) logic [31:0] buffer [32];
   logic        buffer_write;
   logic [4:0]  buffer_write_index;
   logic [31:0] buffer_write_data;
-  logic [4:0]  buffer_read_index;
-  logic [31:0] buffer_read_data;
+  logic [31:0] host_read_data;
 
   initial
     for (int i = 0; i < 32; i++) buffer[i] = '0;
@@ -227,29 +246,36 @@ module flash_ctrl #(
   always_ff @(posedge clk)
     if (buffer_write) buffer[buffer_write_index] <= buffer_write_data;
 
-  assign buffer_read_data = buffer[buffer_read_index];
-  assign spi_wdata        = op_host ? buffer_read_data : boot_wdata;
+  assign spi_wdata = op_host ? buffer[spi_wdata_index] : boot_wdata;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) boot_rdata <= '0;
     else if (spi_rdata_valid && op_state == O_MAIN && !op_host) boot_rdata <= spi_rdata;
 
-  // register request, held for one cycle
+  // the sequencer sees each end of an operation one cycle late, from registers
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      boot_done   <= 1'b0;
+      boot_failed <= 1'b0;
+    end else begin
+      boot_done   <= boot_owner && op_end;
+      boot_failed <= op_state == O_POLL && poll_expired;
+    end
+
+  // Register request, held for one cycle. The request registers load from the bus in every
+  // cycle, because they are read only in the cycle after a take and then hold the taken value.
   logic        request;
-  logic        request_write;
-  logic [7:0]  request_addr;
+  logic [4:0]  request_word;
   logic [31:0] request_wdata;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) request <= 1'b0;
     else     request <= regs_valid && !regs_ready && !request;
 
-  always_ff @(posedge clk)
-    if (regs_valid && !regs_ready && !request) begin
-      request_write <= regs_write;
-      request_addr  <= regs_addr[7:0];
-      request_wdata <= regs_wdata;
-    end
+  always_ff @(posedge clk) begin
+    request_word  <= regs_addr[6:2];
+    request_wdata <= regs_wdata;
+  end
 
   logic [23:0] unused_address;
   assign unused_address = regs_addr[31:8];
@@ -267,7 +293,6 @@ module flash_ctrl #(
   logic [7:0]  write_sector;
   logic        writable;
   logic        bus_command_ok;
-  logic        command_ok;
 
   assign busy              = owner != C_IDLE || reload;
   assign command_operation = request_wdata[2:0];
@@ -288,41 +313,60 @@ module flash_ctrl #(
       default: bus_command_ok = 1'b0;
     endcase
 
-  always_ff @(posedge clk)
-    if (regs_valid && !regs_ready && !request) command_ok <= bus_command_ok;
+  // bus decode, registered with the request
+  logic bus_buffer;
+  logic bus_address;
+  logic bus_command;
+  logic bus_status;
+  logic bus_address_ok;
 
-  // register answers
-  logic        is_buffer;
-  logic        accept;
-  logic        start_command;
-  logic [31:0] read_value;
+  assign bus_buffer     = regs_addr[7];
+  assign bus_address    = regs_addr[7:0] == A_FLASH_ADDRESS;
+  assign bus_command    = regs_addr[7:0] == A_FLASH_COMMAND;
+  assign bus_status     = regs_addr[7:0] == A_FLASH_STATUS;
+  assign bus_address_ok = regs_wdata[31:24] == '0 && regs_wdata[1:0] == '0;
 
-  assign is_buffer         = request_addr[7];
-  assign buffer_read_index = busy ? spi_wdata_index : request_addr[6:2];
+  logic read_buffer;
+  logic read_address;
+  logic read_status;
+  logic write_buffer;
+  logic write_address;
+  logic write_command;
+  logic write_reload;
+  logic needs_idle;
+  logic refused;
 
-  always_comb begin
-    accept     = 1'b0;
-    read_value = '0;
-    if (is_buffer) begin
-      accept     = !busy;
-      read_value = buffer_read_data;
-    end else
-      case (request_addr)
-        A_FLASH_ADDRESS: begin
-          accept     = !request_write || (!busy && request_wdata[31:24] == '0 && request_wdata[1:0] == '0);
-          read_value = {8'd0, address_word, 2'd0};
-        end
-        A_FLASH_COMMAND: accept = !request_write || (!busy && command_ok);
-        A_FLASH_STATUS: begin
-          accept     = !request_write;
-          read_value = {8'd0, flash_status, 6'd0, mark_state, 3'd0, timed_out, reload, count_valid,
-                        !boot_finished, busy};
-        end
-        default: ;
-      endcase
+  always_ff @(posedge clk) begin
+    read_buffer   <= !regs_write && bus_buffer;
+    read_address  <= !regs_write && bus_address;
+    read_status   <= !regs_write && bus_status;
+    write_buffer  <= regs_write && bus_buffer;
+    write_address <= regs_write && bus_address && bus_address_ok;
+    write_command <= regs_write && bus_command && bus_command_ok && bus_operation != 3'd4;
+    write_reload  <= regs_write && bus_command && bus_operation == 3'd4;
+    needs_idle    <= bus_buffer || (regs_write && bus_address) || (regs_write && bus_command);
+    refused       <= !(bus_buffer || bus_address || bus_command || bus_status)
+                     || (regs_write && bus_address && !bus_address_ok)
+                     || (regs_write && bus_command && !bus_command_ok)
+                     || (regs_write && bus_status);
   end
 
-  assign start_command = request && request_write && accept && !is_buffer && request_addr == A_FLASH_COMMAND;
+  // register answers
+  logic        accept;
+  logic        start_command;
+  logic        start_reload;
+  logic [31:0] status_value;
+  logic [31:0] read_value;
+
+  assign host_read_data = buffer[request_word];
+  assign accept         = !refused && !(needs_idle && busy);
+  assign start_command  = request && write_command && !busy;
+  assign start_reload   = request && write_reload && !busy;
+  assign status_value   = {8'd0, flash_status, 6'd0, mark_state, 3'd0, timed_out, reload, count_valid,
+                           !boot_finished, busy};
+  assign read_value     = ({32{read_buffer}} & host_read_data)
+                          | ({32{read_address}} & {8'd0, address_word, 2'd0})
+                          | ({32{read_status}} & status_value);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -333,24 +377,38 @@ module flash_ctrl #(
     end else begin
       regs_ready <= request;
       regs_error <= request && !accept;
-      regs_rdata <= request && accept && !request_write ? read_value : '0;
-      if (request && request_write && accept && !is_buffer && request_addr == A_FLASH_ADDRESS)
+      regs_rdata <= request && accept ? read_value : '0;
+      if (request && write_address && !busy)
         address_word <= request_wdata[23:2];
     end
 
   // buffer port: the host writes while idle, a host read fills it while busy
   always_comb begin
     buffer_write       = 1'b0;
-    buffer_write_index = request_addr[6:2];
+    buffer_write_index = request_word;
     buffer_write_data  = request_wdata;
     if (spi_rdata_valid && op_state == O_MAIN && op_host) begin
       buffer_write       = 1'b1;
       buffer_write_index = spi_rdata_index;
       buffer_write_data  = spi_rdata;
-    end else if (request && request_write && accept && is_buffer) begin
+    end else if (request && write_buffer && !busy) begin
       buffer_write = 1'b1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (request && read_buffer && !busy && buffer_write && buffer_write_index == request_word)
+      $fatal(1, "flash_ctrl: host read of a buffer word in the cycle it is written");
+    if (op_state == O_MAIN && op_kind == OP_PROGRAM && op_host && buffer_write
+        && buffer_write_index == spi_wdata_index)
+      $fatal(1, "flash_ctrl: program data read from a buffer word in the cycle it is written");
+    if (op_idle != (op_state == O_IDLE))
+      $fatal(1, "flash_ctrl: idle flag differs from the operation state");
+    if (boot_owner != (owner == C_BOOT))
+      $fatal(1, "flash_ctrl: sequencer enable differs from the owner");
+  end
+`endif
 
   // ownership: a status poll after every reset, then the sequencer once per load, then the host
   logic issued_init;
@@ -369,7 +427,7 @@ module flash_ctrl #(
         op_go_address = boot_address;
       end
       C_IDLE: begin
-        op_go         = start_command && command_operation != 3'd4;
+        op_go         = start_command;
         op_go_kind    = command_operation == 3'd1 ? OP_READ :
                         command_operation == 3'd2 ? OP_PROGRAM : OP_ERASE;
         op_go_address = {address_word, 2'd0};
@@ -380,18 +438,26 @@ module flash_ctrl #(
     endcase
   end
 
+  // boot_owner is owner == C_BOOT, kept as a register because it enables the whole sequencer
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       owner       <= C_INIT;
+      boot_owner  <= 1'b0;
       issued_init <= 1'b0;
     end else
       case (owner)
         C_INIT: begin
           if (op_go) issued_init <= 1'b1;
-          if (issued_init && op_state == O_IDLE) owner <= boot_finished ? C_IDLE : C_BOOT;
+          if (issued_init && op_state == O_IDLE) begin
+            owner      <= boot_finished ? C_IDLE : C_BOOT;
+            boot_owner <= !boot_finished;
+          end
         end
         C_BOOT:
-          if (boot_finished) owner <= C_IDLE;
+          if (boot_finished) begin
+            owner      <= C_IDLE;
+            boot_owner <= 1'b0;
+          end
         C_IDLE:
           if (op_go) owner <= C_HOST;
         C_HOST:
@@ -412,7 +478,7 @@ module flash_ctrl #(
 
   always_ff @(posedge clk) begin
     settle <= {settle[0], 1'b1};
-    if (settle[1] && owner == C_IDLE && start_command && command_operation == 3'd4) host_reload <= 1'b1;
+    if (settle[1] && start_reload) host_reload <= 1'b1;
   end
 
   assign reload = boot_reload || host_reload;
