@@ -74,38 +74,66 @@ module capture_regs (
     lane_slip_q   <= lane_slip;
   end
 
-  // The request is held one cycle, as in the register file. The address is decoded and the
-  // read value selected in the next cycle, and the refusal and the transfer start are decided
-  // in the cycle after that, from the registered decode and the SPI master's ready.
-  logic        held;
-  logic        decoded;
-  logic        held_write;
-  logic [7:0]  held_offset;
+  // The request is held one cycle, as in the register file. The address is decoded as the
+  // request is taken, the read value is selected in the next cycle from the registered selects,
+  // and the refusal and the transfer start are decided in the cycle after that, from the
+  // registered decode and the SPI master's ready.
+  logic       held;
+  logic       decoded;
   logic [23:0] held_wdata;
+
+  // 0x40 apart per converter
+  logic       bus_side;
+  logic [5:0] bus_word;
+  logic       bus_aligned;
+  logic       bus_lane;
+  logic [3:0] bus_lane_index;
+
+  assign bus_side       = reg_addr[6];
+  assign bus_word       = reg_addr[5:0];
+  assign bus_aligned    = !reg_addr[7] && reg_addr[1:0] == 2'b00;
+  assign bus_lane       = bus_word >= 6'h10 && bus_word <= 6'h30;
+  assign bus_lane_index = 4'(bus_word[5:2] - 4'd4);
+
+  logic       side;
+  logic       held_refused;
+  logic       held_control;
+  logic [1:0] select_data;
+  logic [1:0] select_status;
+  logic [1:0] select_counts;
+  logic [1:0][8:0] select_lane;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      held        <= 1'b0;
-      held_write  <= 1'b0;
-      held_offset <= '0;
-      held_wdata  <= '0;
+      held          <= 1'b0;
+      held_wdata    <= '0;
+      side          <= 1'b0;
+      held_refused  <= 1'b0;
+      held_control  <= 1'b0;
+      select_data   <= '0;
+      select_status <= '0;
+      select_counts <= '0;
+      select_lane   <= '0;
     end else if (reg_valid && !reg_ready && !held && !decoded) begin
-      held        <= 1'b1;
-      held_write  <= reg_write;
-      held_offset <= reg_addr[7:0];
-      held_wdata  <= reg_wdata[23:0];
+      held          <= 1'b1;
+      held_wdata    <= reg_wdata[23:0];
+      side          <= bus_side;
+      held_refused  <= !bus_aligned || (reg_write ? bus_word != 6'h00
+                                                  : !(bus_word <= 6'h0C || bus_lane));
+      held_control  <= bus_aligned && reg_write && bus_word == 6'h00;
+      select_data   <= '0;
+      select_status <= '0;
+      select_counts <= '0;
+      select_lane   <= '0;
+      if (bus_aligned && !reg_write) begin
+        select_data[bus_side]   <= bus_word == 6'h04;
+        select_status[bus_side] <= bus_word == 6'h08;
+        select_counts[bus_side] <= bus_word == 6'h0C;
+        if (bus_lane) select_lane[bus_side][bus_lane_index] <= 1'b1;
+      end
     end else begin
-      held        <= 1'b0;
+      held          <= 1'b0;
     end
-
-  // 0x40 apart per converter
-  logic       side;
-  logic [5:0] word;
-  logic [3:0] lane;
-
-  assign side = held_offset[6];
-  assign word = held_offset[5:0];
-  assign lane = 4'(({2'b00, word} - 8'h10) >> 2);
 
   // The SPI master answers a transfer with busy three cycles later, so for four cycles after a
   // start its port counts as busy here and a second write is refused.
@@ -114,33 +142,25 @@ module capture_regs (
 
   assign guarded = {start_guard[1] != '0, start_guard[0] != '0};
 
-  logic        address_refused;
-  logic        write_control;
+  // read value, an OR of the selected words
   logic [31:0] value;
 
   always_comb begin
-    address_refused = 1'b0;
-    write_control   = 1'b0;
-    value           = '0;
-    if (held_offset[7] || held_offset[1:0] != 2'b00) begin
-      address_refused = 1'b1;
-    end else if (held_write) begin
-      if (word != 6'h00) address_refused = 1'b1;
-      else               write_control   = 1'b1;
-    end else if (word == 6'h00) begin
-      value = '0;
-    end else if (word == 6'h04) begin
-      value = {spi_busy_q[side] || guarded[side], spi_held_q[side], 22'd0, host_rdata_q[side]};
-    end else if (word == 6'h08) begin
-      value = {align_count_q[side], 7'd0, fault_cause_q[side], 1'b0, dco_lost_q[side],
-               cap_up_q[side], aligned_q[side]};
-    end else if (word == 6'h0C) begin
-      value = {fault_count_q[side], fail_count_q[side]};
-    end else if (word >= 6'h10 && word <= 6'h30) begin
-      value = {13'd0, lane < 4'd8 ? lane_slip_q[side][lane[2:0]] : 3'd0, lane_eye_q[side][lane],
-               1'b0, lane_tap_q[side][lane]};
-    end else begin
-      address_refused = 1'b1;
+    value = '0;
+    for (int s = 0; s < 2; s++) begin
+      if (select_data[s])
+        value |= {spi_busy_q[s] || guarded[s], spi_held_q[s], 22'd0, host_rdata_q[s]};
+      if (select_status[s])
+        value |= {align_count_q[s], 7'd0, fault_cause_q[s], 1'b0, dco_lost_q[s], cap_up_q[s],
+                  aligned_q[s]};
+      if (select_counts[s])
+        value |= {fault_count_q[s], fail_count_q[s]};
+      for (int l = 0; l < 9; l++)
+        if (select_lane[s][l])
+          value |= {16'd0, lane_eye_q[s][l], 1'b0, lane_tap_q[s][l]};
+      for (int l = 0; l < 8; l++)
+        if (select_lane[s][l])
+          value[18:16] |= lane_slip_q[s][l];
     end
   end
 
@@ -154,8 +174,8 @@ module capture_regs (
     else     decoded <= held;
 
   always_ff @(posedge clk) begin
-    refused_q <= address_refused;
-    control_q <= write_control;
+    refused_q <= held_refused;
+    control_q <= held_control;
     side_q    <= side;
     value_q   <= value;
   end
@@ -174,7 +194,7 @@ module capture_regs (
     end else begin
       reg_ready <= decoded;
       reg_error <= decoded && refuse;
-      reg_rdata <= decoded && !refuse ? value_q : '0;
+      reg_rdata <= decoded ? value_q : '0;
     end
 
   // the transfer leaves as a one-cycle pulse with its frame, both from registers
