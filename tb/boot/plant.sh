@@ -53,5 +53,13 @@ plant golden_writable rtl/control/flash_ctrl.sv \
 plant torn_distance rtl/control/flash_boot.sv \
   "s/valid ? op_rdata\[15:0\] + 16'd2/valid ? op_rdata[15:0] + 16'd1/" \
   torn_count_word count_power_loss
+plant buffer_read_collision rtl/control/flash_ctrl.sv \
+  "s/end else if (request \&\& write_buffer \&\& !busy) begin/end else if (request \&\& (write_buffer || read_buffer) \&\& !busy) begin/" \
+  first_start
+grep -qs "host read of a buffer word in the cycle it is written" "$dir"/buffer_read_collision/first_start.log \
+    "$dir"/buffer_read_collision/first_start/*.log || {
+  echo "plant.sh: buffer_read_collision did not stop at the buffer collision check"
+  status=1
+}
 
 exit $status
