@@ -338,9 +338,35 @@ module adc_align
     else if (sent && timer == 12'(REPLY_TIMEOUT - 1))
       timer_expired <= 1'b1;
 
+  // in_aligned is state == A_ALIGNED, kept as a register because the aligned flag, the abort
+  // and every step read it. The state is entered only by the RUN step and left only by an
+  // abort or a REALIGN request.
+  logic in_aligned;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_aligned <= 1'b0;
+    else if (down_q || fault_seen || (sent && timer_expired) || (in_aligned && realign_q))
+      in_aligned <= 1'b0;
+    else if (step_at[A_RUN])
+      in_aligned <= 1'b1;
+
+  // the aligned flag follows the same priority as the sequencer below
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      aligned <= 1'b0;
+    else if (down_q || fault_seen)
+      aligned <= 1'b0;
+    else if (sent && timer_expired)
+      aligned <= aligned;
+    else if (step_at[A_RUN])
+      aligned <= 1'b1;
+    else if (in_aligned && realign_q)
+      aligned <= 1'b0;
+
   // An event in a state that is being left does not step, and a pulse sent in that cycle does not
   // set sent, as the old command's reply is not awaited there.
-  assign leave = down_q || fault_seen || (sent && timer_expired) || (state == A_ALIGNED && realign_q);
+  assign leave = down_q || fault_seen || (sent && timer_expired) || (in_aligned && realign_q);
 
   logic step_event;
   logic settle_done;
@@ -378,7 +404,6 @@ module adc_align
       index         <= '0;
       tap           <= '0;
       wait_count    <= '0;
-      aligned       <= 1'b0;
       capture_fault <= 1'b0;
       fault_cause   <= '0;
       align_count   <= '0;
@@ -456,14 +481,12 @@ module adc_align
           fault_cause   <= 5'b1 << CAUSE_CLOCK;
           fault_count   <= fault_count + 1'b1;
         end
-        aligned <= 1'b0;
         sent    <= 1'b0;
         state   <= A_DOWN;
       end else if (fault_seen) begin
         capture_fault <= 1'b1;
         fault_cause   <= level_fault_q ? 5'b1 << CAUSE_LEVEL : {1'b0, status_q.cause};
         fault_count   <= fault_count + 1'b1;
-        aligned       <= 1'b0;
         sent          <= 1'b0;
         state         <= A_HALT;
       end else if (sent && timer_expired) begin
@@ -570,7 +593,6 @@ module adc_align
 
         if (step_at[A_RUN]) begin
           sent        <= 1'b0;
-          aligned     <= 1'b1;
           align_count <= align_count + 1'b1;
           state       <= A_ALIGNED;
         end
@@ -610,7 +632,6 @@ module adc_align
 
           A_ALIGNED:
             if (realign_q) begin
-              aligned <= 1'b0;
               sent    <= 1'b0;
               index   <= '0;
               state   <= A_HALT;
@@ -636,6 +657,8 @@ module adc_align
   always_ff @(posedge clk) begin
     if (step_at != '0 && step_at != 18'(1) << state)
       $fatal(1, "adc_align: step strobe outside its state");
+    if (in_aligned != (state == A_ALIGNED))
+      $fatal(1, "adc_align: aligned state flag differs from the state");
     if ((state == A_TRAIN_SETTLE || state == A_NORMAL_SETTLE)
         && settle_done != (wait_count == 12'(SETTLE_CYCLES)))
       $fatal(1, "adc_align: settle flag differs from the counter");
