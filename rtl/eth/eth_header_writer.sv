@@ -19,7 +19,7 @@ module eth_header_writer
 
   typedef enum logic [1:0] {IDLE, SUM_IP, SUM_L4, WRITE} state_t;
 
-  state_t      state;
+  (* fsm_encoding = "none" *) state_t state;
   logic [4:0]  index;
   logic [4:0]  last_index;
   logic        issue;
@@ -83,14 +83,14 @@ module eth_header_writer
   logic [15:0] stage_group [4];
   logic        word_valid;
   logic [4:0]  word_index;
+  logic        word_last;
   logic [15:0] word;
-
-  assign issue = (state != IDLE) && index <= last_index;
 
   always_ff @(posedge clk) begin
     stage_index <= index;
     stage_group <= group;
     word_index  <= stage_index;
+    word_last   <= stage_index == last_index;
     word        <= stage_group[stage_index[4:3]];
   end
 
@@ -98,82 +98,126 @@ module eth_header_writer
   assign write_index = word_index;
   assign write_data  = word;
 
+  // A pass is decided in one cycle and loaded in the next, from registers, and the issue flag
+  // is set by the load and cleared after the last index. So neither the pass decision nor the
+  // index compare drives the 56 enables of the index and the selects.
+  logic       drained;
+  logic       load;
+  logic [4:0] load_index;
+  logic [4:0] load_last;
+  logic       load_arp;
+  logic       load_ip_header;
+  logic       load_l4_header;
+  logic       load_ip_frame;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state        <= IDLE;
-      index        <= '0;
-      last_index   <= '0;
-      arp_select   <= '0;
-      ip_select    <= '0;
-      icmp         <= 1'b0;
-      stage_valid  <= 1'b0;
-      word_valid   <= 1'b0;
-      sum          <= '0;
-      ip_checksum  <= '0;
-      udp_checksum <= '0;
-      done         <= 1'b0;
+      state          <= IDLE;
+      issue          <= 1'b0;
+      drained        <= 1'b1;
+      load           <= 1'b0;
+      load_index     <= '0;
+      load_last      <= '0;
+      load_arp       <= 1'b0;
+      load_ip_header <= 1'b0;
+      load_l4_header <= 1'b0;
+      load_ip_frame  <= 1'b0;
+      index          <= '0;
+      last_index     <= '0;
+      arp_select     <= '0;
+      ip_select      <= '0;
+      icmp           <= 1'b0;
+      stage_valid    <= 1'b0;
+      word_valid     <= 1'b0;
+      sum            <= '0;
+      ip_checksum    <= '0;
+      udp_checksum   <= '0;
+      done           <= 1'b0;
     end else begin
       done        <= 1'b0;
+      load        <= 1'b0;
       stage_valid <= issue;
       word_valid  <= stage_valid;
+      drained     <= !issue && !stage_valid && !load;
       if (issue) begin
+        issue      <= index != last_index;
         index      <= index + 1'b1;
         arp_select <= arp_select << 1;
         ip_select  <= ip_select << 1;
+      end
+
+      if (load) begin
+        issue      <= 1'b1;
+        index      <= load_index;
+        last_index <= load_last;
+        arp_select <= {20'd0, load_arp};
+        ip_select  <= {15'd0, load_l4_header, 5'd0, load_ip_header, 6'd0, load_ip_frame};
       end
 
       // a pass ends when its last word has left the pipeline
       case (state)
         IDLE:
           if (start) begin
-            ip_checksum  <= '0;
-            udp_checksum <= '0;
-            sum          <= '0;
-            icmp         <= kind == KIND_ICMP;
+            ip_checksum    <= '0;
+            udp_checksum   <= '0;
+            sum            <= '0;
+            icmp           <= kind == KIND_ICMP;
+            drained        <= 1'b0;
+            load           <= 1'b1;
+            load_arp       <= kind == KIND_ARP;
+            load_ip_header <= kind != KIND_ARP;
+            load_l4_header <= 1'b0;
+            load_ip_frame  <= 1'b0;
             if (kind == KIND_ARP) begin
               state      <= WRITE;
-              index      <= 5'd0;
-              last_index <= 5'd20;
-              arp_select <= 21'd1;
+              load_index <= 5'd0;
+              load_last  <= 5'd20;
             end else begin
               state      <= SUM_IP;
-              index      <= 5'd7;
-              last_index <= 5'd16;
-              ip_select  <= 29'd1 << 7;
+              load_index <= 5'd7;
+              load_last  <= 5'd16;
             end
           end
 
         SUM_IP: begin
           if (word_valid) sum <= csum_add(sum, word);
-          if (!issue && !stage_valid && !word_valid) begin
-            ip_checksum <= ~sum;
+          if (drained) begin
+            ip_checksum    <= ~sum;
+            drained        <= 1'b0;
+            load           <= 1'b1;
+            load_arp       <= 1'b0;
+            load_ip_header <= 1'b0;
+            load_l4_header <= kind == KIND_UDP;
+            load_ip_frame  <= kind != KIND_UDP;
             if (kind == KIND_UDP) begin
               state      <= SUM_L4;
-              index      <= 5'd13;
-              last_index <= answer ? 5'd28 : 5'd20;
-              ip_select  <= 29'd1 << 13;
+              load_index <= 5'd13;
+              load_last  <= answer ? 5'd28 : 5'd20;
               sum        <= l4_init;
             end else begin
               state      <= WRITE;
-              index      <= 5'd0;
-              last_index <= 5'd18;
-              ip_select  <= 29'd1;
+              load_index <= 5'd0;
+              load_last  <= 5'd18;
             end
           end
         end
 
         SUM_L4: begin
           if (word_valid) sum <= csum_add(sum, word);
-          if (!issue && !stage_valid && !word_valid) begin
-            udp_checksum <= (sum == 16'hFFFF) ? 16'hFFFF : ~sum;
-            state        <= WRITE;
-            index        <= 5'd0;
-            ip_select    <= 29'd1;
+          if (drained) begin
+            udp_checksum   <= (sum == 16'hFFFF) ? 16'hFFFF : ~sum;
+            drained        <= 1'b0;
+            load           <= 1'b1;
+            load_l4_header <= 1'b0;
+            load_ip_frame  <= 1'b1;
+            load_index     <= 5'd0;
+            load_last      <= last_index;
+            state          <= WRITE;
           end
         end
 
         default:
-          if (word_valid && word_index == last_index) begin
+          if (word_valid && word_last) begin
             state <= IDLE;
             done  <= 1'b1;
           end

@@ -66,20 +66,20 @@ module eth_regs #(
   // address decode: bit 0 ETH_STATUS, bits 1 to 8 the settings, bits 9 to 16 the counters
   logic [16:0] select;
   logic        refused;
+  logic        setting_address;
+  logic        counter_address;
 
+  assign setting_address = addr[7:6] == 2'b00 && addr[1:0] == 2'b00 && addr[5:2] != 4'd0 &&
+                           (!addr[5] || addr[4:2] == 3'd0);
+  assign counter_address = addr[7:5] == 3'b010 && addr[1:0] == 2'b00;
+
+  // every select bit is its own compare, so none waits for a shared index decode
   always_ff @(posedge clk) begin
-    select  <= '0;
-    refused <= 1'b0;
-    case (addr)
-      8'h00: begin select[0] <= 1'b1; refused <= write; end
-      8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20:
-        select[{1'b0, addr[5:2]}] <= 1'b1;
-      8'h40, 8'h44, 8'h48, 8'h4C, 8'h50, 8'h54, 8'h58, 8'h5C: begin
-        select[9 + int'(addr[4:2])] <= 1'b1;
-        refused <= write;
-      end
-      default: refused <= 1'b1;
-    endcase
+    for (int i = 0; i < 9; i++)
+      select[i] <= addr == 8'(4 * i);
+    for (int i = 0; i < 8; i++)
+      select[9 + i] <= addr == 8'(8'h40 + 4 * i);
+    refused <= write ? !setting_address : !(addr == 8'h00 || setting_address || counter_address);
   end
 
   // read values narrowed per group

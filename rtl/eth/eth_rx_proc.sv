@@ -49,7 +49,7 @@ module eth_rx_proc
   logic        head_read;
   logic [4:0]  head_read_index;
   logic        head_capture;
-  logic [4:0]  head_capture_index;
+  logic [26:0] head_capture_select;
 
   // decode of the stored header
   logic [47:0] dst_mac;
@@ -118,8 +118,10 @@ module eth_rx_proc
   logic        copy_write;
   logic [9:0]  copy_write_index;
 
-  // reply buffer
-  logic [15:0] reply_mem [2 ** SLOT_WORDS_LOG2];
+  // The buffer is written only between WAIT_BUFFER, which waits for reply_ready to fall, and
+  // FINISH, which sets it after the last write. The sender uses its reads only while reply_ready
+  // is set, so a used read never meets a write and synthesis is told to leave out the bypass.
+  (* no_rw_check *) logic [15:0] reply_mem [2 ** SLOT_WORDS_LOG2];
   logic        reply_we;
   logic [9:0]  reply_write_index;
   logic [15:0] reply_write_data;
@@ -160,17 +162,41 @@ module eth_rx_proc
     pseudo_sum         <= csum_add(pseudo_addresses, pseudo_rest);
   end
 
+  // The answer kind is registered in the last two PSEUDO cycles, so CLASSIFY loads the header
+  // fields from one registered choice. The pseudo sum has settled from the second PSEUDO cycle.
+  logic pseudo_ok;
+  logic answer_arp;
+  logic answer_ping;
+  logic answer_udp;
+
+  always_ff @(posedge clk) begin
+    pseudo_ok   <= pseudo_sum == 16'hFFFF;
+    answer_arp  <= is_arp;
+    answer_ping <= !is_arp && ip_ok && is_ping;
+    answer_udp  <= !is_arp && !is_ping && ip_ok && is_udp && (udp_checked || pseudo_ok);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (state == CLASSIFY &&
+        (answer_arp != is_arp || answer_ping != (!is_arp && ip_ok && is_ping) ||
+         answer_udp != (!is_arp && !(ip_ok && is_ping) && ip_ok && is_udp && (udp_checked || pseudo_sum == 16'hFFFF))))
+      $fatal(1, "eth_rx_proc: answer kind not settled in CLASSIFY");
+`endif
+
   eth_header_writer writer (
     .clk, .rst,
     .start(writer_start), .kind, .header, .answer, .answer_words, .payload_sum(16'd0),
     .write(writer_write), .write_index(writer_index), .write_data(writer_data), .done(writer_done));
 
+  // the capture enables are decoded a cycle ahead, so each word register sees one registered bit
   always_ff @(posedge clk) begin
-    head_read          <= (state == HEAD) && head_index != 5'd27;
-    head_read_index    <= head_index;
-    head_capture       <= head_read;
-    head_capture_index <= head_read_index;
-    if (head_capture) head[head_capture_index] <= read_data;
+    head_read           <= (state == HEAD) && head_index != 5'd27;
+    head_read_index     <= head_index;
+    head_capture        <= head_read;
+    head_capture_select <= head_read ? 27'd1 << head_read_index : '0;
+    for (int i = 0; i < 27; i++)
+      if (head_capture_select[i]) head[i] <= read_data;
   end
 
   // Header tests in two registered stages that run every cycle. The header is complete three
@@ -345,13 +371,13 @@ module eth_rx_proc
           header.ip_id   <= ip_id;
           answer         <= 1'b0;
           answer_words   <= '0;
-          if (is_arp) begin
+          if (answer_arp) begin
             kind           <= KIND_ARP;
             header.dst_mac <= {head[11], head[12], head[13]};
             header.dst_ip  <= {head[14], head[15]};
             reply_length   <= 12'd42;
             state          <= WAIT_BUFFER;
-          end else if (ip_ok && is_ping) begin
+          end else if (answer_ping) begin
             kind                 <= KIND_ICMP;
             header.dst_mac       <= src_mac;
             header.dst_ip        <= src_ip;
@@ -360,7 +386,7 @@ module eth_rx_proc
             reply_length         <= echo_length;
             copy_last            <= echo_last;
             state                <= WAIT_BUFFER;
-          end else if (ip_ok && is_udp && (udp_checked || pseudo_sum == 16'hFFFF)) begin
+          end else if (answer_udp) begin
             kind             <= KIND_UDP;
             answer           <= 1'b1;
             header.dst_mac   <= src_mac;

@@ -141,6 +141,18 @@ module eth_sys
     .read_index(tx_read_index),
     .out_valid(tx_fifo_valid), .out_ready(tx_fifo_ready), .out_level(tx_fifo_level), .out_word(tx_fifo_word));
 
+`ifndef SYNTHESIS
+  // both buffers leave out the read and write bypass, so a read that the sender uses must never
+  // meet a write of its word
+  always_ff @(posedge clk) begin
+    if (tx_send.issue && !tx_send.from_dgram && rx_proc.reply_we && rx_proc.reply_write_index == tx_read_index)
+      $fatal(1, "eth_sys: reply buffer word %0d written while the sender reads it", tx_read_index);
+    if (tx_send.issue && tx_send.from_dgram && tx_dgram.mem_we &&
+        tx_dgram.mem_write_index == {tx_dgram.read_slot, tx_read_index})
+      $fatal(1, "eth_sys: datagram slot word %0d written while the sender reads it", tx_dgram.mem_write_index);
+  end
+`endif
+
   // link polling and local registers
   mdio_poll #(.PHY_ADDRESS(PHY_ADDRESS), .HALF_PERIOD(MDIO_HALF_PERIOD), .POLL_CYCLES(POLL_CYCLES)) mdio (
     .clk, .rst, .mdc, .mdio_o, .mdio_oe, .mdio_i, .link_up, .phy_link, .phy_gstat);

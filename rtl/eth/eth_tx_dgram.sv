@@ -29,8 +29,13 @@ module eth_tx_dgram
   // largest payload that fits one unfragmented datagram
   localparam int MAX_PAYLOAD = 1472;
 
-  logic [15:0] mem [2 * 2 ** SLOT_WORDS_LOG2];
+  // A slot is written only while it is not full and read by the sender only while it is, so a
+  // used read never meets a write to its word and synthesis is told to leave out the bypass.
+  (* no_rw_check *) logic [15:0] mem [2 * 2 ** SLOT_WORDS_LOG2];
   logic [15:0] memory_data;
+  logic        mem_we;
+  logic [10:0] mem_write_index;
+  logic [15:0] mem_write_data;
 
   logic        full [2];
   logic [11:0] length [2];
@@ -70,9 +75,12 @@ module eth_tx_dgram
   assign payload_we    = take && !skip && pair_done && byte_count < 11'(MAX_PAYLOAD);
   assign payload_index = 10'd21 + 10'(byte_count >> 1);
 
+  assign mem_we          = writer_write || payload_we;
+  assign mem_write_index = writer_write ? {write_slot, 5'd0, writer_index} : {write_slot, payload_index};
+  assign mem_write_data  = writer_write ? writer_data : pair_word;
+
   always_ff @(posedge clk) begin
-    if (writer_write)    mem[{write_slot, 5'd0, writer_index}] <= writer_data;
-    else if (payload_we) mem[{write_slot, payload_index}] <= pair_word;
+    if (mem_we) mem[mem_write_index] <= mem_write_data;
     memory_data <= mem[{read_slot, read_index}];
     read_data   <= memory_data;
   end
