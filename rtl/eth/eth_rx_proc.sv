@@ -180,7 +180,8 @@ module eth_rx_proc
   always_ff @(posedge clk)
     if (state == CLASSIFY &&
         (answer_arp != is_arp || answer_ping != (!is_arp && ip_ok && is_ping) ||
-         answer_udp != (!is_arp && !(ip_ok && is_ping) && ip_ok && is_udp && (udp_checked || pseudo_sum == 16'hFFFF))))
+         answer_udp != (!is_arp && !(ip_ok && is_ping) && ip_ok && is_udp &&
+                        (udp_checked || pseudo_sum == 16'hFFFF))))
       $fatal(1, "eth_rx_proc: answer kind not settled in CLASSIFY");
 `endif
 
