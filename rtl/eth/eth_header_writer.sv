@@ -45,6 +45,7 @@ module eth_header_writer
   logic [20:0] arp_select;
   logic [28:0] ip_select;
   logic        icmp;
+  logic        udp;
 
   always_comb begin
     arp_word = '{
@@ -127,6 +128,7 @@ module eth_header_writer
       arp_select     <= '0;
       ip_select      <= '0;
       icmp           <= 1'b0;
+      udp            <= 1'b0;
       stage_valid    <= 1'b0;
       word_valid     <= 1'b0;
       sum            <= '0;
@@ -162,6 +164,7 @@ module eth_header_writer
             udp_checksum   <= '0;
             sum            <= '0;
             icmp           <= kind == KIND_ICMP;
+            udp            <= kind == KIND_UDP;
             drained        <= 1'b0;
             load           <= 1'b1;
             load_arp       <= kind == KIND_ARP;
@@ -187,9 +190,9 @@ module eth_header_writer
             load           <= 1'b1;
             load_arp       <= 1'b0;
             load_ip_header <= 1'b0;
-            load_l4_header <= kind == KIND_UDP;
-            load_ip_frame  <= kind != KIND_UDP;
-            if (kind == KIND_UDP) begin
+            load_l4_header <= udp;
+            load_ip_frame  <= !udp;
+            if (udp) begin
               state      <= SUM_L4;
               load_index <= 5'd13;
               load_last  <= answer ? 5'd28 : 5'd20;
