@@ -278,15 +278,18 @@ tb_meas_accum      7 dumps of 3 frames: bins 449 to 512 and 0 to 63 (64
 =================  ==========================================================
 
 ``tb/unit/corr/plant.sh`` copies the sources, plants one fault at a time and
-fails unless the testbench run (without lint) fails. It plants eighteen: the
+fails unless the testbench run (without lint) fails. It plants nineteen: the
 correction rounding bit, shadow set address, swap condition, ``out_first``
 timing, ``cmd_ready`` in reset and a multiplier without its output register,
 the integrator ``frame_done`` timing,
 saturation, first-frame rule and busy-bank read, a repeated address that
 must trip the read-after-write assertion, and the measurement saturation,
 slot sharing, product sign, bin list timing, ``frame_done`` timing, and the
-setting and clearing of its saturation flag. All eighteen were caught, each by a data or timing mismatch of its own
-testbench and not by lint.
+setting and clearing of its saturation flag, and a capture buffer read from
+the half being filled, which must stop on the collision check of
+``corr_sdp_ram``. All nineteen were caught, each by a data or timing
+mismatch of its own testbench or by that check, and not by lint. The script
+runs in ``make release-gate``.
 
 The integrator and measurement testbenches reset their unit inside a frame
 while the idle bank is read out. The readout continues through the reset,

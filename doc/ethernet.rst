@@ -430,6 +430,14 @@ register 10 bit 11 left out of the link rule (no link loss at 100 Mb/s), an
 off-by-one UDP checksum (checksum and frame mismatches), and a burst that
 goes on after a refused word (missing answers).
 
+The reply buffer and the datagram buffer are built without the collision
+bypass (flow chapter, Read and write collisions), and ``eth_sys`` stops a
+simulation when a word of either is written while the sender reads it.
+``tb/unit/eth/plant.sh`` runs in ``make release-gate`` and plants three
+faults, each caught by its own check: a reply buffer write while the reply
+is being sent, datagram payload written at the sender's read address, and
+an answer kind taken in CLASSIFY before it has settled.
+
 Not covered: frames arriving while both receive slots are full, a transmit
 underrun, a register slave that never answers, payloads longer than 1,472
 bytes, and the RGMII pad timing.
