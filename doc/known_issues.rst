@@ -60,6 +60,15 @@ Whole device
   synchronous to the system clock and are timed by their budgets.
 - The 16 multipliers of the integrators, the measurement units and the
   readout have no input or output registers.
+- The collision check of the integrator and measurement banks covers the
+  integration's own reads only. The readout's reads of a bank are not
+  checked in the RAM, because the units cannot tell a readout read from an
+  idle one. They rest on the readout starting after the bank's last write,
+  and a stale word would show in the bit-exact spectra of the top-level
+  cases.
+- The collision check of the Ethernet datagram buffer in ``eth_sys`` reads
+  two signals of ``eth_tx_send`` by hierarchical reference, so renaming
+  them breaks the check at build time.
 
 Units alone
 ~~~~~~~~~~~
@@ -99,6 +108,16 @@ Top-level testbench
   starts each case with a load count of 16,385 (run number 0x4001 in the
   upper half). The flash access itself is run by the boot testbench.
 - No case fills the queue in measurement mode (review row P8).
+- ``realign_across_boundary`` fails and is listed in
+  ``tests/known_failures.tsv``. After the REALIGN, subband A's stream comes
+  one sample group later than after the power-up alignment (the testbench
+  reports a move of -1 at cycle 59534), so the frames after it are formed
+  one sample later than before. The capture FIFO's reader starts on a level
+  that it sees through the write pointer's synchronizer, so two alignments
+  can land one group apart, and the capture chapter gives no fixed latency.
+  At 805d869 the case passed because a signal reset at power-up caused a
+  second alignment before the case (the fault fixed in 4b18760), which
+  happened to land where the REALIGN lands.
 - ``phy_100_mbps`` holds two records at 100 Mb/s, and the PHY model still
   decodes what the image sends after the speed change, where a real PHY
   would lose it.
