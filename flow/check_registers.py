@@ -46,7 +46,7 @@ for name, pattern in resets.items():
 blocks = [
     ("queue", 0x0800, "rtl/system/queue_regs.sv", "Dump queue\n----------", {}),
     ("flash", 0x0900, "rtl/control/flash_ctrl.sv", "Flash access\n------------",
-     {"FLASH_BUFFER": ("is_buffer", 0x80, 0xFC)}),
+     {"FLASH_BUFFER": ("bus_buffer", 0x80, 0xFC)}),
 ]
 block_rows = 0
 for block, base, path, heading, arrays in blocks:
