@@ -103,9 +103,6 @@ Register                                   Copies  Sinks per copy
 ``meas_accum.bin_1_replica``               8       eight 10-bit slot compares
 ``dump_stitch.copy_low_replica``           8       one 8-way select of 20 bits
 ``meas_accum.allocate_4_replica``          8       eight slot-table updates
-``mismatch_corr.write_enable_replica``     8       one coefficient bank (one per bank)
-``mismatch_corr.write_addr_replica``       8       the write port of one bank
-``mismatch_corr.write_data_replica``       8       the write port of one bank
 ``mismatch_corr.read_addr_replica``        2       the read ports of the four banks of a half
 ``mismatch_corr.data_re_3_replica``        2       the four multipliers of a half
 ``mismatch_corr.data_im_3_replica``        2       the four multipliers of a half
@@ -113,8 +110,11 @@ Register                                   Copies  Sinks per copy
 =========================================  ======  ======================================
 
 The correction's copies answer a different problem. In the release run at
-805d869 its longest clk_sig nets were one write address that crossed both
-halves of a subband (5.03 ns on one net) and one core value that fed the
-multipliers of both halves through an adder (6.27 ns and 2.93 ns). Each bank
-now has its own write port registers and each half its own read address and
-core values, with the sum formed before the register.
+805d869 one of its longest clk_sig nets was a core value that fed the
+multipliers of both halves through an adder (6.27 ns and 2.93 ns). Each half
+now has its own read address and core values, with the sum formed before the
+register. The other, the write address into the far bank, ran through the
+collision bypass of the bank (flow chapter) and went with it. Copies of the
+write port per bank were tried and left out, because on seed 1 they added
+about 11,000 to the placer's wirelength of about 450,000 (full-device
+record).

@@ -63,23 +63,21 @@ module mismatch_corr
   always_ff @(posedge clk)
     if (take && cmd.swap) pending_generation <= cmd.generation;
 
-  // shadow set writes, one registered copy per bank, because one write address and word
-  // across the correction's two halves was the longest net in the whole device
-  logic [7:0]        write_enable_replica;
-  logic [7:0][10:0]  write_addr_replica;
-  logic [7:0][33:0]  write_data_replica;
+  // shadow set writes
+  logic        write_enable;
+  logic [2:0]  write_bank;
+  logic [10:0] write_addr;
+  logic [33:0] write_data;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) write_enable_replica <= {8{1'b0}};
-    else
-      for (int b = 0; b < 8; b++)
-        write_enable_replica[b] <= take && !cmd.swap && {cmd.half, cmd.core} == 3'(b);
+    if (rst) write_enable <= 1'b0;
+    else     write_enable <= take && !cmd.swap;
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < 8; b++) begin
-      write_addr_replica[b] <= {!active_set, cmd.addr};
-      write_data_replica[b] <= {cmd.re, cmd.im};
-    end
+  always_ff @(posedge clk) begin
+    write_bank <= {cmd.half, cmd.core};
+    write_addr <= {!active_set, cmd.addr};
+    write_data <= {cmd.re, cmd.im};
+  end
 
   // input stage, with the bank read address and the core values registered once per half
   frame_token_t             frame_token;
@@ -149,9 +147,9 @@ module mismatch_corr
       // the two zero bits of the bank word are not stored
       corr_sdp_ram #(.WIDTH(34), .DEPTH(2048)) u_bank (
         .clk          (clk),
-        .write_enable (write_enable_replica[h * 4 + m]),
-        .write_addr   (write_addr_replica[h * 4 + m]),
-        .write_data   (write_data_replica[h * 4 + m]),
+        .write_enable (write_enable && write_bank == 3'(h * 4 + m)),
+        .write_addr   (write_addr),
+        .write_data   (write_data),
         .read_used    (1'b1),
         .read_addr    (read_addr_replica[h]),
         .read_data    (word_2)

@@ -35,7 +35,7 @@ PY
 }
 
 plant corr  rtl/signal/mismatch_corr.sv "(SW-15)'(total_8[14])" "(SW-15)'(1'b0)"
-plant corr  rtl/signal/mismatch_corr.sv "write_addr_replica[b] <= {!active_set, cmd.addr};" "write_addr_replica[b] <= {active_set, cmd.addr};"
+plant corr  rtl/signal/mismatch_corr.sv "write_addr <= {!active_set, cmd.addr};" "write_addr <= {active_set, cmd.addr};"
 plant corr  rtl/signal/mismatch_corr.sv "(in_token.coef_set != active_set)" "1'b1"
 plant corr  rtl/signal/mismatch_corr.sv "assign out_first = first_pipe[LATENCY-1];" "assign out_first = first_pipe[LATENCY-2];"
 plant corr  rtl/signal/mismatch_corr.sv "{swap_request, cmd_ready} <= 2'b00;" "{swap_request, cmd_ready} <= 2'b01;"
