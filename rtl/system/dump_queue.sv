@@ -619,10 +619,12 @@ module dump_queue
 
   // The fragment buffer's output is not registered and arrives late, so its byte is picked by a
   // one-hot lane and the header byte is registered a cycle ahead. The header does not change in
-  // T_FILL or T_SEND.
-  assign header_index = sender != T_SEND ? 4'd0 : load ? position[3:0] + 4'd1 : position[3:0];
+  // T_FILL or T_SEND, so in T_SEND the byte is held until a load and the late load only
+  // enables the register.
+  assign header_index = sender != T_SEND ? 4'd0 : position[3:0] + 4'd1;
 
-  always_ff @(posedge clk) header_byte <= header[8 * (15 - header_index) +: 8];
+  always_ff @(posedge clk)
+    if (sender != T_SEND || load) header_byte <= header[8 * (15 - header_index) +: 8];
 
   assign data_byte = ({8{byte_lane[0]}} & fragment_word[31:24]) | ({8{byte_lane[1]}} & fragment_word[23:16])
                    | ({8{byte_lane[2]}} & fragment_word[15:8])  | ({8{byte_lane[3]}} & fragment_word[7:0]);

@@ -87,6 +87,10 @@ module sdram_ctrl #(
   logic [9:0]  refresh_timer;
   logic [1:0]  refresh_owed;
   logic        refresh_taken;
+  logic [1:0]  refresh_owed_next;
+  logic [3:0]  since_active_next;
+  logic [3:0]  since_precharge_next;
+  logic        idle_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -95,12 +99,7 @@ module sdram_ctrl #(
     end else begin
       if (refresh_timer == '0) refresh_timer <= 10'(REFRESH_CYCLES - 1);
       else                     refresh_timer <= refresh_timer - 10'd1;
-      if (!ready)
-        refresh_owed <= '0;
-      else if (refresh_timer == '0 && !refresh_taken && refresh_owed != 2'd3)
-        refresh_owed <= refresh_owed + 2'd1;
-      else if (refresh_timer != '0 && refresh_taken)
-        refresh_owed <= refresh_owed - 2'd1;
+      refresh_owed <= refresh_owed_next;
     end
 
   // burst
@@ -114,6 +113,7 @@ module sdram_ctrl #(
   // a request taken in S_IDLE is held for one cycle and its ACTIVE issued from the register, so
   // the client's request logic never reaches the command pins or the burst registers
   logic        take;
+  logic        idle_free;
   logic        open_write;
   logic [23:0] open_address;
   logic [9:0]  open_count;
@@ -125,6 +125,7 @@ module sdram_ctrl #(
   logic        data_drive;
   logic        read_issue;
   logic        read_issue_last;
+  logic        precharge_issue;
 
   always_comb begin
     command         = CMD_NOP;
@@ -135,8 +136,12 @@ module sdram_ctrl #(
     read_issue_last = 1'b0;
     refresh_taken   = 1'b0;
     take            = 1'b0;
+    precharge_issue = 1'b0;
     case (state)
-      S_POWER:          command = (wait_count == '0) ? CMD_PRECHARGE : CMD_INHIBIT;
+      S_POWER: begin
+        command         = (wait_count == '0) ? CMD_PRECHARGE : CMD_INHIBIT;
+        precharge_issue = wait_count == '0;
+      end
       S_INIT_PRECHARGE: command = CMD_NOP;
       S_INIT_REFRESH:   command = (wait_count == '0) ? CMD_REFRESH : CMD_NOP;
       S_MODE:           command = (wait_count == '0 && init_second) ? CMD_MODE : CMD_NOP;
@@ -144,7 +149,7 @@ module sdram_ctrl #(
         if (refresh_owed != '0 && since_precharge >= 4'(T_RP)) begin
           command       = CMD_REFRESH;
           refresh_taken = 1'b1;
-        end else if (req_valid && since_precharge >= 4'(T_RP) && since_active >= 4'(T_RC)) begin
+        end else if (req_valid && idle_free) begin
           take = 1'b1;
         end
       S_OPEN: begin
@@ -163,7 +168,10 @@ module sdram_ctrl #(
       end
       S_TERMINATE: command = CMD_BST;
       S_PRECHARGE:
-        if (since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)) command = CMD_PRECHARGE;
+        if (since_active >= 4'(T_RAS) && since_write >= 4'(T_WR)) begin
+          command         = CMD_PRECHARGE;
+          precharge_issue = 1'b1;
+        end
       default: ;
     endcase
     if (state == S_POWER && wait_count == '0) command_address = 13'h0400;
@@ -175,12 +183,52 @@ module sdram_ctrl #(
 
   assign req_ready = take;
 
+  // loaded in every S_IDLE cycle, so the enable is a state decode and not the request
   always_ff @(posedge clk)
-    if (take) begin
+    if (state == S_IDLE) begin
       open_write   <= req_write;
       open_address <= req_address;
       open_count   <= req_count;
     end
+
+  // The idle, refresh and bank timing terms of take are registered a cycle ahead from the next
+  // values of their counters, so req_valid meets a single gate on its way to req_ready.
+  always_comb begin
+    refresh_owed_next = refresh_owed;
+    if (!ready)
+      refresh_owed_next = '0;
+    else if (refresh_timer == '0 && !refresh_taken && refresh_owed != 2'd3)
+      refresh_owed_next = refresh_owed + 2'd1;
+    else if (refresh_timer != '0 && refresh_taken)
+      refresh_owed_next = refresh_owed - 2'd1;
+
+    since_active_next = (since_active != '1) ? since_active + 4'd1 : since_active;
+    if (state == S_OPEN) since_active_next = 4'd1;
+    since_precharge_next = (since_precharge != '1) ? since_precharge + 4'd1 : since_precharge;
+    if (precharge_issue) since_precharge_next = 4'd1;
+
+    case (state)
+      S_MODE:      idle_next = wait_count == '0 && !init_second;
+      S_IDLE:      idle_next = !refresh_taken && !take;
+      S_PRECHARGE: idle_next = precharge_issue;
+      S_WAIT:      idle_next = wait_count == '0;
+      S_POWER, S_INIT_PRECHARGE, S_INIT_REFRESH, S_OPEN, S_ACTIVATE, S_WRITE, S_READ, S_TERMINATE:
+                   idle_next = 1'b0;
+      default:     idle_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) idle_free <= 1'b0;
+    else     idle_free <= idle_next && refresh_owed_next == '0 && since_precharge_next >= 4'(T_RP)
+                          && since_active_next >= 4'(T_RC);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (idle_free != (state == S_IDLE && refresh_owed == '0 && since_precharge >= 4'(T_RP)
+                      && since_active >= 4'(T_RC)))
+      $fatal(1, "sdram_ctrl: registered idle flag disagrees with the state and bank timing");
+`endif
 
   // sequencer
   always_ff @(posedge clk or posedge rst)
@@ -200,12 +248,10 @@ module sdram_ctrl #(
       write_done      <= 1'b0;
     end else begin
       write_done <= 1'b0;
-      if (since_active != '1)    since_active    <= since_active + 4'd1;
+      since_active    <= since_active_next;
+      since_precharge <= since_precharge_next;
       if (since_write != '1)     since_write     <= since_write + 4'd1;
-      if (since_precharge != '1) since_precharge <= since_precharge + 4'd1;
       if (wait_count != '0)      wait_count      <= wait_count - 14'd1;
-      if (command == CMD_ACTIVE) since_active <= 4'd1;
-      if (command == CMD_PRECHARGE) since_precharge <= 4'd1;
       if (data_drive) since_write <= 4'd1;
 
       case (state)
@@ -255,7 +301,7 @@ module sdram_ctrl #(
         S_TERMINATE:
           state <= S_PRECHARGE;
         S_PRECHARGE:
-          if (command == CMD_PRECHARGE) begin
+          if (precharge_issue) begin
             state      <= S_IDLE;
             write_done <= burst_write;
           end
