@@ -6,6 +6,7 @@ module queue_regs (
   input  logic        regs_write,
   input  logic [31:0] regs_addr,
   input  logic [31:0] regs_wdata,
+  input  logic [3:0]  write_select,
   output logic        regs_ready,
   output logic [31:0] regs_rdata,
   output logic        regs_error,
@@ -100,21 +101,24 @@ module queue_regs (
         regs_ready <= 1'b1;
         if (!known || (regs_write && !writable)) regs_error <= 1'b1;
         else if (!regs_write) regs_rdata <= read_value;
-        else
-          case (regs_addr[5:2])
-            A_QUEUE_CONTROL[5:2]: begin
-              ack_enable <= regs_wdata[0];
-              window     <= regs_wdata[27:16];
-            end
-            A_ACK_TIMEOUT[5:2]: ack_timeout <= regs_wdata;
-            A_ACK_RUN[5:2]:     ack_run <= regs_wdata;
-            A_ACK_SEQUENCE[5:2]: begin
-              ack_sequence <= regs_wdata;
-              ack_valid    <= 1'b1;
-            end
-            default: ;
-          endcase
+        if (write_select[0]) begin
+          ack_enable <= regs_wdata[0];
+          window     <= regs_wdata[27:16];
+        end
+        if (write_select[1]) ack_timeout <= regs_wdata;
+        if (write_select[2]) ack_run <= regs_wdata;
+        if (write_select[3]) begin
+          ack_sequence <= regs_wdata;
+          ack_valid    <= 1'b1;
+        end
       end
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (regs_valid && write_select != (regs_write && regs_addr[7:4] == '0 && regs_addr[1:0] == '0
+                                       ? 4'(1 << regs_addr[3:2]) : 4'd0))
+      $fatal(1, "queue_regs: write select disagrees with the address");
+`endif
 
 endmodule

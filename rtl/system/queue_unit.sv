@@ -93,6 +93,7 @@ module queue_unit
   logic        request_write;
   logic [31:0] request_addr;
   logic [31:0] request_wdata;
+  logic [3:0]  request_select;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) request <= 1'b0;
@@ -104,6 +105,12 @@ module queue_unit
       request_addr  <= {24'd0, regs_addr[7:0]};
       request_wdata <= regs_wdata;
     end
+
+  // the four writable registers are decoded on entry, so each write enable is one gate
+  always_ff @(posedge clk)
+    if (regs_valid && !regs_ready && !request)
+      request_select <= (regs_write && regs_addr[7:4] == '0 && regs_addr[1:0] == '0)
+                        ? 4'(1 << regs_addr[3:2]) : 4'd0;
 
   logic [23:0] unused_address;
   assign unused_address = regs_addr[31:8];
@@ -207,7 +214,7 @@ module queue_unit
   queue_regs registers (
     .clk, .rst,
     .regs_valid(request), .regs_write(request_write), .regs_addr(request_addr),
-    .regs_wdata(request_wdata), .regs_ready, .regs_rdata, .regs_error,
+    .regs_wdata(request_wdata), .write_select(request_select), .regs_ready, .regs_rdata, .regs_error,
     .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
     .rejected_total, .rewind_total, .mem_ready, .sender_busy, .record_open);

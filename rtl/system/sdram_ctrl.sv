@@ -218,15 +218,24 @@ module sdram_ctrl #(
     endcase
   end
 
+  // both counters saturate, so a count reaches its bound next cycle when it is one short now
+  logic precharge_met_next;
+  logic active_met_next;
+
+  assign precharge_met_next = precharge_issue ? T_RP <= 1 : T_RP <= 1 || since_precharge >= 4'(T_RP - 1);
+  assign active_met_next    = state == S_OPEN ? T_RC <= 1 : T_RC <= 1 || since_active >= 4'(T_RC - 1);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) idle_free <= 1'b0;
-    else     idle_free <= idle_next && refresh_owed_next == '0 && since_precharge_next >= 4'(T_RP)
-                          && since_active_next >= 4'(T_RC);
+    else     idle_free <= idle_next && refresh_owed_next == '0 && precharge_met_next && active_met_next;
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (idle_free != (state == S_IDLE && refresh_owed == '0 && since_precharge >= 4'(T_RP)
-                      && since_active >= 4'(T_RC)))
+  logic reset_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && idle_free != (state == S_IDLE && refresh_owed == '0 && since_precharge >= 4'(T_RP)
+                                         && since_active >= 4'(T_RC)))
       $fatal(1, "sdram_ctrl: registered idle flag disagrees with the state and bank timing");
 `endif
 
