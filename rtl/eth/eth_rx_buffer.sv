@@ -94,14 +94,26 @@ module eth_rx_buffer
       $fatal(1, "eth_rx_buffer: word of a full slot read and written in one cycle");
 `endif
 
-  // the layer 4 sum stops at the end given by the IP total length, so padding stays out
+  // The layer 4 sum stops at the end given by the IP total length, so padding stays out. The
+  // windows are compared on the index register and a first word, at index zero, is outside all
+  // of them, so word.first gates the terms after the compares.
+  logic ip_window;
+  logic l4_window;
+  logic l4_before_end;
+  logic l4_at_end;
+
+  assign ip_window     = index >= 11'd7 && index <= 11'd16;
+  assign l4_window     = index >= 11'd17;
+  assign l4_before_end = index < ip_end_word;
+  assign l4_at_end     = index == ip_end_word && ip_end_odd;
+
   always_ff @(posedge clk) begin
     term_first    <= word.first;
-    ip_term       <= (word_index >= 11'd7 && word_index <= 11'd16) ? word.data : 16'd0;
+    ip_term       <= (!word.first && ip_window) ? word.data : 16'd0;
     l4_term       <= '0;
-    if (word_index >= 11'd17) begin
-      if (word_index < ip_end_word)                     l4_term <= word.data;
-      else if (word_index == ip_end_word && ip_end_odd) l4_term <= {word.data[15:8], 8'h00};
+    if (!word.first && l4_window) begin
+      if (l4_before_end)  l4_term <= word.data;
+      else if (l4_at_end) l4_term <= {word.data[15:8], 8'h00};
     end
     commit_slot   <= write_slot;
     commit_length <= {word_index, 1'b0} + 12'd2 - {11'd0, word.odd} - 12'd4;

@@ -36,13 +36,48 @@ module eth_tx_send
   logic [10:0] reading_index;
   logic        in_flight;
   logic [10:0] flight_index;
+  logic        issue_open;
+  logic [FIFO_DEPTH_LOG2:0] room_limit;
+  logic [FIFO_DEPTH_LOG2:0] room_base;
 
   // Both buffers register their EBR output once more, so read data follow the index by two
   // cycles. A read is issued only when the fifo has room for it and the three words on their way.
-  assign issue = sending && issue_index <= last_index && out_ready &&
-                 ({1'b0, out_level} + (FIFO_DEPTH_LOG2 + 2)'(reading) + (FIFO_DEPTH_LOG2 + 2)'(in_flight) +
-                  (FIFO_DEPTH_LOG2 + 2)'(out_valid) < (FIFO_DEPTH_LOG2 + 2)'(DEPTH));
+  // The index compare and the room left beside the words on their way are registered a cycle
+  // ahead, so out_level and out_ready meet one compare and a gate.
+  assign issue = sending && issue_open && out_ready && out_level < room_limit;
   assign read_index = issue_index[9:0];
+
+  // the room limit holds only while the words on their way fit in the fifo
+  initial assert (FIFO_DEPTH_LOG2 >= 2) else $fatal(1, "eth_tx_send: fifo of at least four words");
+
+  assign room_base = (FIFO_DEPTH_LOG2 + 1)'(DEPTH) - (FIFO_DEPTH_LOG2 + 1)'(reading)
+                     - (FIFO_DEPTH_LOG2 + 1)'(in_flight);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      issue_open <= 1'b1;
+      room_limit <= (FIFO_DEPTH_LOG2 + 1)'(DEPTH);
+    end else begin
+      if (!sending && !reply_sent && !dgram_sent && (reply_ready || dgram_ready))
+        issue_open <= 1'b1;
+      else if (issue)
+        issue_open <= issue_index + 11'd1 <= last_index;
+      room_limit <= issue ? room_base - 1'b1 : room_base;
+    end
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen) begin
+      if (issue_open != (issue_index <= last_index))
+        $fatal(1, "eth_tx_send: registered index compare disagrees with the index");
+      if (room_limit != (FIFO_DEPTH_LOG2 + 1)'(DEPTH) - (FIFO_DEPTH_LOG2 + 1)'(reading)
+                        - (FIFO_DEPTH_LOG2 + 1)'(in_flight) - (FIFO_DEPTH_LOG2 + 1)'(out_valid))
+        $fatal(1, "eth_tx_send: registered room disagrees with the words on their way");
+    end
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

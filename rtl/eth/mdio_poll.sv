@@ -44,8 +44,25 @@ module mdio_poll #(
 
   cdc_sync mdio_in (.clk(clk), .rst(rst), .d(mdio_i), .q(mdio_sync));
 
-  assign fall_tick = (divider == '0);
-  assign rise_tick = (divider == $bits(divider)'(HALF_PERIOD));
+  // the ticks are registered from the divider a cycle ahead, so the frame logic starts from flags
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fall_tick <= 1'b1;
+      rise_tick <= 1'b0;
+    end else begin
+      fall_tick <= divider == $bits(divider)'(2*HALF_PERIOD - 1);
+      rise_tick <= divider == $bits(divider)'(HALF_PERIOD - 1);
+    end
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && (fall_tick != (divider == '0)
+                            || rise_tick != (divider == $bits(divider)'(HALF_PERIOD))))
+      $fatal(1, "mdio_poll: registered clock ticks disagree with the divider");
+`endif
 
   always_comb
     case (reg_slot)
