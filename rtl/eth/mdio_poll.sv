@@ -24,6 +24,7 @@ module mdio_poll #(
   logic [$clog2(2*HALF_PERIOD)-1:0] divider;
   logic [$clog2(POLL_CYCLES+1)-1:0] wait_count;
   logic [5:0]  bit_index;
+  logic        bit_last;
   logic [1:0]  reg_slot;
   logic [14:0] shift;
   logic        answered;
@@ -60,8 +61,9 @@ module mdio_poll #(
   always_ff @(posedge clk or posedge rst)
     if (rst) reset_seen <= 1'b1;
     else if (reset_seen && (fall_tick != (divider == '0)
-                            || rise_tick != (divider == $bits(divider)'(HALF_PERIOD))))
-      $fatal(1, "mdio_poll: registered clock ticks disagree with the divider");
+                            || rise_tick != (divider == $bits(divider)'(HALF_PERIOD))
+                            || bit_last != (bit_index == 6'(FRAME_BITS - 1))))
+      $fatal(1, "mdio_poll: registered clock ticks or last bit disagree with their counters");
 `endif
 
   always_comb
@@ -83,6 +85,7 @@ module mdio_poll #(
       divider      <= '0;
       wait_count   <= '0;
       bit_index    <= '0;
+      bit_last     <= 1'b0;
       reg_slot     <= '0;
       shift        <= '0;
       answered     <= 1'b0;
@@ -110,6 +113,7 @@ module mdio_poll #(
               state        <= FRAME;
               wait_count   <= '0;
               bit_index    <= '0;
+              bit_last     <= 1'b0;
               reg_slot     <= '0;
               all_answered <= 1'b1;
             end
@@ -127,7 +131,8 @@ module mdio_poll #(
             if (bit_index == 6'd47) answered <= !mdio_sync;
             shift     <= frame_data[14:0];
             bit_index <= bit_index + 1'b1;
-            if (bit_index == 6'(FRAME_BITS - 1)) begin
+            bit_last  <= bit_index == 6'(FRAME_BITS - 2);
+            if (bit_last) begin
               all_answered <= all_answered && answered;
               case (reg_slot)
                 2'd0: begin
