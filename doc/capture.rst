@@ -52,6 +52,15 @@ one word per cycle. While reading, a level below 3 or above 13, or an empty
 FIFO, is a level fault. The word of that cycle is flagged, the read stops
 and starts again at level 8, and the fault is sent to the sequencer.
 
+The read side sees the level through the write pointer's synchronizer, and
+words arrive four in five capture cycles, so the number of words ahead of
+the first read after a start is not fixed to one value. Each alignment, and each restart after a
+level fault, can therefore leave the stream one sample group (10 ns) earlier
+or later than before it. The samples of the move are flagged, so no good
+sample is lost or repeated, and the frames after it are formed one sample
+later or earlier. The top-level testbench counts such a move as an error
+(known issues).
+
 The band of 3 to 13 leaves 5 entries on each side of the start level. In
 steady reading the unit testbench saw levels 8 to 10, which leaves 5 entries
 below and 3 above (see Results). Single cycles at 3 to 7 were also counted,
