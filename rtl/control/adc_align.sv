@@ -134,6 +134,17 @@ module adc_align
   logic [8:0][6:0] best_start;
   logic [8:0][7:0] best_length;
 
+  // The check step reads these compares a cycle after run_length and best_length change. Check
+  // steps are a command and its reply apart, so the registered values are current by then.
+  logic [8:0]      run_empty;
+  logic [8:0]      run_longer;
+
+  always_ff @(posedge clk)
+    for (int lane = 0; lane < 9; lane++) begin
+      run_empty[lane]  <= run_length[lane] == '0;
+      run_longer[lane] <= 8'(run_length[lane] + 8'd1) > best_length[lane];
+    end
+
   logic [6:0]      centre;
   logic [8:0][6:0] centre_lane;
   logic [8:0]      eye_open_lane;
@@ -371,6 +382,10 @@ module adc_align
   logic step_event;
   logic settle_done;
 
+  // The sweep registers are cleared as the training settle ends, even in a cycle that aborts,
+  // because every restart passes the settle again before the sweep reads them.
+  logic sweep_clear;
+
   always_comb
     case (state)
       A_TRAIN_SPI, A_NORMAL_SPI: step_event = sent && spi_done_q;
@@ -382,12 +397,14 @@ module adc_align
       step_at     <= '0;
       left        <= 1'b0;
       settle_done <= 1'b0;
+      sweep_clear <= 1'b0;
     end else begin
       step_at <= '0;
       if (step_event && !leave)
         step_at[state] <= 1'b1;
       left        <= leave;
       settle_done <= wait_count == 12'(SETTLE_CYCLES - 1);
+      sweep_clear <= state == A_TRAIN_SETTLE && wait_count == 12'(SETTLE_CYCLES - 1);
     end
 
   // The eye of a lane is stored a cycle after its centre command is answered, from a
@@ -443,16 +460,22 @@ module adc_align
       if (step_at[A_SWEEP_CHECK]) begin
         for (int lane = 0; lane < 9; lane++)
           if (status_q.pass[lane]) begin
-            if (run_length[lane] == '0) run_start[lane] <= tap;
+            if (run_empty[lane]) run_start[lane] <= tap;
             run_length[lane] <= run_length[lane] + 1'b1;
-            if (run_length[lane] + 1'b1 > best_length[lane]) begin
+            if (run_longer[lane]) begin
               best_length[lane] <= run_length[lane] + 1'b1;
-              best_start[lane]  <= (run_length[lane] == '0) ? tap : run_start[lane];
+              best_start[lane]  <= run_empty[lane] ? tap : run_start[lane];
             end
           end else begin
             run_length[lane] <= '0;
           end
         if (tap != 7'd127) tap <= tap + 1'b1;
+      end
+
+      if (sweep_clear) begin
+        tap         <= '0;
+        run_length  <= '0;
+        best_length <= '0;
       end
 
       if (step_at[A_CENTRE]) begin
@@ -610,11 +633,8 @@ module adc_align
           A_TRAIN_SETTLE: begin
             wait_count <= wait_count + 1'b1;
             if (settle_done) begin
-              wait_count  <= '0;
-              tap         <= '0;
-              run_length  <= '0;
-              best_length <= '0;
-              state       <= A_SWEEP_SET;
+              wait_count <= '0;
+              state      <= A_SWEEP_SET;
             end
           end
 
@@ -662,6 +682,13 @@ module adc_align
     if ((state == A_TRAIN_SETTLE || state == A_NORMAL_SETTLE)
         && settle_done != (wait_count == 12'(SETTLE_CYCLES)))
       $fatal(1, "adc_align: settle flag differs from the counter");
+    if (state == A_TRAIN_SETTLE && settle_done && !leave && !sweep_clear)
+      $fatal(1, "adc_align: sweep not cleared as the settle ends");
+    if (step_at[A_SWEEP_CHECK])
+      for (int lane = 0; lane < 9; lane++)
+        if (run_empty[lane] != (run_length[lane] == '0)
+            || run_longer[lane] != (8'(run_length[lane] + 8'd1) > best_length[lane]))
+          $fatal(1, "adc_align: sweep compare read before it was updated");
   end
 `endif
 
