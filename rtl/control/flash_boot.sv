@@ -100,6 +100,31 @@ module flash_boot #(
 
   assign failed = enable && waiting && op_done && op_failed;
 
+  // The count result reads enable, waiting and the state from one cycle earlier, to keep the
+  // enable fanout and the state decode off its load. An operation ends tens of cycles after its
+  // start, so the three have held for longer than that.
+  logic op_waiting;
+  logic store_waiting;
+  logic count_failed;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      op_waiting    <= 1'b0;
+      store_waiting <= 1'b0;
+    end else begin
+      op_waiting    <= enable && waiting;
+      store_waiting <= enable && waiting && state == B_STORE;
+    end
+
+  assign count_failed = op_waiting && op_done && op_failed;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (op_done && (op_waiting != (enable && waiting)
+                    || store_waiting != (enable && waiting && state == B_STORE)))
+      $fatal(1, "flash_boot: count result flags differ from the sequencer");
+`endif
+
   // The first clk_sys edge can come with the reset's own assertion, while the strobes are still
   // unknown in a four-state simulation. The results take no strobe in the first two cycles after
   // configuration, which rst_sys covers anyway, so they never become unknown.
@@ -114,7 +139,7 @@ module flash_boot #(
     if (settle[1]) begin
       if (finished_set) finished    <= 1'b1;
       if (count_set)    count_valid <= 1'b1;
-      if (count_set)    load_count  <= failed ? '0 : count_next;
+      if (count_set)    load_count  <= count_failed ? '0 : count_next;
       if (mark_set)     mark_state  <= mark_found;
       if (reload_set)   reload      <= 1'b1;
     end
@@ -126,11 +151,12 @@ module flash_boot #(
     count_set    = 1'b0;
     mark_set     = 1'b0;
     reload_set   = 1'b0;
-    if (failed)
+    if (count_failed)
       count_set = !count_valid;
-    else if (enable && waiting && op_done)
+    else if (store_waiting && op_done)
+      count_set = 1'b1;
+    if (!failed && enable && waiting && op_done)
       case (state)
-        B_STORE:  count_set  = 1'b1;
         B_MARK1:  mark_set   = 1'b1;
         B_DECIDE: reload_set = GOLDEN;
         default: ;

@@ -97,7 +97,6 @@ module flash_ctrl #(
 
   op_state_t   op_state;
   logic        op_idle;
-  logic        issued;
   logic [1:0]  op_kind;
   logic [23:0] op_address;
   logic [4:0]  op_words;
@@ -112,8 +111,6 @@ module flash_ctrl #(
     .wdata_index(spi_wdata_index), .wdata(spi_wdata),
     .rdata_valid(spi_rdata_valid), .rdata_index(spi_rdata_index), .rdata(spi_rdata),
     .spi_sclk(flash_clk), .spi_csn(flash_cs_n), .spi_mosi(flash_mosi), .spi_miso(flash_miso));
-
-  assign spi_start = op_state != O_IDLE && !issued;
 
   always_comb begin
     spi_opcode       = 8'h05;
@@ -164,45 +161,48 @@ module flash_ctrl #(
       if (op_end && op_state == O_POLL && flash_status[0]) timed_out <= 1'b1;
     end
 
+  // The start pulse is a register, set as each transfer state is entered, so that the state
+  // decode stays off the engine's load enables.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       op_state     <= O_IDLE;
       op_idle      <= 1'b1;
-      issued       <= 1'b0;
+      spi_start    <= 1'b0;
       flash_status <= '0;
     end else begin
-      if (spi_start) issued <= 1'b1;
+      spi_start <= 1'b0;
       if (spi_rdata_valid && op_state == O_POLL) flash_status <= spi_rdata[7:0];
 
       case (op_state)
         O_IDLE:
           if (op_go) begin
-            issued   <= 1'b0;
-            op_idle  <= 1'b0;
-            op_state <= op_go_kind == OP_POLL ? O_POLL :
-                        op_go_kind == OP_READ ? O_MAIN : O_ENABLE;
+            spi_start <= 1'b1;
+            op_idle   <= 1'b0;
+            op_state  <= op_go_kind == OP_POLL ? O_POLL :
+                         op_go_kind == OP_READ ? O_MAIN : O_ENABLE;
           end
 
         O_ENABLE:
           if (spi_done) begin
-            issued   <= 1'b0;
-            op_state <= O_MAIN;
+            spi_start <= 1'b1;
+            op_state  <= O_MAIN;
           end
 
         O_MAIN:
           if (spi_done) begin
-            issued   <= 1'b0;
-            op_idle  <= op_kind == OP_READ;
-            op_state <= op_kind == OP_READ ? O_IDLE : O_POLL;
+            spi_start <= op_kind != OP_READ;
+            op_idle   <= op_kind == OP_READ;
+            op_state  <= op_kind == OP_READ ? O_IDLE : O_POLL;
           end
 
         // the poll repeats until the flash reports no write in progress
         O_POLL:
           if (spi_done) begin
-            issued <= 1'b0;
+            spi_start <= 1'b1;
             if (!flash_status[0] || poll_expired) begin
-              op_idle  <= 1'b1;
-              op_state <= O_IDLE;
+              spi_start <= 1'b0;
+              op_idle   <= 1'b1;
+              op_state  <= O_IDLE;
             end
           end
 
