@@ -381,6 +381,7 @@ module adc_align
 
   logic step_event;
   logic settle_done;
+  logic stepping;
 
   // The sweep registers are cleared as the training settle ends, even in a cycle that aborts,
   // because every restart passes the settle again before the sweep reads them.
@@ -395,6 +396,7 @@ module adc_align
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       step_at     <= '0;
+      stepping    <= 1'b0;
       left        <= 1'b0;
       settle_done <= 1'b0;
       sweep_clear <= 1'b0;
@@ -402,10 +404,54 @@ module adc_align
       step_at <= '0;
       if (step_event && !leave)
         step_at[state] <= 1'b1;
+      stepping    <= step_event && !leave;
       left        <= leave;
       settle_done <= wait_count == 12'(SETTLE_CYCLES - 1);
       sweep_clear <= state == A_TRAIN_SETTLE && wait_count == 12'(SETTLE_CYCLES - 1);
     end
+
+  // Status checks of the lock, measure and verify steps, registered from status_q. The status
+  // holds from its match to its step, so the flags are current when the step reads them.
+  logic lock_failed;
+  logic rotation_bad;
+  logic verify_passed;
+
+  always_ff @(posedge clk) begin
+    lock_failed   <= !status_q.pass[0];
+    rotation_bad  <= 1'b0;
+    for (int lane = 0; lane < 8; lane++)
+      if (status_q.rotation[lane] > 3'd4) rotation_bad <= 1'b1;
+    verify_passed <= status_q.pass == '1;
+  end
+
+  // The step strobes are one-hot, so the next state of a step is an and-or of them rather
+  // than a priority chain through every step.
+  logic [4:0] step_state;
+
+  always_comb begin
+    logic [17:0][4:0] step_next;
+
+    step_next = '0;
+
+    step_next[A_HALT]          = A_TRAIN_SPI;
+    step_next[A_TRAIN_SPI]     = (index == 4'd3) ? A_TRAIN_SETTLE : A_TRAIN_SPI;
+    step_next[A_SWEEP_SET]     = A_SWEEP_CHECK;
+    step_next[A_SWEEP_CHECK]   = (tap == 7'd127) ? A_CENTRE : A_SWEEP_SET;
+    step_next[A_CENTRE]        = (index == 4'd8) ? A_LOCK : A_CENTRE;
+    step_next[A_LOCK]          = lock_failed ? A_RETRY : A_MEASURE;
+    step_next[A_MEASURE]       = rotation_bad ? A_RETRY : A_SLIP;
+    step_next[A_SLIP]          = (index == 4'd7) ? A_VERIFY : A_SLIP;
+    step_next[A_VERIFY]        = verify_passed ? A_FLUSH : A_RETRY;
+    step_next[A_FLUSH]         = A_NORMAL_SPI;
+    step_next[A_NORMAL_SPI]    = (index == 4'd1) ? A_NORMAL_SETTLE : A_NORMAL_SPI;
+    step_next[A_SETTINGS]      = (index == 4'd4) ? A_RUN : A_SETTINGS;
+    step_next[A_RUN]           = A_ALIGNED;
+    step_next[A_ALIGNED]       = A_ALIGNED;
+
+    step_state = '0;
+    for (int s = 0; s < 18; s++)
+      step_state |= {5{step_at[s]}} & step_next[s];
+  end
 
   // The eye of a lane is stored a cycle after its centre command is answered, from a
   // registered lane strobe, because the tap and eye registers sit with the register readback.
@@ -521,87 +567,51 @@ module adc_align
           sent      <= 1'b0;
           index     <= '0;
           lane_slip <= {8{3'(SLIP_NOMINAL)}};
-          state     <= A_TRAIN_SPI;
         end
 
         if (step_at[A_TRAIN_SPI]) begin
-          sent <= 1'b0;
-          if (index == 4'd3) begin
-            index <= '0;
-            state <= A_TRAIN_SETTLE;
-          end else begin
-            index <= index + 1'b1;
-          end
+          sent  <= 1'b0;
+          index <= (index == 4'd3) ? 4'd0 : index + 1'b1;
         end
 
-        if (step_at[A_SWEEP_SET]) begin
-          sent  <= 1'b0;
-          state <= A_SWEEP_CHECK;
-        end
+        if (step_at[A_SWEEP_SET])
+          sent <= 1'b0;
 
         // eye search, the longest run of passing taps wins
         if (step_at[A_SWEEP_CHECK]) begin
           sent <= 1'b0;
-          if (tap == 7'd127) begin
-            index <= '0;
-            state <= A_CENTRE;
-          end else begin
-            state <= A_SWEEP_SET;
-          end
+          if (tap == 7'd127) index <= '0;
         end
 
         if (step_at[A_CENTRE]) begin
-          sent <= 1'b0;
-          if (index == 4'd8) begin
-            index <= '0;
-            state <= A_LOCK;
-          end else begin
-            index <= index + 1'b1;
-          end
+          sent  <= 1'b0;
+          index <= (index == 4'd8) ? 4'd0 : index + 1'b1;
         end
 
-        if (step_at[A_LOCK]) begin
-          sent  <= 1'b0;
-          state <= status_q.pass[0] ? A_MEASURE : A_RETRY;
-        end
+        if (step_at[A_LOCK])
+          sent <= 1'b0;
 
         if (step_at[A_MEASURE]) begin
           sent  <= 1'b0;
           index <= '0;
-          state <= A_SLIP;
-          for (int lane = 0; lane < 8; lane++)
-            if (status_q.rotation[lane] > 3'd4) state <= A_RETRY;
         end
 
         if (step_at[A_SLIP]) begin
-          sent <= 1'b0;
-          if (index == 4'd7) begin
-            index <= '0;
-            state <= A_VERIFY;
-          end else begin
-            index <= index + 1'b1;
-          end
+          sent  <= 1'b0;
+          index <= (index == 4'd7) ? 4'd0 : index + 1'b1;
         end
 
-        if (step_at[A_VERIFY]) begin
-          sent  <= 1'b0;
-          state <= (status_q.pass == '1) ? A_FLUSH : A_RETRY;
-        end
+        if (step_at[A_VERIFY])
+          sent <= 1'b0;
 
         if (step_at[A_FLUSH]) begin
           sent  <= 1'b0;
           index <= '0;
-          state <= A_NORMAL_SPI;
         end
 
         if (step_at[A_NORMAL_SPI]) begin
-          sent <= 1'b0;
-          if (index == 4'd1) begin
-            index <= '0;
-            state <= A_NORMAL_SETTLE;
-          end else begin
-            index <= index + 1'b1;
-          end
+          sent  <= 1'b0;
+          index <= (index == 4'd1) ? 4'd0 : index + 1'b1;
         end
 
         // offsets and the idle limit are written back before the unit is marked aligned, and
@@ -611,14 +621,13 @@ module adc_align
           index <= (index == 4'd4) ? 4'd0 : index + 1'b1;
         end
 
-        if (step_at[A_SETTINGS] && index == 4'd4)
-          state <= A_RUN;
-
         if (step_at[A_RUN]) begin
           sent        <= 1'b0;
           align_count <= align_count + 1'b1;
-          state       <= A_ALIGNED;
         end
+
+        if (stepping)
+          state <= align_state_t'(step_state);
 
         // transitions without a command, after the steps so that a REALIGN request wins
         case (state)
@@ -689,6 +698,18 @@ module adc_align
         if (run_empty[lane] != (run_length[lane] == '0)
             || run_longer[lane] != (8'(run_length[lane] + 8'd1) > best_length[lane]))
           $fatal(1, "adc_align: sweep compare read before it was updated");
+    if (stepping != (step_at != '0))
+      $fatal(1, "adc_align: step flag differs from the strobes");
+    if ((step_at[A_LOCK] && lock_failed != !status_q.pass[0])
+        || (step_at[A_VERIFY] && verify_passed != (status_q.pass == '1)))
+      $fatal(1, "adc_align: status check read before it was updated");
+    if (step_at[A_MEASURE]) begin
+      automatic logic any_bad = 1'b0;
+      for (int lane = 0; lane < 8; lane++)
+        if (status_q.rotation[lane] > 3'd4) any_bad = 1'b1;
+      if (any_bad != rotation_bad)
+        $fatal(1, "adc_align: status check read before it was updated");
+    end
   end
 `endif
 
