@@ -108,16 +108,20 @@ Top-level testbench
   starts each case with a load count of 16,385 (run number 0x4001 in the
   upper half). The flash access itself is run by the boot testbench.
 - No case fills the queue in measurement mode (review row P8).
-- ``realign_across_boundary`` fails and is listed in
-  ``tests/known_failures.tsv``. After the REALIGN, subband A's stream comes
-  one sample group later than after the power-up alignment (the testbench
-  reports a move of -1 at cycle 59534), so the frames after it are formed
-  one sample later than before. The capture FIFO's reader starts on a level
-  that it sees through the write pointer's synchronizer, so two alignments
-  can land one group apart, and the capture chapter gives no fixed latency.
-  At 805d869 the case passed because a signal reset at power-up caused a
-  second alignment before the case (the fault fixed in 4b18760), which
-  happened to land where the REALIGN lands.
+- ``lane_fault_mid_frame``, ``realign_across_boundary`` and
+  ``domain_resets`` fail and are listed in ``tests/known_failures.tsv``.
+  After each realignment the subband's stream comes one sample group
+  earlier or later than before it (the testbench reports a move of 1 or -1
+  samples), so the frames after it are formed one sample apart from the
+  model's. The capture FIFO's reader starts on a level that it sees through
+  the write pointer's synchronizer, so where an alignment lands is not fixed
+  to one sample group (capture chapter, FIFO to the signal clock). The
+  samples of the move are flagged, and none of the good ones is lost. The
+  testbench and the model take the stream offset once, before the case, and
+  do not follow such a move. The cases passed at 805d869, where a spurious
+  second alignment at power-up (the fault fixed in 4b18760) happened to land
+  where the later alignments land, and the landing point has moved with the
+  timing changes since.
 - ``phy_100_mbps`` holds two records at 100 Mb/s, and the PHY model still
   decodes what the image sends after the speed change, where a real PHY
   would lose it.
