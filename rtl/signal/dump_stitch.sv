@@ -174,7 +174,9 @@ module dump_stitch
   typedef enum logic [2:0] {IDLE, HEADER, SPECTRUM, MEAS_LOAD, MEAS_BIN, MEAS_WORD, DRAIN, ABORT}
     state_t;
 
-  state_t      state;
+  // The live flag reads the next state, after which yosys no longer picks a one-hot
+  // encoding by itself, so the encoding is set here.
+  (* fsm_encoding = "one-hot" *) state_t state;
   dump_desc_t  current;
   logic [1:0]  current_slot;
   logic [15:0] crossover;
@@ -199,6 +201,8 @@ module dump_stitch
   logic [9:0]  bin;
   logic [9:0]  bin_read_a, bin_read_b;
   logic [3:0][11:0] group;
+  logic [3:0][11:0] group_load;
+  logic [3:0]       group_none, group_zero;
 
   // header words
   logic [31:0] header_word;
@@ -282,7 +286,7 @@ module dump_stitch
   logic        last_payload;
   logic [11:0] payload_last;
   logic        last_slot;
-  logic [11:0] group_channel;
+  logic [1:0]  group_select;
 
   // subband and channel tests of the next index, registered with the counters
   logic signed [16:0] next_a, next_b;
@@ -313,7 +317,7 @@ module dump_stitch
   end
 
   assign spectrum_addr = spectrum_b ? channel_b[10:0] : channel_a[10:0];
-  assign group_channel    = group[word[1:0] - 2'd1];
+  assign group_select     = word[1:0] - 2'd1;
   assign last_payload     = (state == SPECTRUM) ? (index == payload_last)
                           : (word == 5'd20 && last_slot && (meas_subband || slots_b == 7'd0));
 
@@ -356,9 +360,9 @@ module dump_stitch
           issue_low       = !word[0];
           issue_meas_addr = {slot, 3'(5'(word - 5'd1) >> 1)};
         end else begin
-          issue_addr = group_channel[10:0];
-          if (group_channel[11])               issue_value = NAN_NO_DATA;
-          else if (group_channel[9:0] == '0)   issue_value = NAN_FLAGGED;
+          issue_addr = group[group_select][10:0];
+          if (group_none[group_select])        issue_value = NAN_NO_DATA;
+          else if (group_zero[group_select])   issue_value = NAN_FLAGGED;
           else                                 issue_kind  = KIND_INTEG;
         end
       end
@@ -368,91 +372,111 @@ module dump_stitch
   end
 
   // record sequencing, a record is live until its end entry is in the FIFO
-  logic ended;
-  logic end_now;
-  logic live;
-  logic abort_now;
-  logic restart;
-  logic flush;
+  state_t state_next;
+  logic   ended;
+  logic   end_now;
+  logic   end_next;
+  logic   ended_next;
+  logic   live;
+  logic   abort_now;
+  logic   restart;
+  logic   flush;
 
   // wr_ready is left out to keep the FIFO level off this path. Pacing keeps
   // the FIFO from refusing a word, except in the first cycle of a system
   // reset, which empties the queue and takes the record with it anyway.
-  assign end_now   = wr_valid && wr_data[33:32] == TAG_END;
-  assign live      = state == HEADER || state == SPECTRUM || state == MEAS_LOAD
-                  || state == MEAS_BIN || state == MEAS_WORD
-                  || (state == DRAIN && !ended && !end_now);
+  assign end_now    = wr_valid && wr_data[33:32] == TAG_END;
+  assign ended_next = state != IDLE && (ended || end_now);
+
+  // live is registered from the next state and the next FIFO entry, so the
+  // flush decode is one LUT ahead of the counter resets
   assign abort_now = live && reclaimed;
   assign restart   = live && !reclaimed && fifo_reset_seen && issued_any;
   assign flush     = abort_now || restart;
 
   assign desc_ready = (state == IDLE);
 
+  always_comb begin
+    state_next = state;
+    if (abort_now)
+      state_next = ABORT;
+    else if (restart)
+      // the system side reset emptied the FIFO, so the record starts again
+      state_next = HEADER;
+    else
+      case (state)
+        IDLE:
+          if (desc_valid) state_next = HEADER;
+
+        HEADER:
+          if (issue && header_index == 4'd15)
+            state_next = (payload_words == '0) ? DRAIN : current.meas ? MEAS_LOAD : SPECTRUM;
+
+        SPECTRUM:
+          if (issue && last_payload) state_next = DRAIN;
+
+        MEAS_LOAD:
+          state_next = MEAS_BIN;
+
+        MEAS_BIN:
+          state_next = MEAS_WORD;
+
+        MEAS_WORD:
+          if (issue && word == 5'd20) state_next = last_payload ? DRAIN : MEAS_LOAD;
+
+        DRAIN:
+          if (in_flight == '0 && !wr_valid) state_next = IDLE;
+
+        ABORT:
+          if (!opened || (wr_valid && wr_ready)) state_next = IDLE;
+
+        default: state_next = IDLE;
+      endcase
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state            <= IDLE;
+      live             <= 1'b0;
       abandoned        <= '0;
       opened           <= 1'b0;
       issued_any       <= 1'b0;
       ended            <= 1'b0;
       record_abandoned <= 1'b0;
     end else begin
-      record_abandoned <= 1'b0;
+      state            <= state_next;
+      live             <= state_next == HEADER || state_next == SPECTRUM || state_next == MEAS_LOAD
+                       || state_next == MEAS_BIN || state_next == MEAS_WORD
+                       || (state_next == DRAIN && !ended_next && !end_next);
+      ended            <= ended_next;
+      record_abandoned <= abort_now;
+
       if (fifo_reset_seen) opened <= 1'b0;
       if (issue) issued_any <= 1'b1;
-      if (end_now) ended <= 1'b1;
-      if (state == IDLE) ended <= 1'b0;
 
       if (abort_now) begin
-        state            <= ABORT;
-        abandoned        <= abandoned + 32'd1;
-        record_abandoned <= 1'b1;
+        abandoned <= abandoned + 32'd1;
       end else if (restart) begin
-        // the system side reset emptied the FIFO, so the record starts again
-        state      <= HEADER;
         issued_any <= 1'b0;
-      end else begin
-        case (state)
-          IDLE:
-            if (desc_valid) state <= HEADER;
-
-          HEADER:
-            if (issue && header_index == 4'd15)
-              state <= (payload_words == '0) ? DRAIN : current.meas ? MEAS_LOAD : SPECTRUM;
-
-          SPECTRUM:
-            if (issue && last_payload) state <= DRAIN;
-
-          MEAS_LOAD:
-            state <= MEAS_BIN;
-
-          MEAS_BIN:
-            state <= MEAS_WORD;
-
-          MEAS_WORD:
-            if (issue && word == 5'd20) state <= last_payload ? DRAIN : MEAS_LOAD;
-
-          DRAIN:
-            if (in_flight == '0 && !wr_valid) begin
-              state      <= IDLE;
-              abandoned  <= '0;
-              issued_any <= 1'b0;
-            end
-
-          ABORT:
-            if (!opened || (wr_valid && wr_ready)) begin
-              state      <= IDLE;
-              opened     <= 1'b0;
-              issued_any <= 1'b0;
-            end
-
-          default: state <= IDLE;
-        endcase
+      end else if (state == DRAIN && in_flight == '0 && !wr_valid) begin
+        abandoned  <= '0;
+        issued_any <= 1'b0;
+      end else if (state == ABORT && (!opened || (wr_valid && wr_ready))) begin
+        opened     <= 1'b0;
+        issued_any <= 1'b0;
       end
 
       if (wr_valid && wr_ready && wr_data[33:32] == TAG_START) opened <= 1'b1;
       if (wr_valid && wr_ready && wr_data[33:32] == TAG_END)   opened <= 1'b0;
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (live != (state == HEADER || state == SPECTRUM || state == MEAS_LOAD
+                 || state == MEAS_BIN || state == MEAS_WORD
+                 || (state == DRAIN && !ended && !end_now)))
+      $fatal(1, "dump_stitch: registered live flag out of step with the record state");
+`endif
 
   // counters of the record, slot counts are zero in the descriptor of a spectrum dump
   logic [6:0]  desc_count_a, desc_count_b;
@@ -519,13 +543,17 @@ module dump_stitch
     payload_last <= payload_words - 12'd1;
     if (state == MEAS_LOAD) last_slot <= (7'(slot) == (meas_subband ? slots_b : slots_a) - 7'd1);
 
-    if (state == MEAS_WORD && word == 5'd0) begin
-      group[0] <= {2'b00, bin};
-      group[1] <= 12'd1024 + {2'b00, bin};
-      group[2] <= 12'd1024 - {2'b00, bin};
-      group[3] <= 12'd2048 - {2'b00, bin};
-    end
+    // the channel tests are registered with the group, to keep the compares off the word select
+    if (state == MEAS_WORD && word == 5'd0)
+      for (int k = 0; k < 4; k++) begin
+        group[k]      <= group_load[k];
+        group_none[k] <= group_load[k][11];
+        group_zero[k] <= group_load[k][9:0] == '0;
+      end
   end
+
+  assign group_load = {12'd2048 - {2'b00, bin}, 12'd1024 - {2'b00, bin},
+                       12'd1024 + {2'b00, bin}, {2'b00, bin}};
 
   // read addresses
   always_ff @(posedge clk) begin
@@ -611,6 +639,8 @@ module dump_stitch
   float_scale convert (.clk, .in_word(convert_word), .in_gain(convert_gain), .out_single(single));
 
   // FIFO write, a pipeline word or the abort entry
+  assign end_next = state != ABORT && pipe_valid[AT_LAST] && !flush && pipe_tag[AT_LAST] == TAG_END;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) wr_valid <= 1'b0;
     else     wr_valid <= (pipe_valid[AT_LAST] && !flush)
