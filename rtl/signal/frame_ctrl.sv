@@ -141,18 +141,26 @@ module frame_ctrl
   // Window flags are registered one count ahead, to keep the 32-bit compares
   // out of the pulse decision. A take or a window end loads a count (1, or
   // window + 1) that lies outside the window, so those flags then clear.
+  // armed is the take condition short of the pulse itself, registered from
+  // the next lock state because take enables about 80 flip-flops.
   logic in_window;
   logic spaced;
   logic window_closes;
   logic past_half;
   logic take;
+  logic armed;
   logic relock;
   logic close;
+  logic count_inside;
+  logic age_inside;
   logic [31:0] take_seconds;
 
   assign relock = pulse && !time_locked && candidate && spaced;
-  assign take   = (pulse && time_locked && in_window) || relock;
+  assign take   = pulse && armed;
   assign close  = !take && window_closes;
+
+  assign count_inside = (count >= low_before) && (count <= high_before);
+  assign age_inside   = (candidate_age >= low_before) && (candidate_age <= high_before);
 
   always_comb begin
     if (time_set_valid)   take_seconds = time_set_seconds;
@@ -167,15 +175,22 @@ module frame_ctrl
       window_closes <= 1'b0;
       spaced        <= 1'b0;
       past_half     <= 1'b0;
+      armed         <= 1'b0;
     end else begin
-      in_window     <= !take && !close && (count >= low_before) && (count <= high_before);
+      in_window     <= !take && !close && count_inside;
       window_closes <= !take && !close && (count >= high_before);
-      spaced        <= !(pulse && !time_locked) && (candidate_age >= low_before)
-                       && (candidate_age <= high_before);
+      spaced        <= !(pulse && !time_locked) && age_inside;
+      armed         <= !take && (time_locked ? !close && count_inside : !pulse && candidate && age_inside);
       if (take)       past_half <= (32'd1 >= HALF_UP);
       else if (close) past_half <= (count >= HALF_UP + PERIOD - 32'd1);
       else            past_half <= (count >= HALF_UP - 32'd1);
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (armed != ((time_locked && in_window) || (!time_locked && candidate && spaced)))
+      $fatal(1, "frame_ctrl: armed flag out of step with the lock state");
+`endif
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
