@@ -30,6 +30,7 @@ module float_scale (
   // normalize, leading one to bit 53
   logic [53:0] norm_1, norm_2, norm_3, norm_4;
   logic [5:0]  shift_1, shift_2, shift_3, shift_4;
+  logic        top_8_zero_2, top_4_zero_2, next_4_zero_2;
 
   always_ff @(posedge clk) begin
     if (in_word[53:22] == '0) begin
@@ -47,23 +48,44 @@ module float_scale (
       norm_2  <= norm_1;
       shift_2 <= shift_1;
     end
+
+    // zero tests of norm_2, registered with it to keep them off the next two selects
+    top_8_zero_2  <= (norm_1[53:38] == '0) ? (norm_1[37:30] == '0) : (norm_1[53:46] == '0);
+    top_4_zero_2  <= (norm_1[53:38] == '0) ? (norm_1[37:34] == '0) : (norm_1[53:50] == '0);
+    next_4_zero_2 <= (norm_1[53:38] == '0) ? (norm_1[29:26] == '0) : (norm_1[45:42] == '0);
   end
+
+`ifndef SYNTHESIS
+  // the unit has no reset, so the first edge is skipped
+  logic loaded;
+
+  initial loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    loaded <= 1'b1;
+    if (loaded && (top_8_zero_2 != (norm_2[53:46] == '0) || top_4_zero_2 != (norm_2[53:50] == '0)
+                   || next_4_zero_2 != (norm_2[45:42] == '0)))
+      $fatal(1, "float_scale: registered zero tests out of step with norm_2");
+  end
+`endif
 
   logic [53:0] step_8;
   logic [5:0]  shift_8;
+  logic        step_4_zero;
   logic [53:0] step_2;
   logic [5:0]  shift_2b;
 
   always_comb begin
-    step_8  = (norm_2[53:46] == '0) ? {norm_2[45:0], 8'd0} : norm_2;
-    shift_8 = (norm_2[53:46] == '0) ? shift_2 + 6'd8 : shift_2;
+    step_8  = top_8_zero_2 ? {norm_2[45:0], 8'd0} : norm_2;
+    shift_8 = top_8_zero_2 ? shift_2 + 6'd8 : shift_2;
+    step_4_zero = top_8_zero_2 ? next_4_zero_2 : top_4_zero_2;
     step_2   = (norm_3[53:52] == '0) ? {norm_3[51:0], 2'd0} : norm_3;
     shift_2b = (norm_3[53:52] == '0) ? shift_3 + 6'd2 : shift_3;
   end
 
   always_ff @(posedge clk) begin
-    norm_3  <= (step_8[53:50] == '0) ? {step_8[49:0], 4'd0} : step_8;
-    shift_3 <= (step_8[53:50] == '0) ? shift_8 + 6'd4 : shift_8;
+    norm_3  <= step_4_zero ? {step_8[49:0], 4'd0} : step_8;
+    shift_3 <= step_4_zero ? shift_8 + 6'd4 : shift_8;
     norm_4  <= step_2[53] ? step_2 : {step_2[52:0], 1'b0};
     shift_4 <= step_2[53] ? shift_2b : shift_2b + 6'd1;
   end
