@@ -39,27 +39,9 @@ module reg_bridge
 
   assign fetch_valid = (state == FETCH);
 
-  // The bus answer is registered before it is acted on, because it comes from the far side of
-  // the device and would otherwise drive the enables of the address, count and data registers.
-  // Only reg_valid falls in the cycle of the handshake.
-  logic        issued;
-  logic        response;
-  logic        response_error;
-  logic [31:0] response_data;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) response <= 1'b0;
-    else     response <= reg_valid && reg_ready;
-
-  always_ff @(posedge clk) begin
-    response_error <= reg_error;
-    response_data  <= reg_rdata;
-  end
-
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state        <= IDLE;
-      issued       <= 1'b0;
       write_op     <= 1'b0;
       remaining    <= '0;
       current      <= '0;
@@ -97,19 +79,16 @@ module reg_bridge
           end
 
         default: begin
-          if (!issued) begin
-            issued    <= 1'b1;
+          if (!reg_valid) begin
             reg_valid <= 1'b1;
             reg_write <= write_op;
             reg_addr  <= current;
             reg_wdata <= wdata;
           end
 
-          if (reg_valid && reg_ready) reg_valid <= 1'b0;
-
-          if (response) begin
-            issued <= 1'b0;
-            if (response_error) begin
+          if (reg_valid && reg_ready) begin
+            reg_valid <= 1'b0;
+            if (reg_error) begin
               // a refused word ends the burst, so later words are never written
               state        <= IDLE;
               done         <= 1'b1;
@@ -117,7 +96,7 @@ module reg_bridge
               fail_address <= current;
             end else begin
               done_count  <= done_count + 1'b1;
-              if (!write_op) read_data <= response_data;
+              if (!write_op) read_data <= reg_rdata;
               remaining   <= remaining - 1'b1;
               current     <= current + 32'd4;
               fetch_index <= fetch_index + 1'b1;
