@@ -141,6 +141,11 @@ Top-level testbench
 - The check that every SDRAM request stays in a slot below ``QUEUE_SLOTS``
   can fail only in the four-slot build, and nothing checks at elaboration
   that ``QUEUE_SLOTS`` is a power of two.
+- ``measurement_mode`` loads its coefficients through the register protocol
+  close to a dump boundary. One more cycle per bus access in the register
+  bridge moved the load past that boundary and failed the case (record 42
+  kept the old generation), so the bridge change was taken out. The case has
+  no margin against the register path's latency.
 - ``measurement_mode`` derives its coefficients from the model's measurement
   records, which the case checks equal to the image's.
 - ``register_blocks``, ``queue_go_back_n``, ``phy_100_mbps`` and

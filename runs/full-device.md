@@ -589,3 +589,61 @@ subband's half in the correction unit, and seed 3 missed clk_sys at
 95.0 MHz in a compare chain of the dump queue. clk_sys rose on seeds 1 and 4
 (110.3 and 102.6 MHz against 104.7 and 96.2 in Run S) and clk_sig fell on
 every seed (99.4 to 104.7 MHz against 105.8 to 116.6).
+
+## Run T: the correction without its collision bypass (e20be91 to dc72aaa)
+
+The worst clk_sig paths of three release seeds ended in fabric registers
+next to a block RAM: the address compare and data copy that yosys adds to
+every inferred memory whose read and write may meet in one cycle. The
+correction, integrator and measurement RAMs (`corr_sdp_ram`) and the
+readout's bin table were given `(* no_rw_check *)` with a simulation check
+of the rule (flow chapter, Read and write collisions), the correction got
+per-half copies of its read address and core values and per-bank copies of
+its write port, and the bin table a registered write port. Synthesis then
+gave 25,232 LUT4 against 26,722 at 805d869.
+
+Seed 1 met every clock: clk_sig 106.0 MHz, clk_sys 103.1 MHz, clk_cap_a
+130.8 MHz, clk_cap_b 151.4 MHz, clk_eth_tx 155.6 MHz, rgmii_rxc 139.0 MHz.
+Its worst clk_sig path was the bin table's write address, 9.44 ns with
+8.50 ns of routing (fixed by the registered write port). Seeds 2 to 4 were
+stopped after 50 minutes: seed 2 was still in the placer's annealing, and
+router2's overused wires on seeds 3 and 4 fell to about 460 at iteration 25
+and then rose to about 7,000 at iteration 76.
+
+## Run A: the first clk_sys pass merged (4478ad1)
+
+The dump queue, Ethernet, flash and converter register changes of the first
+clk_sys pass (queue chapter, Ethernet chapter, boot chapter) were merged
+with Run T and run on four seeds.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sig | 100 | **92.7** | stopped | **99.0** | **96.0** |
+| clk_sys | 100 | **98.8** | stopped | 101.0 | **95.1** |
+| clk_cap_a | 125 | 144.9 | | 151.9 | 148.3 |
+| clk_cap_b | 125 | 143.8 | | 156.0 | 164.6 |
+| clk_eth_tx | 125 | 152.0 | | 169.3 | 170.6 |
+| rgmii_rxc | 125 | 172.6 | | 202.9 | 192.1 |
+
+Seed 2 was stopped at router2 iteration 392 with 38 overused wires. The
+worst paths were long single nets in every seed, 4 to 7 ns each: an FFT
+twiddle register into a multiplier (seed 1, clk_sig), the coefficient FIFO's
+read pointer (seed 3), frame control's frame end into the bin-list load
+(seed 4), and the alignment sequencer, the register file's settings check
+and the dump queue's register decode in clk_sys. Seed 1 reached 108.1 MHz
+on clk_sig after placement and 92.7 MHz after routing, so the loss was in
+congestion, not in logic depth.
+
+The placer's wirelength after ten annealing iterations on seed 1 was
+435,275 at 805d869, 466,778 in Run T and 459,763 in Run A. Two placements
+of Run A's sources on seed 1 without routing compared the suspects:
+
+| Sources | Wirelength, iteration 10 |
+|---|---|
+| Run A | 459,763 |
+| Run A with the correction's write port as at c8c870e | 449,026 |
+| Run A with the collision bypass of `corr_sdp_ram` kept | 479,555 |
+
+The bypass removal saves wire, and the per-bank write port copies cost
+about 11,000, so they were taken out again. The rest of the rise from
+805d869 was not traced to one change.
