@@ -144,8 +144,8 @@ Top-level testbench
 - ``measurement_mode`` loads its coefficients through the register protocol
   close to a dump boundary. One more cycle per bus access in the register
   bridge moved the load past that boundary and failed the case (record 42
-  kept the old generation), so the bridge change was taken out. The case has
-  no margin against the register path's latency.
+  kept the old generation), so the bridge change was taken out. The case's
+  margin against the register path's latency was not measured.
 - ``measurement_mode`` derives its coefficients from the model's measurement
   records, which the case checks equal to the image's.
 - ``register_blocks``, ``queue_go_back_n``, ``phy_100_mbps`` and
