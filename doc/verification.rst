@@ -485,13 +485,16 @@ bounds (Fault bounds below).
        case dump. The first frame of that dump is not integrated and writes
        its bank.
      - R3 (P3)
-     - passes at ``005c7c4``
+     - passed at ``805d869``; fails at ``59142c1`` on a move of one sample
+       group at the realignment, listed (known issues)
    * - ``lane_fault_mid_frame``
      - Lane 5 of B held low for 3,072 samples from sample 517 of a frame,
        idle limit 32. The frame is not integrated, the dump is flagged and
        the subband realigns without the host.
      - R7 (P7), Q5
-     - passes at ``005c7c4``, failed at ``2e779f8``
+     - passed at ``805d869``, failed at ``2e779f8``; fails at ``59142c1``
+       on a move of one sample group at the realignment, listed (known
+       issues)
    * - ``coefficient_swap``
      - One group of 16 burst writes (1,024 words into the set not in use),
        COEF_SWAP (generation 2) and a refused coefficient write ends 400
@@ -505,7 +508,8 @@ bounds (Fault bounds below).
        followed by an access in the first system cycle after its reset
        ends, then records and COEF_GENERATION as before.
      - R5 (P5)
-     - passes at ``005c7c4``
+     - passed at ``805d869``; fails at ``59142c1`` on a move of one sample
+       group after the capture reset of B, listed (known issues)
    * - ``front_door_load``
      - ``normal_dumps`` with both coefficient sets loaded through the
        register protocol.
