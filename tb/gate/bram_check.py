@@ -67,6 +67,11 @@ def harness(module, params, ports):
     lines.append("      rst = (cycle < 3);")
     for name, width in inputs:
         lines.append(f"      {name} = {{{(width + 31) // 32}{{$urandom}}}};")
+    # a RAM without the collision bypass leaves a read of the word being written undefined, so
+    # its reads are all used and never meet a write of their word
+    if any(name == "read_used" for name, _ in inputs):
+        lines.append("      read_used = 1'b1;")
+        lines.append("      if (write_enable && read_addr == write_addr) read_addr = read_addr ^ 1'b1;")
     lines.append("    end")
     lines.append(f'    if (errors == 0) $display("RESULT bram_check PASS {CYCLES} cycles");')
     lines.append('    else $display("RESULT bram_check FAIL %0d mismatches", errors);')
