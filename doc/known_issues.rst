@@ -70,6 +70,32 @@ Whole device
   two signals of ``eth_tx_send`` by hierarchical reference, so renaming
   them breaks the check at build time.
 
+Logic depth left in the whole device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two passes on logic depth (full-device record, Runs T and A) left these
+paths deeper than about 5 LUT levels, ranked by ``flow/logic_depth.py`` on the
+synthesized whole device. The ranking is an estimate and moves by tens of
+endpoints from one synthesis to the next.
+
+- The alignment sequencer's ``sent`` (fanout 34) into ``leave`` and the step
+  strobes, with 40 endpoints at or above 10.5 ns estimated and a worst of
+  12.0 ns.
+- The flash boot sequencer's clock enables from the controller's state
+  (about 10.8 ns) and the SPI engine's phase compares (about 9.7 ns).
+- The readout's state into ``issue`` (fanout 40), the channel step and the
+  range and zero compares (12.6 ns), the ``live`` flag's next-state input
+  (11.6 ns) and ``in_flight`` (9.9 ns).
+- The dump queue's rewind (``in_flight == 0`` into the acknowledgement
+  timer clear), the record skid buffer's ``record_move`` (about 43 clock
+  enables from the queue's combinational ready), the queue register read
+  multiplexer, the SDRAM controller's ``idle_free`` input and the send path
+  from ``tx_ready`` through the fragment read address.
+- Frame control's ``armed`` flag has a simulation check that it equals the
+  expression it replaces, but a planted fault that drops ``!pulse`` from its
+  unlocked branch was not caught, because the frame testbench never sends a
+  pulse in the cycle that the candidate's age enters the window.
+
 Units alone
 ~~~~~~~~~~~
 
