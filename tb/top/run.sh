@@ -124,7 +124,8 @@ run_case() {
       simulate "$name" "$dir" ;;
   esac
   {
-    grep -E '^(ERROR|RESULT)' "$dir/sim.log" | head -20 || true
+    grep -E '^ERROR' "$dir/sim.log" | head -20 || true
+    grep -E '^RESULT' "$dir/sim.log" || true
     grep -q "^RESULT $name " "$dir/sim.log" || echo "RESULT $name FAIL (no result line, crash or time-out)"
     echo "$name: $((SECONDS - start)) s"
   } > "$build/$name.out"
