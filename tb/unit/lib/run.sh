@@ -14,3 +14,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $out/tb_cdc_h
   --top-module tb_cdc_handshake rtl/lib/*.sv tb/unit/lib/tb_cdc_handshake.sv -o tb_cdc_handshake >/dev/null
 $out/tb_cdc_handshake/tb_cdc_handshake | tee $out/tb_cdc_handshake.log
 grep -q "^PASS" $out/tb_cdc_handshake.log
+
+verilator --lint-only -Wall rtl/lib/reg_slice.sv --top-module reg_slice
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $out/tb_reg_slice \
+  --top-module tb_reg_slice rtl/lib/reg_slice.sv tb/unit/lib/tb_reg_slice.sv -o tb_reg_slice >/dev/null
+$out/tb_reg_slice/tb_reg_slice | tee $out/tb_reg_slice.log
+grep -q "^PASS" $out/tb_reg_slice.log
