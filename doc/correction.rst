@@ -37,16 +37,17 @@ Stage  Content
        in the multiplier input registers
 5      products ``k1 = c (a + b)``, ``k2 = a (d - c)``, ``k3 = b (c + d)``
        in the multiplier output registers
-6      ``re = k1 - k3``, ``im = k1 + k2`` (35 bits, exact)
-7      pair sums of cores 0 + 1 and 2 + 3 (36 bits)
-8      four-term sum, bits 36 to 14 kept
-9      ``rnd(., 15)`` as ``v[36:15] + v[14]``
-10     ``sat(., 18)``, output registers
+6      products registered in the fabric
+7      ``re = k1 - k3``, ``im = k1 + k2`` (35 bits, exact)
+8      pair sums of cores 0 + 1 and 2 + 3 (36 bits)
+9      four-term sum, bits 36 to 14 kept
+10     ``rnd(., 15)`` as ``v[36:15] + v[14]``
+11     ``sat(., 18)``, output registers
 ====== =================================================================
 
 Here ``(a, b)`` is the core bin and ``(c, d)`` the coefficient. The data sum
 ``a + b`` serves both halves, so a subband uses 24 multipliers for its eight
-complex products. ``LATENCY`` is 10 cycles from ``in_first`` to
+complex products. ``LATENCY`` is 11 cycles from ``in_first`` to
 ``out_first``. ``out_addr`` and ``out_token`` travel with the data.
 
 Coefficient banks

@@ -345,7 +345,9 @@ Reads of the integrators and the measurement memories are issued from a
 registered address. ``RD_LATENCY`` and ``MEAS_RD_LATENCY`` are parameters,
 and the readout delays the faster of the two read ports so both arrive in the
 same stage. The pipeline from the address register to the FIFO write
-register is ``3 + max(RD_LATENCY, MEAS_RD_LATENCY) + 11`` stages.
+register is ``3 + max(RD_LATENCY, MEAS_RD_LATENCY) + 11`` stages. In the
+image both are 6, the 4 cycles of the units and a register each way at the
+subband boundary, because the readout is placed with the system logic.
 
 Abandoned records
 ~~~~~~~~~~~~~~~~~

@@ -25,8 +25,8 @@ of ``clk_sig``:
 =============  ========
 Unit           Latency
 =============  ========
-fft1024        1,067
-mismatch_corr  10
+fft1024        1,071
+mismatch_corr  11
 power_integ    7 to ``frame_done`` after the frame's last item
 meas_accum     533 to ``frame_done`` after the frame's last item
 =============  ========

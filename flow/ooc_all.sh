@@ -10,7 +10,7 @@ seeds=${*:-1 2}
 jobs=${OOC_JOBS:-6}
 mkdir -p "$dir"
 
-lib="rtl/lib/cdc_sync.sv rtl/lib/cdc_pulse.sv rtl/lib/cdc_handshake.sv rtl/lib/cdc_fifo.sv rtl/lib/reset_sync.sv"
+lib="rtl/lib/cdc_sync.sv rtl/lib/cdc_pulse.sv rtl/lib/cdc_handshake.sv rtl/lib/cdc_fifo.sv rtl/lib/reg_slice.sv rtl/lib/reset_sync.sv"
 fft="rtl/ffts_pkg.sv rtl/signal/mult18_reg.sv rtl/signal/fft_delay.sv rtl/signal/fft_twiddle_rom.sv rtl/signal/fft_stage.sv rtl/signal/fft1024.sv"
 corr="rtl/ffts_pkg.sv rtl/signal/corr_sdp_ram.sv rtl/signal/mult18_reg.sv"
 stitch="rtl/ffts_pkg.sv rtl/signal/stitch_pkg.sv $lib rtl/signal/stitch_delay.sv rtl/signal/float_scale.sv rtl/signal/dump_stitch.sv"

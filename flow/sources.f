@@ -7,6 +7,7 @@ rtl/lib/cdc_sync.sv
 rtl/lib/cdc_pulse.sv
 rtl/lib/cdc_handshake.sv
 rtl/lib/cdc_fifo.sv
+rtl/lib/reg_slice.sv
 rtl/lib/reset_sync.sv
 rtl/control/reg_decode.sv
 rtl/control/regfile.sv

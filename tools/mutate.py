@@ -212,7 +212,7 @@ def run(ids, timeout, jobs):
             continue
         result = results[row["id"]]
         print(f"{row['id']}  {result:20s} {row['file']}:{row['line']} {row['operator']}")
-        if result in ("MISSED", "timeout"):
+        if result in ("MISSED", "timeout", "line gone"):
             missed += 1
     caught = sum(1 for result in results.values() if result == "caught")
     print(f"{caught} caught, {missed} missed")

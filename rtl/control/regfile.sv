@@ -232,17 +232,24 @@ module regfile
   logic [7:0][9:0] bin_group;
   logic [9:0]      offset_word;
 
-  // each group of sixteen bins has its own copy of the select
+  // Each group of sixteen bins has its own copy of the select, and the offset and group
+  // selects have theirs: request_addr and held_addr hold the same bits, so synthesis
+  // merges them into one register that every address use shares.
   logic [7:0][3:0] bin_select_replica;
+  logic [2:0]      group_select_replica;
+  logic [2:0]      offset_select_replica;
 
   always_ff @(posedge clk_sys)
-    if (taken)
+    if (taken) begin
       for (int g = 0; g < 8; g++) bin_select_replica[g] <= held_addr[5:2];
+      group_select_replica  <= held_addr[8:6];
+      offset_select_replica <= held_addr[4:2];
+    end
 
   always_ff @(posedge clk_sys) begin
     for (int g = 0; g < 8; g++)
       bin_group[g] <= meas_bins[g / 4][(g % 4) * 16 + int'(bin_select_replica[g])];
-    offset_word <= offset[request_addr[4]][request_addr[3:2]];
+    offset_word <= offset[offset_select_replica[2]][offset_select_replica[1:0]];
   end
 
   // address fields of the held request
@@ -325,7 +332,7 @@ module regfile
       ({32{hit[R_COEF_STATUS]}}       & {30'd0, swap_pending}) |
       ({32{hit[R_MEAS_BIN_COUNT]}}    & {9'd0, meas_bin_count[1], 9'd0, meas_bin_count[0]});
     if (held_write) read_value = '0;
-    read_bin = (hit[R_MEAS_BINS] && !held_write) ? bin_group[held_addr[8:6]] : '0;
+    read_bin = (hit[R_MEAS_BINS] && !held_write) ? bin_group[group_select_replica] : '0;
   end
 
   logic        decoded;
@@ -379,15 +386,31 @@ module regfile
   // The bin list's 1,280 flip-flops spread with the settings handshake, so their enables come
   // from a registered one-hot slot and one copy of the write strobe per group of sixteen slots,
   // one LUT each, and not from a decode of the held address.
+  // Their data comes from a copy per group too, taken every cycle. held_wdata only changes
+  // at a take, and the next take comes after the answer, so the copy holds the written value
+  // in the strobe's cycle.
   logic [127:0]    bin_slot;
   logic [7:0]      bins_written_replica;
+  logic [7:0][9:0] bin_data_replica;
   logic [127:0]    bin_enable;
 
   always_ff @(posedge clk_sys) begin
     bin_slot <= 128'd1 << held_addr[8:2];
-    for (int g = 0; g < 8; g++)
+    for (int g = 0; g < 8; g++) begin
       bins_written_replica[g] <= answer && !refuse_q && held_write && hit[R_MEAS_BINS];
+      bin_data_replica[g]     <= held_wdata[9:0];
+    end
   end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk_sys)
+    if (!rst_sys && written[R_MEAS_BINS])
+      for (int g = 0; g < 8; g++)
+        if (bin_data_replica[g] != held_wdata[9:0])
+          $fatal(1, "regfile: bin data copy differs from the held write data at its strobe");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_comb
     for (int i = 0; i < 128; i++)
@@ -433,7 +456,7 @@ module regfile
         meas_bin_count[1] <= held_wdata[22:16];
       end
       for (int i = 0; i < 128; i++)
-        if (bin_enable[i]) meas_bins[i / 64][i % 64] <= held_wdata[9:0];
+        if (bin_enable[i]) meas_bins[i / 64][i % 64] <= bin_data_replica[i / 16];
     end
 
   // reset requests
@@ -542,13 +565,29 @@ module regfile
       if (rst_sys) fifo_ready[s] <= 1'b0;
       else         fifo_ready[s] <= wr_ready && (wr_level <= 6'd30);
 
+    logic                         rd_valid;
+    logic                         rd_ready;
+    logic [$bits(coef_cmd_t)-1:0] out_data;
+
     cdc_fifo #(.WIDTH($bits(coef_cmd_t)), .DEPTH_LOG2(5)) fifo (
       .wr_clk(clk_sys), .wr_rst(rst_sys), .wr_valid(coef_push_q[s]), .wr_ready(wr_ready),
       .wr_data(push_cmd_q), .wr_level(wr_level),
-      .rd_clk(clk_sig), .rd_rst(rst_sig), .rd_valid(coef_valid[s]), .rd_ready(coef_ready[s]),
+      .rd_clk(clk_sig), .rd_rst(rst_sig), .rd_valid(rd_valid), .rd_ready(rd_ready),
       .rd_data(rd_data), .rd_level(rd_level));
 
-    assign coef_cmd[s] = coef_cmd_t'(rd_data);
+    // The correction sits in its subband's half of the device, so the stream to it leaves
+    // from registers and its ready ends in the slice rather than in the FIFO's read pointer.
+    // the slice is flushed with the FIFO, by either domain's reset
+    logic slice_rst;
+
+    reset_sync slice_reset (.clk(clk_sig), .rst_in(rst_sys | rst_sig), .rst_out(slice_rst));
+
+    reg_slice #(.WIDTH($bits(coef_cmd_t))) slice (
+      .clk(clk_sig), .rst(slice_rst),
+      .in_valid(rd_valid), .in_ready(rd_ready), .in_data(rd_data),
+      .out_valid(coef_valid[s]), .out_ready(coef_ready[s]), .out_data(out_data));
+
+    assign coef_cmd[s] = coef_cmd_t'(out_data);
   end
 
   // a swap completing changes init_set, so it is resent like any other setting

@@ -1,8 +1,3 @@
-// Register slice of a valid/ready stream: the output valid and data and the
-// input ready all come from flip-flops, so a stream that crosses the device
-// is register to register in both directions. Two entries keep the full rate:
-// a word offered while the output is held waits in the second entry, and the
-// input is not ready while it is occupied. Words leave in the order they came.
 module reg_slice #(
   parameter int WIDTH = 32
 ) (
@@ -21,25 +16,27 @@ module reg_slice #(
   logic             skid_valid;
   logic [WIDTH-1:0] skid_data;
   logic             advance;
+  logic             accept;
 
   // the output register takes a new word when it is empty or being taken
   assign advance  = out_ready || !out_valid;
-  assign in_ready = !skid_valid;
+  assign in_ready = !skid_valid && !rst;
+  assign accept   = in_valid && in_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       out_valid  <= 1'b0;
       skid_valid <= 1'b0;
     end else if (advance) begin
-      out_valid  <= skid_valid || in_valid;
+      out_valid  <= skid_valid || accept;
       skid_valid <= 1'b0;
-    end else if (in_valid && in_ready) begin
+    end else if (accept) begin
       skid_valid <= 1'b1;
     end
 
   always_ff @(posedge clk) begin
     if (advance) out_data <= skid_valid ? skid_data : in_data;
-    if (!advance && in_valid && in_ready) skid_data <= in_data;
+    if (!advance && accept) skid_data <= in_data;
   end
 
 endmodule

@@ -13,7 +13,7 @@ module fft1024
 
   // 3 QUARTER + 10 per twiddle stage, 7 for the last, read by the testbench and the integration
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 778 + 202 + 58 + 22 + 7;
+  localparam int LATENCY = 779 + 203 + 59 + 23 + 7;
   /* verilator lint_on UNUSEDPARAM */
 
   logic               first1, first2, first3, first4;

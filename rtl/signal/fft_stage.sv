@@ -21,7 +21,7 @@ module fft_stage #(
   localparam int T_W      = IN_W + 1;
   localparam int Y_W      = IN_W + 2;
   localparam int DATA_W   = Y_W - SHIFT;
-  localparam int TAIL     = TWIDDLE ? 6 : 0;
+  localparam int TAIL     = TWIDDLE ? 7 : 0;
 
   // products are kept only to the bits that reach the output, which the stage bound allows
   localparam int PROD_W   = OUT_W + 15;
@@ -165,6 +165,7 @@ module fft_stage #(
     logic signed [17:0]       part_sum, diff_factor, sum_factor;
     logic signed [17:0]       cos_m, re_m, im_m;
     logic signed [PROD_W-1:0] k1, k2, k3;
+    logic signed [PROD_W-1:0] k1_q, k2_q, k3_q;
     // the bits below 14 only carry into the rounding bit
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [PROD_W-1:0] prod_re, prod_im;
@@ -200,9 +201,14 @@ module fft_stage #(
     mult18_reg #(.WIDTH(PROD_W)) k2_mult (.clk, .a(re_m),  .b(diff_factor), .p(k2));
     mult18_reg #(.WIDTH(PROD_W)) k3_mult (.clk, .a(im_m),  .b(sum_factor),  .p(k3));
 
+    // the products are registered once in the fabric, since the three multipliers of a
+    // rotation can sit far apart in their rows
     always_ff @(posedge clk) begin
-      prod_re <= k1 - k3;
-      prod_im <= k1 + k2;
+      k1_q    <= k1;
+      k2_q    <= k2;
+      k3_q    <= k3;
+      prod_re <= k1_q - k3_q;
+      prod_im <= k1_q + k2_q;
 
       out_re <= prod_re[PROD_W-1:15] + OUT_W'(prod_re[14]);
       out_im <= prod_im[PROD_W-1:15] + OUT_W'(prod_im[14]);

@@ -25,7 +25,7 @@ module mismatch_corr
   output logic [2*CHAN_W-1:0]      out_upper
 );
 
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 11;
 
   localparam int PW = BIN_W + 1;
   localparam int KW = COEF_W + PW;
@@ -143,6 +143,7 @@ module mismatch_corr
       logic [33:0]        word_2, word_3;
       logic signed [17:0] coef_re_3, coef_sum_3, coef_diff_3;
       logic signed [KW-1:0] k1_5, k2_5, k3_5;
+      logic signed [KW-1:0] k1_6, k2_6, k3_6;
 
       // the two zero bits of the bank word are not stored
       corr_sdp_ram #(.WIDTH(34), .DEPTH(2048)) u_bank (
@@ -166,9 +167,14 @@ module mismatch_corr
       mult18_reg #(.WIDTH(KW)) k2_mult (.clk, .a(18'($signed(data_re_3_replica[h][m]))), .b(coef_diff_3), .p(k2_5));
       mult18_reg #(.WIDTH(KW)) k3_mult (.clk, .a(18'($signed(data_im_3_replica[h][m]))), .b(coef_sum_3), .p(k3_5));
 
+      // The three multipliers of a product can sit far apart in their rows, so each product
+      // is registered once in the fabric before the sums.
       always_ff @(posedge clk) begin
-        product_re[h][m] <= k1_5 - k3_5;
-        product_im[h][m] <= k1_5 + k2_5;
+        k1_6 <= k1_5;
+        k2_6 <= k2_5;
+        k3_6 <= k3_5;
+        product_re[h][m] <= k1_6 - k3_6;
+        product_im[h][m] <= k1_6 + k2_6;
       end
     end
   end
@@ -184,25 +190,25 @@ module mismatch_corr
 
   for (genvar h = 0; h < 2; h++) begin : g_sum
     for (genvar part = 0; part < 2; part++) begin : g_part
-      logic signed [SW-2:0]  pair_low_7, pair_high_7;
-      logic signed [SW-1:14] total_8;
-      logic signed [SW-16:0] rounded_9;
-      logic [CHAN_W-1:0]     result_10;
+      logic signed [SW-2:0]  pair_low_8, pair_high_8;
+      logic signed [SW-1:14] total_9;
+      logic signed [SW-16:0] rounded_10;
+      logic [CHAN_W-1:0]     result_11;
 
       always_ff @(posedge clk) begin
         if (part == 0) begin
-          pair_low_7  <= (SW-1)'(product_re[h][0]) + (SW-1)'(product_re[h][1]);
-          pair_high_7 <= (SW-1)'(product_re[h][2]) + (SW-1)'(product_re[h][3]);
+          pair_low_8  <= (SW-1)'(product_re[h][0]) + (SW-1)'(product_re[h][1]);
+          pair_high_8 <= (SW-1)'(product_re[h][2]) + (SW-1)'(product_re[h][3]);
         end else begin
-          pair_low_7  <= (SW-1)'(product_im[h][0]) + (SW-1)'(product_im[h][1]);
-          pair_high_7 <= (SW-1)'(product_im[h][2]) + (SW-1)'(product_im[h][3]);
+          pair_low_8  <= (SW-1)'(product_im[h][0]) + (SW-1)'(product_im[h][1]);
+          pair_high_8 <= (SW-1)'(product_im[h][2]) + (SW-1)'(product_im[h][3]);
         end
-        total_8   <= (SW-14)'((SW'(pair_low_7) + SW'(pair_high_7)) >>> 14);
-        rounded_9 <= total_8[SW-1:15] + (SW-15)'(total_8[14]);
-        result_10 <= saturate(rounded_9);
+        total_9   <= (SW-14)'((SW'(pair_low_8) + SW'(pair_high_8)) >>> 14);
+        rounded_10 <= total_9[SW-1:15] + (SW-15)'(total_9[14]);
+        result_11 <= saturate(rounded_10);
       end
 
-      assign channel[h][(1-part)*CHAN_W +: CHAN_W] = result_10;
+      assign channel[h][(1-part)*CHAN_W +: CHAN_W] = result_11;
     end
   end
 

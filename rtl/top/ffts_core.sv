@@ -397,7 +397,8 @@ module ffts_core
   logic [31:0]       rec_data;
   logic              record_abandoned;
 
-  dump_stitch readout (
+  // the subbands add a register each way to the read latency of their units
+  dump_stitch #(.RD_LATENCY(6), .MEAS_RD_LATENCY(6)) readout (
     .clk(clk_sig), .rst(rst_sig),
     .dump_start, .dump_end, .desc_valid, .desc_ready, .desc,
     .integ_rd_bank, .integ_rd_addr_a, .integ_rd_addr_b, .integ_rd_data_a, .integ_rd_data_b,

@@ -113,20 +113,59 @@ module subband
   assign integ_first = corr_first;
   assign integ_token = corr_token;
 
+  // The readout sits in the system logic, so both read ports take one register in each
+  // direction here, and the readout allows for two more cycles of read latency.
+  logic               integ_rd_bank_q;
+  logic [10:0]        integ_rd_addr_q;
+  logic [ACC_W-1:0]   integ_word;
+  logic               meas_rd_bank_q;
+  logic [8:0]         meas_rd_addr_q;
+  logic [MEAS_W-1:0]  meas_word;
+
+  always_ff @(posedge clk) begin
+    integ_rd_bank_q <= integ_rd_bank;
+    integ_rd_addr_q <= integ_rd_addr;
+    integ_rd_data   <= integ_word;
+    meas_rd_bank_q  <= meas_rd_bank;
+    meas_rd_addr_q  <= meas_rd_addr;
+    meas_rd_data    <= meas_word;
+  end
+
   power_integ integ (
     .clk, .rst,
     .in_first(corr_first), .in_token(corr_token), .in_addr(corr_addr),
     .in_lower(corr_lower), .in_upper(corr_upper),
     .frame_done, .done_token, .saturated,
-    .rd_bank(integ_rd_bank), .rd_addr(integ_rd_addr), .rd_data(integ_rd_data));
+    .rd_bank(integ_rd_bank_q), .rd_addr(integ_rd_addr_q), .rd_data(integ_word));
+
+  // The bin selection comes from frame control, which loads it in the cycle after the
+  // last frame of a dump enters the transforms, a transform's latency before the
+  // accumulation takes it at the first frame out. The copy here keeps the net across the
+  // device register to register; the check below stops a simulation if the copy and its
+  // source ever differ when the accumulation takes it.
+  logic [6:0]                bin_count_q;
+  logic [MEAS_BINS-1:0][9:0] bin_list_q;
+
+  always_ff @(posedge clk) begin
+    bin_count_q <= bin_count;
+    bin_list_q  <= bin_list;
+  end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    if (!rst && split_first && frame_token.first && {bin_count_q, bin_list_q} != {bin_count, bin_list})
+      $fatal(1, "subband: bin selection copy differs from frame control's at the first frame");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   // measurement accumulation
   meas_accum meas (
     .clk, .rst,
     .in_first(split_first), .in_first_early(split_first_early), .in_token(frame_token),
     .in_pass(split_pass[0]), .in_bin(split_bin[0]),
-    .in_p(core_values), .bin_count, .bin_list,
+    .in_p(core_values), .bin_count(bin_count_q), .bin_list(bin_list_q),
     .frame_done(meas_done), .done_token(meas_token), .saturated(meas_saturated),
-    .rd_bank(meas_rd_bank), .rd_addr(meas_rd_addr), .rd_data(meas_rd_data));
+    .rd_bank(meas_rd_bank_q), .rd_addr(meas_rd_addr_q), .rd_data(meas_word));
 
 endmodule

@@ -34,7 +34,7 @@ PY
   fi
 }
 
-plant corr  rtl/signal/mismatch_corr.sv "(SW-15)'(total_8[14])" "(SW-15)'(1'b0)"
+plant corr  rtl/signal/mismatch_corr.sv "(SW-15)'(total_9[14])" "(SW-15)'(1'b0)"
 plant corr  rtl/signal/mismatch_corr.sv "write_addr <= {!active_set, cmd.addr};" "write_addr <= {active_set, cmd.addr};"
 plant corr  rtl/signal/mismatch_corr.sv "(in_token.coef_set != active_set)" "1'b1"
 plant corr  rtl/signal/mismatch_corr.sv "assign out_first = first_pipe[LATENCY-1];" "assign out_first = first_pipe[LATENCY-2];"

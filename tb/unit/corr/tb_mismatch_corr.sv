@@ -3,7 +3,7 @@
 module tb_mismatch_corr;
   import ffts_pkg::*;
 
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 11;
   localparam int MAX_FRAMES = 64;
   localparam int MAX_CMDS = 20000;
   localparam int OFFSET = 16;

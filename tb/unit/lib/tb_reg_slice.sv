@@ -123,19 +123,22 @@ module tb_reg_slice;
     #1;
   endtask
 
-  // Reset is asserted and released between edges, and out_valid must fall without waiting
-  // for one. Nothing is offered in reset, as the upstream side shares it.
+  // Reset is asserted and released between edges, and out_valid and in_ready must fall
+  // without waiting for one. A word offered in reset must not be taken.
   task automatic pulse_reset();
     #2;
-    in_valid = 0;
+    in_valid = 1;
     rst = 1;
     #1;
     if (out_valid !== 1'b0) fail("out_valid high in the same cycle as the reset");
+    if (in_ready !== 1'b0) fail("in_ready high in the same cycle as the reset");
     repeat (3) begin
       @(posedge clk);
       #1;
       if (out_valid !== 1'b0) fail("out_valid high in reset");
+      if (in_ready !== 1'b0) fail("in_ready high in reset");
     end
+    in_valid = 0;
     #2;
     rst = 0;
     #1;
