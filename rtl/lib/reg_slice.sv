@@ -17,22 +17,36 @@ module reg_slice #(
   logic [WIDTH-1:0] skid_data;
   logic             advance;
   logic             accept;
+  logic             skid_free_replica;
 
   // the output register takes a new word when it is empty or being taken
   assign advance  = out_ready || !out_valid;
-  assign in_ready = !skid_valid && !rst;
+  assign in_ready = skid_free_replica && !rst;
   assign accept   = in_valid && in_ready;
 
+  // The input ready has its own copy of the skid state, so it can be placed with the source
+  // while the output registers sit with the sink.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      out_valid  <= 1'b0;
-      skid_valid <= 1'b0;
+      out_valid         <= 1'b0;
+      skid_valid        <= 1'b0;
+      skid_free_replica <= 1'b1;
     end else if (advance) begin
-      out_valid  <= skid_valid || accept;
-      skid_valid <= 1'b0;
+      out_valid         <= skid_valid || accept;
+      skid_valid        <= 1'b0;
+      skid_free_replica <= 1'b1;
     end else if (accept) begin
-      skid_valid <= 1'b1;
+      skid_valid        <= 1'b1;
+      skid_free_replica <= 1'b0;
     end
+
+`ifndef SYNTHESIS
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    if (!rst && skid_free_replica == skid_valid)
+      $fatal(1, "reg_slice: ready copy differs from the skid state");
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
   always_ff @(posedge clk) begin
     if (advance) out_data <= skid_valid ? skid_data : in_data;

@@ -312,15 +312,28 @@ module dump_queue
   // record buffer, two pages of 256 words
   // The producer writes only a free page and the writer reads only a busy one, so a read whose
   // word goes to the SDRAM never meets a write and synthesis is told to leave out the bypass.
+  // The write port is registered, because the block RAM can sit away from the producer's
+  // decode. The last word of a page then lands a cycle after the page is marked busy, and the
+  // check below covers that cycle too.
   (* no_rw_check *) logic [31:0] record_buffer [512];
   logic [8:0]  buffer_write_address;
   logic [8:0]  buffer_read_address;
   logic [31:0] buffer_word;
+  logic        store_q;
+  logic [8:0]  store_address_q;
+  logic [31:0] store_data_q;
 
   assign buffer_write_address = {fill_page, fill_offset};
 
-  always_ff @(posedge clk)
-    if (store) record_buffer[buffer_write_address] <= store_data;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) store_q <= 1'b0;
+    else     store_q <= store;
+
+  always_ff @(posedge clk) begin
+    store_address_q <= buffer_write_address;
+    store_data_q    <= store_data;
+    if (store_q) record_buffer[store_address_q] <= store_data_q;
+  end
 
   always_ff @(posedge clk)
     buffer_word <= record_buffer[buffer_read_address];
@@ -370,7 +383,8 @@ module dump_queue
 `ifndef SYNTHESIS
   // the word read in a cycle of mem_wr_request reaches the SDRAM two cycles later
   always_ff @(posedge clk)
-    if (running && store && mem_wr_request && buffer_write_address == buffer_read_address)
+    if (running && mem_wr_request && ((store && buffer_write_address == buffer_read_address) ||
+                                      (store_q && store_address_q == buffer_read_address)))
       $fatal(1, "dump_queue: record buffer write meets the read of its word");
 `endif
 

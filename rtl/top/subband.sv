@@ -43,17 +43,29 @@ module subband
   output logic [MEAS_W-1:0]        meas_rd_data
 );
 
+  // Frame control drives the frame start of both subbands from the middle of the device, so
+  // it is registered here, and the samples with it to keep the frames as they are.
+  logic                     frame_start;
+  logic [3:0][SAMPLE_W-1:0] sample_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) frame_start <= 1'b0;
+    else     frame_start <= fft_first;
+
+  always_ff @(posedge clk)
+    sample_q <= sample;
+
   // packed ffts, cores 0 and 1 in the first, 2 and 3 in the second
   logic                    fft_out_first [2];
   logic signed [FFT_W-1:0] fft_out_re [2];
   logic signed [FFT_W-1:0] fft_out_im [2];
 
   fft1024 fft0 (
-    .clk, .rst, .in_first(fft_first), .in_re(sample[0]), .in_im(sample[1]),
+    .clk, .rst, .in_first(frame_start), .in_re(sample_q[0]), .in_im(sample_q[1]),
     .out_first(fft_out_first[0]), .out_re(fft_out_re[0]), .out_im(fft_out_im[0]));
 
   fft1024 fft1 (
-    .clk, .rst, .in_first(fft_first), .in_re(sample[2]), .in_im(sample[3]),
+    .clk, .rst, .in_first(frame_start), .in_re(sample_q[2]), .in_im(sample_q[3]),
     .out_first(fft_out_first[1]), .out_re(fft_out_re[1]), .out_im(fft_out_im[1]));
 
   // pair split, both run in lockstep
