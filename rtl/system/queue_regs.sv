@@ -53,8 +53,13 @@ module queue_regs (
 
   assign unused_address = regs_addr[31:8];
   logic [31:0] read_value;
+  logic [31:0] read_value_q;
   logic        known;
   logic        writable;
+
+  // regs_addr is held from the cycle before regs_valid, so the selected value is registered
+  always_ff @(posedge clk)
+    read_value_q <= read_value;
 
   assign level = write_count[11:0] - ack_count[11:0];
 
@@ -100,7 +105,7 @@ module queue_regs (
       if (regs_valid && !regs_ready) begin
         regs_ready <= 1'b1;
         if (!known || (regs_write && !writable)) regs_error <= 1'b1;
-        else if (!regs_write) regs_rdata <= read_value;
+        else if (!regs_write) regs_rdata <= read_value_q;
         if (write_select[0]) begin
           ack_enable <= regs_wdata[0];
           window     <= regs_wdata[27:16];
@@ -115,6 +120,15 @@ module queue_regs (
     end
 
 `ifndef SYNTHESIS
+  logic [31:0] address_before;
+
+  always_ff @(posedge clk)
+    address_before <= regs_addr;
+
+  always_ff @(posedge clk)
+    if (regs_valid && !regs_ready && regs_addr != address_before)
+      $fatal(1, "queue_regs: address not held in the cycle before the request");
+
   always_ff @(posedge clk)
     if (regs_valid && write_select != (regs_write && regs_addr[7:4] == '0 && regs_addr[1:0] == '0
                                        ? 4'(1 << regs_addr[3:2]) : 4'd0))

@@ -89,18 +89,29 @@ module queue_unit
     end
 
   // register request, held for one cycle
+  // The registers see the request a cycle after its fields are taken, so their read value is
+  // selected from the held address a cycle ahead and leaves from a register.
   logic        request;
+  logic        request_q;
+  logic        request_take;
   logic        request_write;
   logic [31:0] request_addr;
   logic [31:0] request_wdata;
   logic [3:0]  request_select;
 
+  assign request_take = regs_valid && !regs_ready && !request && !request_q;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) request <= 1'b0;
-    else     request <= regs_valid && !regs_ready && !request;
+    if (rst) begin
+      request   <= 1'b0;
+      request_q <= 1'b0;
+    end else begin
+      request   <= request_take;
+      request_q <= request;
+    end
 
   always_ff @(posedge clk)
-    if (regs_valid && !regs_ready && !request) begin
+    if (request_take) begin
       request_write <= regs_write;
       request_addr  <= {24'd0, regs_addr[7:0]};
       request_wdata <= regs_wdata;
@@ -108,7 +119,7 @@ module queue_unit
 
   // the four writable registers are decoded on entry, so each write enable is one gate
   always_ff @(posedge clk)
-    if (regs_valid && !regs_ready && !request)
+    if (request_take)
       request_select <= (regs_write && regs_addr[7:4] == '0 && regs_addr[1:0] == '0)
                         ? 4'(1 << regs_addr[3:2]) : 4'd0;
 
@@ -213,7 +224,7 @@ module queue_unit
 
   queue_regs registers (
     .clk, .rst,
-    .regs_valid(request), .regs_write(request_write), .regs_addr(request_addr),
+    .regs_valid(request_q), .regs_write(request_write), .regs_addr(request_addr),
     .regs_wdata(request_wdata), .write_select(request_select), .regs_ready, .regs_rdata, .regs_error,
     .ack_enable, .window, .ack_timeout, .ack_valid, .ack_run, .ack_sequence,
     .write_count, .send_count, .ack_count, .drops_pending, .dropped_total, .aborted_total,
