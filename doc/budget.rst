@@ -46,7 +46,7 @@ most the entries in flight through its pointer synchronizers, about 4. The
 depth of 32 leaves 28 entries spare. It matters only while the correction
 does not read, which is while a swap is pending, and then the register file
 refuses further writes. The FIFOs are in LUT RAM (64 TRELLIS_DPR16X4 for
-both).
+both). A register slice after each FIFO holds two more entries.
 
 Record FIFO
 ~~~~~~~~~~~

@@ -107,7 +107,19 @@ Register                                   Copies  Sinks per copy
 ``mismatch_corr.data_re_3_replica``        2       the four multipliers of a half
 ``mismatch_corr.data_im_3_replica``        2       the four multipliers of a half
 ``mismatch_corr.data_sum_3_replica``       2       the four multipliers of a half
+``regfile.decode_addr_replica``            1       the address decode, apart from ``held_addr``
+``regfile.bin_select_replica``             8       one 16-way select of 10 bits
+``regfile.group_select_replica``           1       the 8-way bin group select of the read
+``regfile.offset_select_replica``          1       the 8-way offset select of the read
+``regfile.bins_written_replica``           8       the enables of sixteen bin slots
+``regfile.bin_data_replica``               8       the data of sixteen bin slots
 =========================================  ======  ======================================
+
+The register file's address copies exist because ``request_addr`` and
+``held_addr`` hold the same bits and synthesis merged them into one register
+with every address use as its load. In the baseline run of the cross-device
+pass its bit 2 reached the offset read select 3.88 ns and 4.66 ns away
+(full-device record).
 
 The correction's copies answer a different problem. In the release run at
 805d869 one of its longest clk_sig nets was a core value that fed the

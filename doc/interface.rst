@@ -368,7 +368,8 @@ Dump queue
 
 The dump queue and its rules are those of the dump queue chapter. Its
 registers are in ``clk_sys`` and are cleared by a system reset only. Each
-access is answered in the cycle after the block registers it.
+access is answered two cycles after the block registers it, and a read
+returns the value that the register held two cycles before the answer.
 
 =======  ==============  ====  ===========  ==================================================
 Address  Name            Mode  Reset        Content

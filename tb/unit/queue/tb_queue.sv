@@ -761,7 +761,7 @@ module tb_queue
         reg_write(ACK_SEQUENCE, base);
       end
       begin
-        do begin @(posedge clk); #2; end while (!(dut.request && dut.request_write
+        do begin @(posedge clk); #2; end while (!(dut.request_q && dut.request_write
                                                   && dut.request_addr[7:0] == 8'h0C));
         @(posedge clk);
         #2;

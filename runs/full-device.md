@@ -647,3 +647,67 @@ of Run A's sources on seed 1 without routing compared the suspects:
 The bypass removal saves wire, and the per-bank write port copies cost
 about 11,000, so they were taken out again. The rest of the rise from
 805d869 was not traced to one change.
+
+## Cross-device pass: baseline at c727cac and runs X1 (dbe13a7) and X2 (d9d7cb8)
+
+The release run at c727cac was cut off (release record), so its place and
+route was run again on seeds 1 to 4 as the baseline of this pass. Seed 3
+was stopped at router2 iteration 112 with 6,788 overused wires. The
+routed connections of seed 1 were ranked with `flow/long_nets.py`, which
+times each connection from its pips as the hold check does and names the
+floorplan region of both ends. Every failing path of seeds 1 and 2 started
+on a single long net between the system logic and a subband, or between
+logic that synthesis had merged across units:
+
+    8.811  core.bin_count_b[4]   system X73Y9 -> subband_b X89Y68 (meas.enabled)
+    8.905  core.subband_b.corr.g_half[1].g_core[2].k1_5[25]   MULT18X18D X96Y58 -> adder X75Y57
+    7.641  core.registers.held_wdata[]   1,063 connections above 2.5 ns
+    3.877 + 4.664  registers.coef_part (held_addr[2], merged with request_addr) -> offset_word
+    6.254  registers.held_addr[7] -> read_bin_q
+    6.199  readout.copy_addr_2[4] -> copy_word_3 select, placed in subband B's half
+
+The system logic is not bound to a region (floorplan chapter), and the
+1,280 flip-flops of the bin lists in frame control, with loads in both
+measurement units and in the readout, drew the register file and the
+readout's bin copy down into the subbands' rows. The fixes of Run X1 put a
+register at the receiving end of every such net, so that each hop across
+the device is register to register:
+
+- the bin count and list copied once more in each subband, with a
+  simulation check that the copy equals frame control's when the
+  measurement unit takes it;
+- the coefficient stream through a register slice after its FIFO, so the
+  correction's ready no longer enters the FIFO's read pointer;
+- the integrator and measurement read ports registered each way at the
+  subband boundary (readout read latency 6);
+- the three products of each correction and FFT rotation registered once
+  in the fabric (latencies 11 and 1,071);
+- separate copies of the register file's offset and bin group selects and
+  of its bin write data.
+
+Run X2 added the frame start and samples registered in each subband, a
+copy of the register slice's skid state for its input ready, and a
+registered write port of the dump queue's record buffer, from the worst
+paths of Run X1 (below).
+
+| Clock | Target (MHz) | c727cac seed 1 | seed 2 | seed 4 | X1 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| clk_sig | 100 | **94.2** | **98.2** | 103.2 | **98.0** | 107.1 | 100.5 | **99.7** |
+| clk_sys | 100 | **89.2** | 105.1 | 106.9 | 102.7 | 112.7 | 118.3 | 112.4 |
+| clk_cap_a | 125 | 147.6 | 146.7 | 146.0 | 142.5 | 150.8 | 155.9 | 156.1 |
+| clk_cap_b | 125 | 155.8 | 148.8 | 158.6 | 145.4 | 157.8 | 133.1 | 146.1 |
+| clk_eth_tx | 125 | 147.8 | 152.8 | 167.2 | 160.4 | 172.4 | 160.6 | 134.9 |
+| rgmii_rxc | 125 | 186.3 | 186.4 | 189.9 | 178.3 | 198.3 | 169.6 | 214.2 |
+
+Run X1 used 49,192 logic cells and 50,554 flip-flops against 49,067 and
+45,365 at c727cac. The placer's wirelength on seed 1 rose from 438,326 to
+486,374 at the end of annealing, and its timing cost fell from 2,417 to 892.
+Hold was met on every seed with zero skew (worst 0.264 ns on clk_sig).
+The worst paths of Run X1:
+
+    seed 1, 4 clk_sig  frame control's frame start into the first FFT stage of subband A,
+                       one net of 9.51 ns (X62Y37 -> X13Y71)
+    seed 3 clk_sig     9.95 ns: the register slice's skid state 4.31 ns into the FIFO's read
+                       pointer carry and the LUT RAM read
+    seed 1 clk_sys     9.74 ns: the dump queue's store decode through four LUTs into the record
+                       buffer's data input, the last net 4.27 ns

@@ -130,3 +130,41 @@ verdict, misses on every seed (worst slack per clock, ns):
   coverage run was not repeated.
 - Hold with clock skew is not shown (flow chapter).
 - No image was loaded on a device.
+
+## Second run at c727cac, cut off
+
+`make release` was started three times on the collision and depth passes.
+The starts at 59142c1 and 8955c2b were stopped after 165 s and 7 minutes,
+because the block RAM gate check drove collisions that the RAMs without
+the collision bypass leave undefined (fixed in 8955c2b), and because the
+top-level run scripts could report a case with many errors without its
+result line (fixed in c727cac). The third start, at c727cac in a fresh
+clone with an empty build folder, ran until the machine was shut down. The
+parts known to have ended before that:
+
+| Part | Result at c727cac |
+|---|---|
+| `release-golden` | pass, seed 1: clk_sig 106.7, clk_sys 107.2, clk_cap_a 145.8, clk_cap_b 162.6, clk_eth_tx 147.5, rgmii_rxc 171.3 MHz (1,740 s) |
+| `release-pnr` | seeds 1 and 2 miss, seed 4 meets, seed 3 not finished (router2 at 1,366 overused wires at iteration 97) |
+| every other part | not finished, no result |
+
+The place and route of the primary netlist was run again at c727cac in
+the next session (baseline of the cross-device pass, full-device record)
+and gave the same figures on seeds 1, 2 and 4, since the tools are
+deterministic for one netlist and seed:
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| clk_sig | 100 | **94.2** | **98.2** | 103.2 |
+| clk_sys | 100 | **89.2** | 105.1 | 106.9 |
+| clk_cap_a | 125 | 147.6 | 146.7 | 146.0 |
+| clk_cap_b | 125 | 155.8 | 148.8 | 158.6 |
+| clk_eth_tx | 125 | 147.8 | 152.8 | 167.2 |
+| rgmii_rxc | 125 | 186.3 | 186.4 | 189.9 |
+
+The worst paths were single nets between the system logic and the
+subbands: frame control's bin count into the measurement unit's slot
+enables (8.61 ns of routing on seed 1), the register file's merged address
+register into its offset read select (3.88 and 4.66 ns, seed 1 clk_sys)
+and into its bin read select (6.25 ns, seed 2 clk_sys), and the readout's
+bin copy address into its select (6.20 ns, seed 2 clk_sig).
