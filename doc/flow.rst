@@ -70,6 +70,18 @@ analysis. In the whole device a clk_sys path gains about 1 ns of routing per
 LUT level, so the ranking finds the paths that a unit run alone passes and
 the whole device does not.
 
+Long connections
+~~~~~~~~~~~~~~~~
+
+``flow/long_nets.py ROUTED`` lists the longest routed connections of a
+routed netlist, each timed from its pips at the slow corner as the hold
+check times them, with the cell, site and floorplan region of both ends. It
+also counts the connections above a limit by pair of regions and by bus.
+It found the nets between the system logic and the subbands that limited
+the whole device before the cross-device pass (full-device record). Its
+test compares the longest connection with nextpnr's own route delay on a
+small routed design (``tests/flow/test_long_nets.py``).
+
 Place and route
 ---------------
 
