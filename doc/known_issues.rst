@@ -134,8 +134,11 @@ Top-level testbench
   starts each case with a load count of 16,385 (run number 0x4001 in the
   upper half). The flash access itself is run by the boot testbench.
 - No case fills the queue in measurement mode (review row P8).
-- ``lane_fault_mid_frame``, ``realign_across_boundary`` and
-  ``domain_resets`` fail and are listed in ``tests/known_failures.tsv``.
+- ``lane_fault_mid_frame`` and ``domain_resets`` fail and are listed in
+  ``tests/known_failures.tsv``. ``realign_across_boundary`` failed the same
+  way from 59142c1 to c727cac and passes from dbe13a7 on, with no change to
+  the capture unit, so its REALIGN lands where the power-up alignment
+  landed again by chance and can move back.
   After each realignment the subband's stream comes one sample group
   earlier or later than before it (the testbench reports a move of 1 or -1
   samples), so the frames after it are formed one sample apart from the

@@ -62,7 +62,8 @@ empty on its read side, and both pointers are cleared.
 A stream that crosses the device within one clock passes a ``reg_slice``, a
 two-entry register slice whose output valid, output data and input ready
 come from flip-flops. It takes a word every cycle while its output is taken,
-holds at most two and is not ready in reset. The coefficient stream of each
+holds at most two, and is not ready in reset or in the first cycle after
+it, because the reset must not reach the ready through logic. The coefficient stream of each
 subband passes one after its FIFO, and the slice is flushed with the FIFO by
 either domain's reset. Its testbench (``tb/unit/lib/tb_reg_slice.sv``)
 checks order, data, the two-word limit, the full rate, that no output moves

@@ -485,8 +485,9 @@ bounds (Fault bounds below).
        case dump. The first frame of that dump is not integrated and writes
        its bank.
      - R3 (P3)
-     - passed at ``805d869``; fails at ``59142c1`` on a move of one sample
-       group at the realignment, listed (known issues)
+     - passed at ``805d869``; failed from ``59142c1`` to ``c727cac`` on a
+       move of one sample group at the realignment; passes again from
+       ``dbe13a7`` (known issues)
    * - ``lane_fault_mid_frame``
      - Lane 5 of B held low for 3,072 samples from sample 517 of a frame,
        idle limit 32. The frame is not integrated, the dump is flagged and

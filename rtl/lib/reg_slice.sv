@@ -21,16 +21,17 @@ module reg_slice #(
 
   // the output register takes a new word when it is empty or being taken
   assign advance  = out_ready || !out_valid;
-  assign in_ready = skid_free_replica && !rst;
+  assign in_ready = skid_free_replica;
   assign accept   = in_valid && in_ready;
 
   // The input ready has its own copy of the skid state, so it can be placed with the source
-  // while the output registers sit with the sink.
+  // while the output registers sit with the sink. The copy is cleared in reset and set at the
+  // first edge after it, so the ready never depends on the reset through logic.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       out_valid         <= 1'b0;
       skid_valid        <= 1'b0;
-      skid_free_replica <= 1'b1;
+      skid_free_replica <= 1'b0;
     end else if (advance) begin
       out_valid         <= skid_valid || accept;
       skid_valid        <= 1'b0;
@@ -41,11 +42,15 @@ module reg_slice #(
     end
 
 `ifndef SYNTHESIS
-  /* verilator lint_off SYNCASYNCNET */
+  logic started;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) started <= 1'b0;
+    else     started <= 1'b1;
+
   always_ff @(posedge clk)
-    if (!rst && skid_free_replica == skid_valid)
+    if (started && skid_free_replica == skid_valid)
       $fatal(1, "reg_slice: ready copy differs from the skid state");
-  /* verilator lint_on SYNCASYNCNET */
 `endif
 
   always_ff @(posedge clk) begin

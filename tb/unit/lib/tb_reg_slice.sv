@@ -124,7 +124,8 @@ module tb_reg_slice;
   endtask
 
   // Reset is asserted and released between edges, and out_valid and in_ready must fall
-  // without waiting for one. A word offered in reset must not be taken.
+  // without waiting for one. A word offered in reset must not be taken. The input is ready
+  // from the first edge after the release, since the reset must not enter the ready's logic.
   task automatic pulse_reset();
     #2;
     in_valid = 1;
@@ -142,6 +143,10 @@ module tb_reg_slice;
     #2;
     rst = 0;
     #1;
+    if (out_valid !== 1'b0 || in_ready !== 1'b0)
+      fail($sformatf("at the reset release out_valid %b and in_ready %b, expected 0 and 0", out_valid, in_ready));
+    @(posedge clk);
+    #1;
     if (out_valid !== 1'b0 || in_ready !== 1'b1)
       fail($sformatf("after reset out_valid %b and in_ready %b, expected 0 and 1", out_valid, in_ready));
     held.delete();
@@ -150,13 +155,13 @@ module tb_reg_slice;
     resets++;
   endtask
 
-  // directed: the first cycle after reset, a stream at full rate, then a stall that fills the slice
+  // directed: the first ready cycle after reset, a stream at full rate, then a stall that fills the slice
   task automatic directed();
     int taken;
 
     cycle(1, 24'hA5_0001, 1);
     if (!out_valid || out_data !== 24'hA5_0001)
-      fail("word offered in the first cycle after reset was not out one cycle later");
+      fail("word offered in the first ready cycle after reset was not out one cycle later");
 
     for (int n = 0; n < 64; n++) begin
       cycle(1, 24'hB0_0000 + WIDTH'(n), 1);
@@ -189,6 +194,7 @@ module tb_reg_slice;
     repeat (3) @(posedge clk);
     #3;
     rst = 0;
+    @(posedge clk);
     #1;
     if (out_valid !== 1'b0 || in_ready !== 1'b1)
       fail($sformatf("after reset out_valid %b and in_ready %b, expected 0 and 1", out_valid, in_ready));
