@@ -648,7 +648,7 @@ The bypass removal saves wire, and the per-bank write port copies cost
 about 11,000, so they were taken out again. The rest of the rise from
 805d869 was not traced to one change.
 
-## Cross-device pass: baseline at c727cac and runs X1 (dbe13a7) and X2 (d9d7cb8)
+## Cross-device pass: baseline at c727cac and Runs X1 (dbe13a7), X2 (d9d7cb8) and X3 (c3f613d)
 
 The release run at c727cac was cut off (release record), so its place and
 route was run again on seeds 1 to 4 as the baseline of this pass. Seed 3
@@ -711,3 +711,33 @@ The worst paths of Run X1:
                        pointer carry and the LUT RAM read
     seed 1 clk_sys     9.74 ns: the dump queue's store decode through four LUTs into the record
                        buffer's data input, the last net 4.27 ns
+
+Run X2 (d9d7cb8) met clk_sig with margin on every seed, 109.6 to 115.4 MHz,
+and missed clk_sys on seeds 1 and 2 in the dump queue's register read: the
+held address through the 16-way read select and its answer gating, five
+LUT levels with 3.2 ns nets, 10.17 and 10.86 ns. Run X3 (c3f613d) answers
+the queue's registers a cycle later from a registered read value.
+
+| Clock | Target (MHz) | X2 seed 1 | seed 2 | seed 3 | seed 4 | X3 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_sig | 100 | 109.6 | 115.4 | 109.7 | 110.6 | **91.3** | 114.7 | 102.4 | 116.8 |
+| clk_sys | 100 | **98.4** | **92.1** | 112.5 | 106.0 | 107.2 | 114.9 | **68.0** | 110.4 |
+| clk_cap_a | 125 | 140.5 | 142.6 | 149.2 | 143.7 | 141.5 | 138.8 | 138.3 | 139.3 |
+| clk_cap_b | 125 | 151.4 | 132.2 | 141.2 | 134.5 | 138.3 | 138.0 | 134.7 | 134.9 |
+| clk_eth_tx | 125 | 175.8 | 156.6 | 147.3 | 155.1 | 141.6 | 148.7 | 147.9 | 156.9 |
+| rgmii_rxc | 125 | 185.5 | 150.2 | 153.4 | 173.4 | 193.7 | 178.0 | 150.6 | 180.8 |
+
+Seeds 3 and 4 met every clock in Run X2, seeds 2 and 4 in Run X3. Hold was
+met with zero skew on every seed of both (worst 0.264 ns, clk_sig). The
+misses of Run X3 had two causes:
+
+    seed 1 clk_sig  10.95 ns: the signal reset register of the coefficient FIFO, 3.78 ns away,
+                    through the register slice's input ready (skid copy and not reset) into the
+                    FIFO's read pointer carry, Gray code and LUT RAM read
+    seed 3 clk_sys  14.71 ns: one net of the Ethernet register select routed for 12.75 ns
+                    between two tiles three rows apart (X34Y28 -> X33Y25), a detour of
+                    router2 in a congested area, with three LUTs after it
+
+The reset was taken out of the slice's ready (da83745), which went into the
+release run directly. The router2 detour has no design cause that the
+reports show.
