@@ -741,3 +741,5 @@ misses of Run X3 had two causes:
 The reset was taken out of the slice's ready (da83745), which went into the
 release run directly. The router2 detour has no design cause that the
 reports show.
+
+![placement of Run X3, seed 2](full-device-placement-x3.png)
