@@ -90,7 +90,7 @@ The test command, run by `.ci/run` on every landing:
 It lints the whole top level (Verilator `-Wall` and yosys `read_slang`),
 checks the generated twiddle table and the manual's tables, runs the model
 tests and their planted faults, the tests of the flow tools (placement
-estimate and hold check on small routed designs), every unit testbench and
+estimate, hold check and long-connection list on small routed designs), every unit testbench and
 the capture unit's planted faults, the short top-level cases against the
 bit-exact model (records and datagrams), the four-state check of the top
 level in Icarus, synthesizes the whole design with its replica, crossing and
