@@ -232,12 +232,17 @@ module tb_capture;
   always @(posedge clk_sys)
     if (!rst_sys && !cap_up && cmd_ready) fail("command port ready while the capture side is down");
 
-  // every failed attempt is reported with the state that gave up
+  // Every failed attempt is reported with the state that gave up. The cases fail one attempt
+  // in all, so a run that keeps failing stops at 50 instead of at the time-out.
   logic [4:0] previous_state = '0;
+  int         failed_attempts = 0;
   always @(posedge clk_sys) begin
-    if (align.state == align.A_RETRY && previous_state != 5'(align.A_RETRY))
+    if (align.state == align.A_RETRY && previous_state != 5'(align.A_RETRY)) begin
       $display("%0t alignment attempt failed in state %0d, last pass %b", $time, previous_state,
                align.status.pass);
+      failed_attempts++;
+      if (failed_attempts == 50) $fatal(1, "FAIL alignment failed 50 times");
+    end
     previous_state = 5'(align.state);
   end
 
