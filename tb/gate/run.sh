@@ -99,7 +99,7 @@ simulate() {
   timeout "${GATE_TIMEOUT:-14400}" "$build/obj/tb_gate" +dir="$dir" $(cat "$dir/plusargs") \
     > "$dir/sim.log" 2>&1 || true
   grep -E '^ERROR' "$dir/sim.log" | head -20 || true
-  grep -E '^RESULT' "$dir/sim.log"
+  grep -E '^RESULT' "$dir/sim.log" || true
   grep -q "^RESULT $name " "$dir/sim.log" || echo "RESULT $name FAIL (no result line, crash or time-out)"
 }
 
