@@ -743,3 +743,28 @@ release run directly. The router2 detour has no design cause that the
 reports show.
 
 ![placement of Run X3, seed 2](full-device-placement-x3.png)
+
+## Release run at da83745
+
+The release run at da83745 (release record) carried the three cross-device
+runs' fixes and the register slice's ready without the reset. Every clock
+and hold was met on all four seeds: clk_sig 110.8 to 115.7 MHz and clk_sys
+108.7 to 117.9 MHz, and on the committed seed 1 every clock is at least 3 %
+above its target except clk_cap_a (126.0 MHz). Each clock's worst path on
+seed 1 is mostly routing (7.9 of 9.0 ns on clk_sig and of 9.2 ns on
+clk_sys). The golden image of the same sources met every clock on seed 3
+only of seeds 1 to 3.
+
+| Clock | c727cac seed 1 | da83745 seed 1 | da83745 seeds 1 to 4 |
+|---|---|---|---|
+| clk_sig | **94.2** | 110.8 | 110.8 to 115.7 |
+| clk_sys | **89.2** | 108.7 | 108.7 to 117.9 |
+| clk_cap_a | 147.6 | 126.0 | 126.0 to 137.9 |
+| clk_cap_b | 155.8 | 136.9 | 135.3 to 151.1 |
+| clk_eth_tx | 147.8 | 153.0 | 153.0 to 172.1 |
+| rgmii_rxc | 186.3 | 189.0 | 161.9 to 189.0 |
+
+The capture clocks fell from c727cac on every seed (clk_cap_a 147.6 to
+126.0 MHz on seed 1), although the capture unit did not change. The
+placer's wirelength rose with the 5,200 flip-flops of the pass, and the
+capture logic, which has no region of its own, was spread further.

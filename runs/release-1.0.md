@@ -1,4 +1,155 @@
-# Release 1.0: make release at 805d869
+# Release 1.0
+
+Release 1.0 is `make release` at da83745, run once as one command in a
+fresh clone of main with an empty build folder (`flow/release.sh`, four
+parts side by side, longest first). It took 4,913 s (82 minutes) and ended
+with a failure, because five of its eleven parts failed. Place and route
+of the whole device passed on all four seeds. Two earlier runs, at 805d869
+and at c727cac, are recorded below it.
+
+    commit da83745, files changed against it: 0
+    part             result  seconds
+    release-pnr      pass       2459
+    release-gate     FAIL       3336
+    release-golden   FAIL       1741
+    release-ooc      FAIL       2465
+    release-top      pass       2795
+    release-rates    pass       2454
+    boot-plant       pass        664
+    boot             pass        161
+    release-model    pass        326
+    model            FAIL          0
+    release-flash-file FAIL          0
+    release at da83745: 4913 s, failed
+
+| Part | Result at da83745 | Cause | After |
+|---|---|---|---|
+| `release-pnr` | pass, every clock and hold met on seeds 1 to 4 | | |
+| `release-gate` | the netlist test passed `normal_dumps` (374 datagrams, 375 SDRAM read bursts, 0 with errors), then the script stopped | the run script listed the case's error lines through `grep` under `pipefail`, and a case without an error line ended the script before its result, so the four-state, register file, correction, Ethernet and top-level planted faults did not run | script fixed (22ac782, b6f1272); the whole part run again at b6f1272 (below) |
+| `release-golden` | the golden image misses `clk_cap_b` on seed 1 (121.2 MHz against 125) | the capture unit's alignment gearbox in the converter clock, six LUT levels from the lane history into the rotation enables, placed across about 15 columns | the golden netlist of the release run on seeds 2 and 3: seed 2 misses clk_sig (92.9 MHz), seed 3 meets every clock (below); the depth of the gearbox is not reduced (known issues) |
+| `release-ooc` | `meas_accum` gave no timing report on seeds 1 and 2; `capture_core` missed 167 MHz on seed 1 by 0.1 MHz (166.9) | the static placer circled for the 2,400 s limit without spreading the unit's six block RAMs (RAM overlap fixed at 33.3 %); the capture core's converter clock paths as above | `meas_accum` placed with the HeAP placer on the release run's netlist: 171.5 and 170.6 MHz on seeds 1 and 2 (target 133); `capture_core` seed 2 passes at 192.2 MHz, seed 1 is listed as a miss |
+| `release-top` | 16 of 18 cases pass, the two failures are the listed ones; line coverage 97.2 % | | |
+| `release-rates` | pass | full-length run and its planted gap | |
+| `boot-plant`, `boot` | pass | 14 boot cases and the flash model check, six planted faults caught | |
+| `release-model` | pass | images -75.1 and -73.3 dB, stitch step 0.0868 dB | |
+| `model` | failed at once | `rumur` was not installed on the machine of this run | installed from Debian, `make model` passed at b6f1272 (no change under `formal/` since da83745): both models pass and their three planted faults are found |
+| `release-flash-file` | failed | no golden bitstream of seed 1 | `flow/flash_image.sh` on golden seed 3 and primary seed 1 of the release run: images at 0x000000, 0x400000 and 0x800000 of 2,296,283 bytes each, next-pattern addresses 0x400000, 0x800000 and 0x000000, jump to 0x400000, 0 errors against the boot chapter's layout |
+
+## Place and route of the whole device at da83745
+
+Static placer, router2, seeds 1 to 4 side by side, no allow-fail or
+allow-unconstrained option.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Goal, 3 % above |
+|---|---|---|---|---|---|---|
+| clk_sig | 100 | 110.8 | 110.9 | 112.3 | 115.7 | 103.0 |
+| clk_sys | 100 | 108.7 | 112.6 | 117.9 | 112.3 | 103.0 |
+| clk_cap_a | 125 | **126.0** | 132.5 | 137.9 | **128.0** | 128.75 |
+| clk_cap_b | 125 | 136.9 | 151.1 | 137.4 | 135.3 | 128.75 |
+| clk_eth_tx | 125 | 153.0 | 172.1 | 159.8 | 162.9 | 128.75 |
+| rgmii_rxc | 125 | 189.0 | 186.3 | 185.5 | 161.9 | 128.75 |
+| hold violations (nextpnr) | 0 | none | none | none | none | |
+| worst hold slack, zero skew (ns) | above 0 | 0.264 | 0.264 | 0.264 | 0.264 | |
+| routed crossings over their bound | 0 | 0 | 0 | 0 | 0 | |
+
+    seeds met: 1 2 3 4 of 1 2 3 4
+    seeds.sh: committed seed 1 and 4 of 4 seeds met
+
+The requirement (every clock and hold on the committed seed and on one of
+three others) is met, and so is the goal of three of four seeds. The goal
+of 3 % above every clock on the committed seed is met on five clocks and
+missed on clk_cap_a, which seed 1 meets by 0.8 % (126.0 MHz). The worst path
+of each clock on seed 1:
+
+    clk_sig    9.03 ns, 7.91 of routing: meas.fetch_seen into product_valid_0 (subband B)
+    clk_sys    9.20 ns, 7.90 of routing: decode.target_addr into the flash read address
+    clk_cap_a  7.94 ns, 6.64 of routing: capture A's status link into word_fault
+    clk_cap_b  7.30 ns, 6.19 of routing: capture B's command link into a field select
+
+Every worst path is mostly routing. The capture clocks are the least margin
+left, from the capture unit's own logic (known issues).
+
+Resources of seed 1:
+
+    TRELLIS_COMB: 49231 of 83640
+    TRELLIS_FF: 50720 of 83640
+    DP16KD: 159 of 208
+    MULT18X18D: 112 of 156
+    TRELLIS_IO: 98 of 365
+    DCCA: 14 of 56
+
+The crossing listing has 2,117 bits in 128 groups, and every bounded one is
+within its bound in the routed delays of each seed. Hold with the skew of
+the routed clock tree at the assumed 39.1 ps per tile, reported beside the
+verdict, misses on every seed (worst slack per clock, ns):
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_sig | -0.632 | -0.684 | -0.632 | -0.632 |
+| clk_sys | -1.125 | -1.385 | -1.306 | -0.970 |
+| clk_cap_a | 0.231 | -0.190 | 0.337 | 0.275 |
+| clk_cap_b | -0.401 | 0.141 | -0.361 | -0.383 |
+| clk_eth_tx | 0.337 | 0.337 | 0.337 | 0.162 |
+| rgmii_rxc | -0.326 | -0.363 | 0.335 | -0.518 |
+
+![placement of the release run at da83745, seed 1](full-device-placement-release-da83745.png)
+
+The golden image of the same sources:
+
+| Clock | Target (MHz) | Seed 1 (release) | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| clk_sig | 100 | 111.7 | **92.9** | 115.2 |
+| clk_sys | 100 | 107.0 | 101.1 | 102.3 |
+| clk_cap_a | 125 | 151.2 | 132.5 | 131.1 |
+| clk_cap_b | 125 | **121.2** | 134.2 | 150.6 |
+| clk_eth_tx | 125 | 163.4 | 146.4 | 156.6 |
+| rgmii_rxc | 125 | 193.6 | 187.9 | 187.9 |
+
+Seeds 2 and 3 of the golden netlist were run from the release run's
+synthesized netlist with one router thread each, after the release.
+
+## Other parts at da83745
+
+- Units alone (`release-ooc`): every other unit passes a third above its
+  clock on seeds 1 and 2, among them the flash controller (192.6 and
+  194.8 MHz), the queue unit (156.2 and 159.2 MHz), the register file
+  (clk_sys 187.1 and 186.3 MHz) and the correction (175.0 and 177.2 MHz).
+- Top level (`release-top`, all 18 cases with line coverage): 16 pass, and
+  `lane_fault_mid_frame` and `domain_resets` fail as listed in
+  `tests/known_failures.tsv`. `realign_across_boundary` passes. Line
+  coverage of the RTL is 5,579 of 5,737 lines (97.2 %), the flash files
+  84.5 % (`flash_boot.sv`), 92.4 % (`flash_ctrl.sv`) and 97.1 %
+  (`flash_spi.sv`).
+- Full length (`release-rates`): `full_rates` passes with 196-frame dumps,
+  full records and a mid-run load of A's shadow set through the register
+  protocol. Every frame gives 2,048 channels in 1,024 cycles on both
+  subbands (783 whole frames each, 0 gaps), the readout takes 7,134 cycles
+  per record, the queue holds at most one record, the SDRAM is busy 9.02 %
+  of the cycles, 16 datagrams leave per dump (7.05 % of the line), and no
+  frame or record is lost. Dump 0 integrates 195 of 196 frames after the
+  signal reset (not checked). The planted gap is caught.
+- Boot (`boot`, `boot-plant`): 14 cases and the flash model check pass, six
+  planted faults caught.
+- Model acceptance: worst images -75.1 dB (A) and -73.3 dB (B), stitch step
+  0.0868 dB.
+
+## Not run or not met at da83745
+
+- The netlist test of the release passed, but the release gate's planted
+  faults did not run in the release; they ran in the rerun of the part at
+  b6f1272 (below).
+- The golden image misses on the committed seed, so the flash file was
+  assembled by hand from golden seed 3 and primary seed 1, not by
+  `release-flash-file`.
+- `capture_core` alone misses its 167 MHz target on seed 1 by 0.1 MHz.
+- `meas_accum` alone was placed with HeAP after the static placer did not
+  converge; the static placer's result is none.
+- The goal of 3 % on every clock of the committed seed is missed on
+  clk_cap_a (126.0 MHz, goal 128.75).
+- Hold with clock skew is not shown (flow chapter).
+- No image was loaded on a device.
+
+## First run at 805d869
 
 `make release` ran once, as one command, in a fresh clone of main at
 805d869 with an empty build folder (`flow/release.sh`, four parts side by
@@ -35,7 +186,7 @@ failure and the fix or rerun that followed are below.
 | `model` | pass | queue models and their planted faults | |
 | `release-flash-file` | failed | no golden or primary bitstream of seed 1, because neither met timing, so `ecpmulti` aborted on the missing file | `flow/flash_image.sh` run by hand on golden seed 5 and primary seed 2 at f28f57f: images at 0x000000, 0x400000 and 0x800000 of 2,296,283 bytes each with next-pattern addresses 0x400000, 0x800000 and 0x000000, jump command to 0x400000, 0 errors against the boot chapter's layout |
 
-## Place and route of the whole device
+### Place and route of the whole device
 
 Static placer, router2, seeds 1 to 4 side by side, no allow-fail or
 allow-unconstrained option.
@@ -98,7 +249,7 @@ verdict, misses on every seed (worst slack per clock, ns):
 
 ![placement of the release run, seed 1](full-device-placement-release.png)
 
-## Other parts
+### Other parts
 
 - Units alone (`release-ooc`): every unit passes a third above its clock on
   seeds 1 and 2, the flash controller at 152.2 and 151.0 MHz, the queue unit
@@ -119,7 +270,7 @@ verdict, misses on every seed (worst slack per clock, ns):
 - Model acceptance: worst images -75.1 dB (A) and -73.3 dB (B), stitch step
   0.0868 dB. Queue models pass with their three planted faults found.
 
-## Not run or not met
+### Not run or not met
 
 - The committed seed misses clk_sig, so the flash file of the release was
   assembled by hand from the met seeds (primary seed 2, golden seed 5), not
