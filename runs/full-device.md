@@ -764,7 +764,8 @@ only of seeds 1 to 3.
 | clk_eth_tx | 147.8 | 153.0 | 153.0 to 172.1 |
 | rgmii_rxc | 186.3 | 189.0 | 161.9 to 189.0 |
 
-The capture clocks fell from c727cac on every seed (clk_cap_a 147.6 to
-126.0 MHz on seed 1), although the capture unit did not change. The
-placer's wirelength rose with the 5,200 flip-flops of the pass, and the
-capture logic, which has no region of its own, was spread further.
+clk_cap_a fell from c727cac on every seed (147.6 to 126.0 MHz on seed 1)
+and clk_cap_b on the seeds compared except seed 2, although the capture
+unit did not change. The likely cause, not traced further, is the placer's
+wirelength, which rose with the 5,200 flip-flops of the pass, while the
+capture logic has no region of its own.
