@@ -18,22 +18,28 @@ Checks not run or not met
 Whole device
 ~~~~~~~~~~~~
 
-- The release run at 805d869 (release record) meets every clock on seed 2
-  only. The committed seed 1 misses clk_sig (99.4 MHz), seed 3 misses
-  clk_sys (95.0 MHz) and seed 4 clk_sig (94.6 MHz), so the requirement of the
-  committed seed and one of three others is not met by this netlist, and
-  neither is the release goal of 3 % above every clock with three of four
-  seeds met. The worst clk_sig paths are single nets of 5 to 6.3 ns across a
-  subband's half (the correction's coefficient write address, and a core sum
-  shared by both halves into a multiplier input register); the worst clk_sys
-  path of seed 3 is a compare chain of the dump queue. Run S, on the same
-  units before the second clk_sys pass, met seeds 1 and 3. Two attempts on
-  the margin have been routed since cfa52c3 (the registered multipliers and
-  the first clk_sys stages in Run S, the second clk_sys pass in the release
-  run); the next fixes are named in the release record.
-- The golden image of the release misses clk_sys on seeds 1 to 3 (97.9,
-  99.9 and 96.2 MHz; on seed 1 in the flash buffer read path of its boot
-  sequencer) and meets every clock on seed 5.
+- The release run at da83745 (release record) meets every clock and hold
+  on all four seeds, so the requirement and the goal of three of four seeds
+  are met. The goal of 3 % above every clock on the committed seed is missed
+  on clk_cap_a, which seed 1 meets at 126.0 MHz against 128.75 (seed 4
+  128.0 MHz). The capture clocks fell on most seeds with the cross-device
+  pass (full-device record) although the capture unit did not change. The
+  likely cause, not traced further, is the spread of the capture logic,
+  which has no region of its own, as the placer's wirelength rose.
+- The capture unit's alignment gearbox runs six LUT levels in the converter
+  clock, from the lane history through the frame pattern search and the
+  position into the rotation enables. It is the worst path of the golden
+  image of the release on seed 1, which misses clk_cap_b (121.2 MHz), and
+  of the unit alone, which misses 167 MHz on seed 1 by 0.1 MHz. Its depth
+  was not reduced. Golden seed 2 misses clk_sig (92.9 MHz, path not
+  analysed) and golden seed 3 meets every clock.
+- The static placer did not converge on ``meas_accum`` alone within the
+  2,400 s limit of ``flow/ooc.sh`` in the release (no timing report on seeds
+  1 and 2). The HeAP placer placed the same netlist at 171.5 and 170.6 MHz
+  against 133. ``flow/ooc.sh`` has no fallback.
+- The flash file of the release was assembled by hand from golden seed 3
+  and primary seed 1, because ``release-flash-file`` takes the committed
+  seed of both images.
 - Hold is decided by nextpnr's own check and by ``flow/hold_check.py`` with
   the skew of the primary clock lines taken as zero and an assumed hold
   figure for six I/O cell pins that the Trellis database lacks. The database

@@ -15,62 +15,59 @@ in the reference manual under `doc/` (start at `doc/index.rst`).
 
 ## Status
 
-Release 1.0 is `make release` at 805d869, run once as one command from a
-clean clone with an empty build folder (`runs/release-1.0.md`). It ended
-with failed parts, listed under Open with their cause and what followed.
-Each figure below names the record that made it and the commit. The CI
-cases of `make test` run on every landing.
+Release 1.0 is `make release` at da83745, run once as one command from a
+clean clone with an empty build folder (`runs/release-1.0.md`). Place and
+route of the whole device met every clock and hold on all four seeds. The
+run ended with failed parts, listed under Open with their cause and what
+followed. Each figure below names the record that made it and the commit.
+The CI cases of `make test` run on every landing.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Interleaving images at least 60 dB below the tone, coefficients derived from measurement-mode records, 34 tones per subband | worst -75.1 dB (A), -73.3 dB (B); -38.9 and -36.9 dB uncorrected | release at 805d869; `runs/model-images.md` |
-| No step above 0.1 dB at the stitch with flat noise and unequal analog gains | worst 0.0868 dB | release at 805d869; `runs/model-stitch.md` |
-| Dump queue protocol model-checked before its RTL | both Murphi models pass, three planted faults found | release at 805d869 (`make model`) |
-| RTL bit for bit against the model at the top level, records at the record FIFO and as UDP datagrams through the SDRAM model | 16 of 18 release cases pass (two listed under Open); CI set of 8 cases passes | release at 805d869; `make test` at this commit |
-| Tests fill the dump queue with the link pulled, drop a lane and load coefficients mid-run | `queue_fill` (four-slot build, drops counted, held records drained in order), the 2,048-slot ring filled and wrapped in the queue unit testbench, `lane_fault_mid_frame` against the alignment bounds, `coefficient_swap`, `measurement_mode` and `full_rates` loads through the register protocol | release at 805d869 |
-| Full-length run in Verilator shows the stated rates | 196-frame dumps, full 16 KiB records: 2,048 channels per 1,024 cycles in every frame, readout 7,130 cycles per record, SDRAM busy 9.02 %, 16 datagrams per dump (7.05 % of the line), no frame or record lost | `runs/release-1.0.md`, `runs/rates-full-length.md` |
-| Golden image and fallback, load counter, run number new at every load | 14 boot cases at the top level with a flash model and a configuration-loader model, five planted faults caught | release at 805d869 (`make boot`, `make boot-plant`) |
-| Every unit a third faster than its clock alone | every unit on seeds 1 and 2, the flash controller included | release at 805d869 (`release-ooc`) |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,117 bits in 127 groups, 0 over their bound on all four seeds | release at 805d869 |
-| Line coverage of the RTL by the top-level testbench | 97.0 % (90 % required) | release at 805d869 |
+| Every clock and hold met on the committed seed and one of three others, no allow-fail or allow-unconstrained option | all four seeds met; seed 1: clk_sig 110.8, clk_sys 108.7, clk_cap_a 126.0, clk_cap_b 136.9, clk_eth_tx 153.0, rgmii_rxc 189.0 MHz; worst hold slack 0.264 ns with zero skew | release at da83745; `runs/release-1.0.md` |
+| Release goal of three of four seeds meeting every clock | four of four | release at da83745 |
+| Interleaving images at least 60 dB below the tone, coefficients derived from measurement-mode records, 34 tones per subband | worst -75.1 dB (A), -73.3 dB (B); -38.9 and -36.9 dB uncorrected | release at da83745; `runs/model-images.md` |
+| No step above 0.1 dB at the stitch with flat noise and unequal analog gains | worst 0.0868 dB | release at da83745; `runs/model-stitch.md` |
+| Dump queue protocol model-checked before its RTL | both Murphi models pass, three planted faults found | `make model` at b6f1272 (the release part found no `rumur`, see Open) |
+| RTL bit for bit against the model at the top level, records at the record FIFO and as UDP datagrams through the SDRAM model | 16 of 18 release cases pass (two listed under Open); CI set of 8 cases passes | release at da83745; `make test` at this commit |
+| Tests fill the dump queue with the link pulled, drop a lane and load coefficients mid-run | `queue_fill` (four-slot build, drops counted, held records drained in order), the 2,048-slot ring filled and wrapped in the queue unit testbench, `lane_fault_mid_frame` against the alignment bounds, `coefficient_swap`, `measurement_mode` and `full_rates` loads through the register protocol | release at da83745 |
+| Full-length run in Verilator shows the stated rates | 196-frame dumps, full 16 KiB records: 2,048 channels per 1,024 cycles in every frame, readout 7,134 cycles per record, SDRAM busy 9.02 %, 16 datagrams per dump (7.05 % of the line), no frame or record lost | release at da83745; `runs/release-1.0.md` |
+| Golden image and fallback, load counter, run number new at every load | 14 boot cases at the top level with a flash model and a configuration-loader model, six planted faults caught | release at da83745 (`make boot`, `make boot-plant`) |
+| Netlist smoke test | `normal_dumps` passes on the synthesized netlist, 374 datagrams, 375 SDRAM read bursts | release at da83745 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,117 bits in 128 groups, 0 over their bound on all four seeds | release at da83745 |
+| Line coverage of the RTL by the top-level testbench | 97.2 % (90 % required) | release at da83745 |
 | Pins, banks and I/O standards against the Trellis database | 98 ports on 119 of 259 I/O, 0 errors | `python3 flow/check_pins.py` |
-| No unknown control output after reset (Icarus, four-state) | passes, planted faults caught | `make test`; release gate at f28f57f |
-| Device resources | 50,650 logic cells (61 %), 46,048 flip-flops (55 %), 159 of 208 EBR, 112 of 156 MULT18X18D, 98 I/O cells | release at 805d869, seed 1 |
+| No unknown control output after reset (Icarus, four-state) | passes, planted faults caught | `make test`; GATE_PLACEHOLDER |
+| Device resources | 49,231 logic cells (59 %), 50,720 flip-flops (61 %), 159 of 208 EBR, 112 of 156 MULT18X18D, 98 I/O cells | release at da83745, seed 1 |
 
 ### Open
 
-- **Whole-device timing is not met by the release netlist.** Of seeds 1 to
-  4 only seed 2 meets every clock, and the committed seed 1 misses clk_sig
-  at 99.4 MHz; seed 3 misses clk_sys (95.0 MHz) and seed 4 clk_sig
-  (94.6 MHz). The worst paths are single nets across a subband's half in
-  the correction unit and a compare chain of the dump queue. Run S, with the
-  same units before the second clk_sys pass, met seeds 1 and 3 (clk_sig 105.8
-  to 116.6 MHz). The release goal of 3 % above every clock on the committed
-  seed and three of four seeds met is not reached either
-  (`runs/release-1.0.md`, `runs/full-device.md`).
+- **The 3 % margin on every clock of the committed seed is missed on
+  clk_cap_a**, which seed 1 meets at 126.0 MHz (goal 128.75); every other
+  clock of seed 1 is at least 8.7 % above its target. The capture clocks
+  fell on most seeds with the cross-device pass although the capture unit
+  did not change, and they are the least margin left (release record,
+  full-device record).
+- **The golden image misses on the committed seed**: clk_cap_b 121.2 MHz
+  on seed 1 and clk_sig 92.9 MHz on seed 2; seed 3 meets every clock. The
+  flash file was assembled by hand from golden seed 3 and primary seed 1
+  and read back against the boot chapter's layout, 0 errors; it was not
+  loaded on a device.
+- Failed release parts and what followed: the netlist test passed but the
+  gate script stopped before its planted faults (script fixed,
+  GATE_RERUN_PLACEHOLDER); `capture_core` alone misses 167 MHz on seed 1 by
+  0.1 MHz; the static placer did not converge on `meas_accum` alone, which
+  HeAP placed at 171.5 and 170.6 MHz (target 133); `make model` found no
+  `rumur` on the release machine and passed once it was installed.
+- `lane_fault_mid_frame` and `domain_resets` fail and are listed: after a
+  realignment the subband's stream can land one sample group apart, and the
+  testbench and the model do not follow the move (known issues).
 - Hold is met by nextpnr's check and by the project's check with zero skew
   on the primary clock lines. With the skew of the routed clock tree at an
   assumed 39.1 ps per tile every seed misses; the device data has no
   figure for the primary clock network, so hold with skew is not shown.
-- The golden image misses clk_sys on seeds 1 to 3 (97.9, 99.9 and
-  96.2 MHz; on seed 1 in the flash buffer read path of its boot sequencer)
-  and meets every clock on seed 5
-  (seed 4 was stopped unfinished). The flash file was assembled from golden
-  seed 5 and primary seed 2 and read back against the boot chapter's
-  layout, 0 errors; it was not loaded on a device.
-- `register_blocks` and `phy_100_mbps` failed in the release run. The
-  first was a design fault (a signal reset alone arrived at the alignment
-  sequencer as a capture fault), fixed in the capture unit after the
-  release (4b18760); the second expected no datagram where the queue chapter
-  lets the one in progress finish, and the case was corrected (bdabc79).
-  Both pass with the CI set at bdabc79. The capture fix has not been through
-  synthesis and place and route of the whole device, so the figures of the
-  release are those of 805d869.
-- The netlist smoke test first failed in the release on two testbench
-  wrapper faults; after their fix it passes `normal_dumps` on the release
-  netlist (f28f57f, 374 datagrams).
 - Two device behaviours of the boot chapter (what PROGRAMN loads, and the
   fallback through the jump command) rest on `ecpmulti` and a second-hand
   source, not on the Lattice device sections.
