@@ -904,6 +904,12 @@ and every record integrated 196 frames with none dropped or abandoned. The
 queue stayed almost empty, so the rates of a draining backlog were not
 measured at full length.
 
+In the release run at ``da83745`` (``make release-rates``, 2,454 s) the
+case passed with the same figures, except a readout of 7,134 cycles per
+record over 4 records. Each subband gave 783 whole frames of 2,048 channels
+in 1,024 cycles with no gap, 64 dump datagrams left in 4 dumps (16 per
+dump, 7,972 per second), and the planted gap was caught (release record).
+
 Running
 -------
 
@@ -936,9 +942,14 @@ time on top of the watchdog.
 ``build/tb/coverage.txt`` with the line coverage of each RTL file and of
 all of them, merged over the cases of the run. The coverage data of earlier
 runs in the folder is deleted first. The release target is 90 % of the RTL
-lines. In the release run at ``805d869`` (``make release-top``, all 18
-cases, 16 passed) the testbench covered 5,244 of 5,404 lines (97.0 %). The
-least covered files were ``flash_boot.sv`` (82.8 %), ``eth_rx_proc.sv``
+lines. In the release run at ``da83745`` (``make release-top``, all 18
+cases, 16 passed and the two listed failures failed) the testbench covered
+5,579 of 5,737 lines (97.2 %). The least covered files were
+``flash_boot.sv`` (84.5 %), ``reg_slice.sv`` (85.0 %, the reset branch of
+its simulation check), ``eth_rx_proc.sv`` (86.0 %), ``eth_mac_tx.sv``
+(89.0 %) and ``queue_unit.sv`` (91.7 %). In the release run at ``805d869``
+(16 passed) it covered 5,244 of 5,404 lines (97.0 %), and the least
+covered files were ``flash_boot.sv`` (82.8 %), ``eth_rx_proc.sv``
 (85.5 %), ``eth_mac_tx.sv`` (89.0 %), ``queue_unit.sv`` (89.1 %) and
 ``flash_ctrl.sv`` (89.8 %). The flash files are covered by the top-level
 cases alone, with the flash MISO tied low, and not by the boot testbench.
