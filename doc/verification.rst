@@ -945,8 +945,8 @@ runs in the folder is deleted first. The release target is 90 % of the RTL
 lines. In the release run at ``da83745`` (``make release-top``, all 18
 cases, 16 passed and the two listed failures failed) the testbench covered
 5,579 of 5,737 lines (97.2 %). The least covered files were
-``flash_boot.sv`` (84.5 %), ``reg_slice.sv`` (85.0 %, the reset branch of
-its simulation check), ``eth_rx_proc.sv`` (86.0 %), ``eth_mac_tx.sv``
+``flash_boot.sv`` (84.5 %), ``reg_slice.sv`` (85.0 %),
+``eth_rx_proc.sv`` (86.0 %), ``eth_mac_tx.sv``
 (89.0 %) and ``queue_unit.sv`` (91.7 %). In the release run at ``805d869``
 (16 passed) it covered 5,244 of 5,404 lines (97.0 %), and the least
 covered files were ``flash_boot.sv`` (82.8 %), ``eth_rx_proc.sv``
