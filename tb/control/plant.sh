@@ -53,7 +53,7 @@ plant status_ready rtl/control/regfile.sv \
   's/{21.d0, cap_up_b, cap_up_a, ready_sig, locked_now,/{21'"'"'d0, cap_up_b, cap_up_a, 1'"'"'b1, locked_now,/' \
   REGFILE
 plant bin_group rtl/control/regfile.sv \
-  's/bin_group\[held_addr\[8:6\]\]/bin_group[{held_addr[8:7], 1'"'"'b0}]/' \
+  's/bin_group\[group_select_replica\]/bin_group[{group_select_replica[2:1], 1'"'"'b0}]/' \
   REGFILE
 plant offset_window rtl/control/regfile.sv \
   's/16.h014?, 16.h015?: select\[R_OFFSET\]/16'"'"'h014?: select[R_OFFSET]/' \
