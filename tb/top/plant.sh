@@ -33,11 +33,12 @@ PY
   fi
 }
 
-# a settle step four times as long as the specification's
+# a settle step four times as long as the specification's, judged on a realignment case that
+# passes, since lane_fault_mid_frame is a listed failure
 plant rtl/control/adc_align.sv \
   "parameter int SETTLE_CYCLES = 256," \
   "parameter int SETTLE_CYCLES = 1024," \
-  lane_fault_mid_frame "aligned after [0-9]* samples, bound"
+  realign_across_boundary "aligned after [0-9]* samples, bound"
 
 # a relocking pulse counted from the predicted mark before it, not the nearest one
 plant model/ffts/timestamp.py \
