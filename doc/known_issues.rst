@@ -40,6 +40,11 @@ Whole device
 - The flash file of the release was assembled by hand from golden seed 3
   and primary seed 1, because ``release-flash-file`` takes the committed
   seed of both images.
+- The release gate has passed every part once but not in one run: the
+  release stopped on its own script after the netlist test, and the rerun
+  stopped on a register file plant whose target line had moved. The top-level
+  plants then ran from copies of their script, one plant each (release
+  record).
 - Hold is decided by nextpnr's own check and by ``flow/hold_check.py`` with
   the skew of the primary clock lines taken as zero and an assumed hold
   figure for six I/O cell pins that the Trellis database lacks. The database

@@ -39,7 +39,7 @@ The CI cases of `make test` run on every landing.
 | Every clock crossing listed, synchronized and bounded in the routed delays | 2,117 bits in 128 groups, 0 over their bound on all four seeds | release at da83745 |
 | Line coverage of the RTL by the top-level testbench | 97.2 % (90 % required) | release at da83745 |
 | Pins, banks and I/O standards against the Trellis database | 98 ports on 119 of 259 I/O, 0 errors | `python3 flow/check_pins.py` |
-| No unknown control output after reset (Icarus, four-state) | passes, planted faults caught | `make test`; GATE_PLACEHOLDER |
+| No unknown control output after reset (Icarus, four-state) | passes, planted faults caught | `make test`; release gate run again at b6f1272 |
 | Device resources | 49,231 logic cells (59 %), 50,720 flip-flops (61 %), 159 of 208 EBR, 112 of 156 MULT18X18D, 98 I/O cells | release at da83745, seed 1 |
 
 ### Open
@@ -56,10 +56,13 @@ The CI cases of `make test` run on every landing.
   and read back against the boot chapter's layout, 0 errors; it was not
   loaded on a device.
 - Failed release parts and what followed: the netlist test passed but the
-  gate script stopped before its planted faults (script fixed,
-  GATE_RERUN_PLACEHOLDER); `capture_core` alone misses 167 MHz on seed 1 by
-  0.1 MHz; the static placer did not converge on `meas_accum` alone, which
-  HeAP placed at 171.5 and 170.6 MHz (target 133); `make model` found no
+  gate script stopped before its planted faults. After the script fix the
+  part was run again at b6f1272: the netlist test and the four-state,
+  correction and Ethernet plants passed, and the register file and
+  top-level plants passed once their targets followed the cross-device
+  changes (abb8c59, 5c501c9), but not in one run of the part.
+  `capture_core` alone misses 167 MHz on seed 1 by 0.1 MHz. The static placer did not converge on `meas_accum` alone, which
+  HeAP placed at 171.5 and 170.6 MHz (target 133). `make model` found no
   `rumur` on the release machine and passed once it was installed.
 - `lane_fault_mid_frame` and `domain_resets` fail and are listed: after a
   realignment the subband's stream can land one sample group apart, and the

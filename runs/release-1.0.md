@@ -149,6 +149,37 @@ synthesized netlist with one router thread each, after the release.
 - Hold with clock skew is not shown (flow chapter).
 - No image was loaded on a device.
 
+## Release gate run again at b6f1272
+
+`make release-gate` was run again in a fresh clone at b6f1272, which
+differs from da83745 in the gate run script, the capture testbench and
+run records, not in the RTL or the constraints (4,137 s). The
+netlist test passed `normal_dumps` (374 datagrams, 375 SDRAM read bursts,
+0 with errors), the four-state check caught both planted faults, the
+correction, integrator and measurement plants caught 19 of 19, and the
+Ethernet plants 3 of 3. The register file plants stopped on `bin_group`,
+whose target line had become the read select copy of the cross-device pass,
+so the plant script reported that it changed nothing and failed. With the
+plant moved to the copy (abb8c59), `tb/control/plant.sh` caught 17 of 17
+(895 s).
+
+The top-level plants did not run in the gate rerun, because `make` stopped
+at the register file plants. They were run at 5c501c9 from four copies of
+`tb/top/plant.sh` with one plant each, side by side. The settle-step plant
+had been judged on `lane_fault_mid_frame`, which is a listed failure and
+fails without the bound message, so it reported a miss. It is now judged on
+`realign_across_boundary`. All four were caught:
+
+    caught: rtl/control/adc_align.sv (ERROR realign_across_boundary: subband A: REALIGN at cycle
+            47223, aligned after 13845 samples, bound 12157 to 13029)
+    caught: model/ffts/timestamp.py (ERROR pps_events: record 13 word 5: expected 000003f9, got 000003fa)
+    caught: rtl/signal/frame_ctrl.sv (ERROR pps_events: record 6 word 6: expected 00002294, got 00002424)
+    caught: rtl/system/dump_queue.sv (ERROR late_ack_after_reset: ACK_REJECTED reads 0 after the late
+            acknowledgement)
+
+Every part of the release gate has therefore passed once, but not in one
+run of the part.
+
 ## First run at 805d869
 
 `make release` ran once, as one command, in a fresh clone of main at
