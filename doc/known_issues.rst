@@ -29,10 +29,12 @@ Whole device
 - The capture unit's alignment gearbox runs six LUT levels in the converter
   clock, from the lane history through the frame pattern search and the
   position into the rotation enables. It is the worst path of the golden
-  image of the release on seed 1, which misses clk_cap_b (121.2 MHz), and
-  of the unit alone, which misses 167 MHz on seed 1 by 0.1 MHz. Its depth
-  was not reduced. Golden seed 2 misses clk_sig (92.9 MHz, path not
+  image of the release on seed 1, which misses clk_cap_b (121.2 MHz). Its
+  depth was not reduced. Golden seed 2 misses clk_sig (92.9 MHz, path not
   analysed) and golden seed 3 meets every clock.
+- The capture core alone misses its 167 MHz target on seed 1 by 0.1 MHz
+  (166.9), on a path from ``tap_need`` through six LUT levels into the
+  status link's data enable (5.99 ns). Seed 2 passes at 192.2 MHz.
 - The static placer did not converge on ``meas_accum`` alone within the
   2,400 s limit of ``flow/ooc.sh`` in the release (no timing report on seeds
   1 and 2). The HeAP placer placed the same netlist at 171.5 and 170.6 MHz

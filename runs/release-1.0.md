@@ -27,7 +27,7 @@ and at c727cac, are recorded below it.
 | `release-pnr` | pass, every clock and hold met on seeds 1 to 4 | | |
 | `release-gate` | the netlist test passed `normal_dumps` (374 datagrams, 375 SDRAM read bursts, 0 with errors), then the script stopped | the run script listed the case's error lines through `grep` under `pipefail`, and a case without an error line ended the script before its result, so the four-state, register file, correction, Ethernet and top-level planted faults did not run | script fixed (22ac782, b6f1272); the whole part run again at b6f1272 (below) |
 | `release-golden` | the golden image misses `clk_cap_b` on seed 1 (121.2 MHz against 125) | the capture unit's alignment gearbox in the converter clock, six LUT levels from the lane history into the rotation enables, placed across about 15 columns | the golden netlist of the release run on seeds 2 and 3: seed 2 misses clk_sig (92.9 MHz), seed 3 meets every clock (below); the depth of the gearbox is not reduced (known issues) |
-| `release-ooc` | `meas_accum` gave no timing report on seeds 1 and 2; `capture_core` missed 167 MHz on seed 1 by 0.1 MHz (166.9) | the static placer circled for the 2,400 s limit without spreading the unit's six block RAMs (RAM overlap fixed at 33.3 %); the capture core's converter clock paths as above | `meas_accum` placed with the HeAP placer on the release run's netlist: 171.5 and 170.6 MHz on seeds 1 and 2 (target 133); `capture_core` seed 2 passes at 192.2 MHz, seed 1 is listed as a miss |
+| `release-ooc` | `meas_accum` gave no timing report on seeds 1 and 2; `capture_core` missed 167 MHz on seed 1 by 0.1 MHz (166.9) | the static placer circled for the 2,400 s limit without spreading the unit's six block RAMs (RAM overlap fixed at 33.3 %); the capture core's worst converter clock path on seed 1 runs from `tap_need` through six LUT levels into the status link's data enable (5.99 ns) | `meas_accum` placed with the HeAP placer on the release run's netlist: 171.5 and 170.6 MHz on seeds 1 and 2 (target 133); `capture_core` seed 2 passes at 192.2 MHz, seed 1 is listed as a miss |
 | `release-top` | 16 of 18 cases pass, the two failures are the listed ones; line coverage 97.2 % | | |
 | `release-rates` | pass | full-length run and its planted gap | |
 | `boot-plant`, `boot` | pass | 14 boot cases and the flash model check, six planted faults caught | |
