@@ -35,8 +35,17 @@ Stage  Content
 3      five bits per lane selected by the position counter and slip
 4      ``{lane 2c, lane 2c + 1} - offset[c]`` as 11 bits, frame check,
        transition check of every data lane
-5      word and fault bit written into the FIFO
+5      word and fault bit registered in front of the FIFO write port
+6      word and fault bit written into the FIFO
 =====  ===================================================================
+
+The frame pattern match on the twelve history bits of the frame lane is
+registered beside the history, so a LOCK acts one cycle after the pattern is
+seen and sets the position counter one step further on. The lane bits
+therefore reach neither the position counter nor the command sequencer
+through logic, and the sequencer's decisions start at registers (the lane
+move flags' OR, a count-zero flag and the idle limit less one, each written
+with the register it copies and checked in simulation).
 
 Samples leave in core order, ``sample[c]`` being core ``c``, so core 0 is in
 bits 10 to 0 of the packed ``sample[3:0][10:0]``.
@@ -198,8 +207,9 @@ command and offer its reply, the synchronizer back, and six cycles to the
 registered reply match, the registered step strobe and the next step. The
 upper figure lets each synchronizer take one more edge of its clock. ``E`` is
 0 for HALT, SET_SLIP, SET_OFFSET, SET_IDLE_LIMIT and RUN, 37 for CHECK (four
-cycles of old bits, then 32 checked and one to decide), 1 or 2 for LOCK (the
-frame pattern is found within two cycles), 21 or 22 for VERIFY (17 words at
+cycles of old bits, then 32 checked and one to decide), 2 or 3 for LOCK (the
+frame pattern is found within two cycles, and its match is registered before
+the position counter and the sequencer see it), 21 or 22 for VERIFY (17 words at
 four in five cycles), 9 for FLUSH and ``3 m + 5`` for a SET_TAP with ``m``
 moves. An SPI
 write takes 257 cycles from one write to the next (24 bits of 10 cycles, 10
@@ -215,14 +225,14 @@ sweep, tap 0                    18 to 20        ``K(5)`` and the moves
 sweep, taps 1 to 127            2,540 to 2,921  127 ``K(8)``
 sweep, checks                   5,504 to 5,888  128 ``K(37)``
 centre                          171 to 189      9 ``K(5) + 1`` and the moves
-LOCK                            15 to 18        ``K(1)`` to ``K(2)``
+LOCK                            15 to 19        ``K(2)`` to ``K(3)``
 measure and verify              62 to 68        2 ``K(21)`` to ``K(22)``
 slips                           112 to 128      8 ``K(0)``
 FLUSH                           21 to 24        ``K(9)``
 normal data and settle          771             2 writes, 257
 offsets and idle limit          70 to 80        5 ``K(0)``
 one attempt                     10,582 to       sum, less and plus one
-                                11,427          cycle for each of the ten
+                                11,428          cycle for each of the ten
                                                 commands with moves
 ==============================  ==============  ==========================
 
@@ -242,8 +252,9 @@ the trigger. A stuck data lane is flagged exactly where the fault rules
 place it, ``LANE_IDLE_LIMIT`` samples after its first idle sample, and the
 range is timed from that sample. The other triggers are timed from the
 ``clk_sig`` cycle of a ``clk_sys`` event, so the range also holds the 4 to
-20 samples that a word takes from the capture FIFO to the FFT inputs (its
-place in the FIFO band and the stages around it).
+21 samples that a word takes from the capture FIFO to the FFT inputs (its
+place in the FIFO band, the register stage in front of the FIFO write port
+and the stages around it).
 
 ==============  ===================  ==========  ============================
 Trigger         Timed from           First       First good sample
@@ -251,9 +262,9 @@ Trigger         Timed from           First       First good sample
 ==============  ===================  ==========  ============================
 stuck lane      first flagged        0           10,589 to 11,447
                 sample
-REALIGN         REALIGN pulse of     12 to 30    10,590 to 11,462
+REALIGN         REALIGN pulse of     12 to 31    10,590 to 11,463
                 the register file
-capture reset   capture reset        1 to 4      10,595 to 11,471
+capture reset   capture reset        1 to 4      10,595 to 11,472
                 request
 ==============  ===================  ==========  ============================
 

@@ -127,7 +127,7 @@ Top-level testbench
   bound is about 860 samples wide, mostly from letting every synchronizer
   take one more edge over about 284 commands, so an attempt about 6 us longer
   than the measured ones still passes. The tap moves of an attempt are read
-  from the image's own tap registers, the 4 to 20 samples between the
+  from the image's own tap registers, the 4 to 21 samples between the
   capture FIFO and the FFT inputs are bounded from the FIFO band and not
   traced, and a failed attempt is not covered. The earlier learned runs
   flagged about 1,500 samples fewer on the same cases, which was not

@@ -27,8 +27,9 @@ QUANTUM_SAMPLES = 2
 DRIFT_SAMPLES = 2
 
 # a word written into the capture FIFO reaches the FFT inputs this many signal
-# cycles later: its place in the FIFO band (3 to 13) and the stages around it
-PIPELINE_SAMPLES = (4, 20)
+# cycles later: its place in the FIFO band (3 to 13) and the stages around it, one more at the
+# upper end for the register stage in front of the FIFO write port
+PIPELINE_SAMPLES = (4, 21)
 
 
 def command_cycles(execute_low, execute_high=None):
@@ -55,7 +56,7 @@ STEPS = [
     ("sweep, 127 taps of one move", TAPS - 1, (8, 8), 0),
     ("sweep, 128 checks", TAPS, (CHECK_CYCLES + 5, CHECK_CYCLES + 5), 0),
     ("centre, nine lanes", LANES, (5, 5), LANES),
-    ("LOCK", 1, (1, 2), 0),
+    ("LOCK", 1, (2, 3), 0),
     ("measure", 1, (VERIFY_WORDS + 5, VERIFY_WORDS + 6), 0),
     ("eight slips", DATA_LANES, (0, 0), 0),
     ("verify", 1, (VERIFY_WORDS + 5, VERIFY_WORDS + 6), 0),

@@ -181,31 +181,37 @@ module capture_core
     end
 
   // gearbox
-  // pos is the offset of the sample end within the newest four bits, 4 meaning no sample ends this cycle
+  // pos is the offset of the sample end within the newest four bits, 4 meaning no sample ends this cycle.
+  // The frame pattern match is registered beside the lane history, so the lane bits reach neither
+  // the position nor the sequencer through logic. A match seen in frame_match_q belongs to the
+  // history of the cycle before, so the lock sets the position one step on: a pattern ending at
+  // offset e would have given position e + 1 (4 for e = 3) in that cycle, and gives the step after
+  // it now, e + 2 (0 for e = 3).
 
   logic [2:0]       pos;
   logic [2:0]       pos_next;
   logic [7:0][2:0]  slip;
-  logic [3:0]       frame_match;
+  logic [3:0]       frame_match_q;
   logic             lock_enable;
   logic             lock_found;
   logic [2:0]       lock_offset;
 
-  always_comb begin
-    frame_match = '0;
+  always_ff @(posedge clk_cap)
     for (int e = 0; e < 4; e++)
-      frame_match[e] = (hist[8][5 - e +: 5] == FRAME_PATTERN);
+      frame_match_q[e] <= (hist[8][5 - e +: 5] == FRAME_PATTERN);
+
+  always_comb begin
     lock_found  = 1'b0;
     lock_offset = '0;
     for (int e = 3; e >= 0; e--)
-      if (frame_match[e]) begin
+      if (frame_match_q[e]) begin
         lock_found  = 1'b1;
         lock_offset = 3'(e);
       end
   end
 
   always_comb
-    if (lock_enable && lock_found) pos_next = (lock_offset == 3'd3) ? 3'd4 : lock_offset + 3'd1;
+    if (lock_enable && lock_found) pos_next = (lock_offset == 3'd3) ? 3'd0 : lock_offset + 3'd2;
     else                           pos_next = (pos == 3'd4) ? 3'd0 : pos + 3'd1;
 
   logic [8:0][4:0] field;
@@ -260,8 +266,12 @@ module capture_core
 
   // lane idle counters, counted in samples
   // at_limit says the lane has been idle for idle_limit samples up to the previous word, so
-  // the current word is faulted when it is idle too, which is the first sample beyond the limit
+  // the current word is faulted when it is idle too, which is the first sample beyond the limit.
+  // idle_limit_less and idle_limit_set are written with idle_limit (checked below), so the counters
+  // compare against registers instead of adding one to every count.
   logic [15:0]      idle_limit;
+  logic [15:0]      idle_limit_less;
+  logic             idle_limit_set;
   logic [7:0][15:0] idle_count;
   logic [7:0]       at_limit;
   logic [7:0]       idle;
@@ -278,8 +288,8 @@ module capture_core
           at_limit[lane]   <= 1'b0;
         end else if (word_valid) begin
           if (idle_count[lane] != idle_limit) idle_count[lane] <= idle_count[lane] + 1'b1;
-          at_limit[lane] <= (idle_limit != '0)
-                            && (idle_count[lane] == idle_limit || idle_count[lane] + 1'b1 == idle_limit);
+          at_limit[lane] <= idle_limit_set
+                            && (idle_count[lane] == idle_limit || idle_count[lane] == idle_limit_less);
         end
 
   assign idle = word_valid ? (at_limit & ~transition) : '0;
@@ -293,6 +303,19 @@ module capture_core
 
   assign word_fault = !aligned || (frame_error && word_valid) || (idle != '0);
 
+  // The FIFO write port is registered once more, so that the word and fault logic next to the
+  // lane registers and the FIFO, which sits toward the logic of the signal clock, are a register
+  // apart. Every word, flagged or not, takes the same extra cycle.
+  logic              fifo_wr_valid;
+  logic [FIFO_W-1:0] fifo_wr_data;
+
+  always_ff @(posedge clk_cap or posedge rst_cap)
+    if (rst_cap) fifo_wr_valid <= 1'b0;
+    else         fifo_wr_valid <= word_valid;
+
+  always_ff @(posedge clk_cap)
+    fifo_wr_data <= {word, word_fault};
+
   // a fifo flushed by a signal reset also shows not ready, but with an empty level
   logic       overflow;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -301,7 +324,7 @@ module capture_core
 
   always_ff @(posedge clk_cap or posedge rst_cap)
     if (rst_cap) overflow <= 1'b0;
-    else         overflow <= word_valid && !wr_ready && wr_level[4];
+    else         overflow <= fifo_wr_valid && !wr_ready && wr_level[4];
 
   always_comb begin
     fault_now = '0;
@@ -318,9 +341,9 @@ module capture_core
   cdc_fifo #(.WIDTH(FIFO_W), .DEPTH_LOG2(4)) sample_fifo (
     .wr_clk   (clk_cap),
     .wr_rst   (rst_cap | flush),
-    .wr_valid (word_valid),
+    .wr_valid (fifo_wr_valid),
     .wr_ready (wr_ready),
-    .wr_data  ({word, word_fault}),
+    .wr_data  (fifo_wr_data),
     .wr_level (wr_level),
     .rd_clk   (clk_sig),
     .rd_rst   (rst_sig),
@@ -345,6 +368,8 @@ module capture_core
   cap_state_t           state;
   opcode_t              op;
   logic [6:0]           count;
+  // count_zero is written with every write of count and equals (count == 0), checked below
+  logic                 count_zero;
   logic [8:0]           pass;
   logic [3:0]           cause;
   logic                 event_pending;
@@ -354,12 +379,18 @@ module capture_core
   logic [8:0]           tap_mask;
   logic [1:0]           move_phase;
 
-  // registered, so a move takes three cycles
+  // registered, so a move takes three cycles; tap_any is their OR, formed from the taps in the
+  // same cycle so that the sequencer's step decision starts at one register
   logic [8:0] tap_need;
+  logic       tap_any;
 
-  always_ff @(posedge clk_cap)
+  always_ff @(posedge clk_cap) begin
+    logic [8:0] need;
     for (int lane = 0; lane < 9; lane++)
-      tap_need[lane] <= tap_mask[lane] && (tap[lane] != tap_target);
+      need[lane] = tap_mask[lane] && (tap[lane] != tap_target);
+    tap_need <= need;
+    tap_any  <= (need != '0);
+  end
 
   assign lock_enable = (state == C_LOCK);
   // one register per lane, so each can sit next to its I/O cell
@@ -372,6 +403,7 @@ module capture_core
       state           <= C_IDLE;
       op              <= OP_HALT;
       count           <= '0;
+      count_zero      <= 1'b1;
       pass            <= '0;
       cause           <= '0;
       event_pending   <= 1'b0;
@@ -385,6 +417,8 @@ module capture_core
       slip            <= {8{3'(SLIP_NOMINAL)}};
       offset          <= '0;
       idle_limit      <= '0;
+      idle_limit_less <= '1;
+      idle_limit_set  <= 1'b0;
       idle_clear      <= 1'b0;
       aligned         <= 1'b0;
       flush           <= 1'b0;
@@ -416,20 +450,24 @@ module capture_core
                 tap_mask   <= cap_cmd.arg[8:0];
                 tap_target <= cap_cmd.arg[16 +: TAP_W];
                 count      <= 7'd4;
+                count_zero <= (7'd4 == '0);
                 state      <= C_TAP;
               end
               OP_CHECK: begin
-                count <= 7'(CHECK_CYCLES + 4);
-                state <= C_CHECK;
+                count      <= 7'(CHECK_CYCLES + 4);
+                count_zero <= (7'(CHECK_CYCLES + 4) == '0);
+                state      <= C_CHECK;
               end
               OP_LOCK: begin
-                count <= 7'(LOCK_CYCLES);
-                pass  <= '0;
-                state <= C_LOCK;
+                count      <= 7'(LOCK_CYCLES);
+                count_zero <= (7'(LOCK_CYCLES) == '0);
+                pass       <= '0;
+                state      <= C_LOCK;
               end
               OP_VERIFY: begin
-                count <= 7'(VERIFY_WORDS);
-                state <= C_VERIFY;
+                count      <= 7'(VERIFY_WORDS);
+                count_zero <= (7'(VERIFY_WORDS) == '0);
+                state      <= C_VERIFY;
               end
               OP_SET_SLIP: begin
                 slip[cap_cmd.arg[18:16]] <= cap_cmd.arg[2:0];
@@ -440,8 +478,10 @@ module capture_core
                 state <= C_REPLY;
               end
               OP_SET_IDLE_LIMIT: begin
-                idle_limit <= cap_cmd.arg[15:0];
-                state      <= C_REPLY;
+                idle_limit      <= cap_cmd.arg[15:0];
+                idle_limit_less <= cap_cmd.arg[15:0] - 1'b1;
+                idle_limit_set  <= (cap_cmd.arg[15:0] != '0);
+                state           <= C_REPLY;
               end
               OP_RUN: begin
                 aligned    <= 1'b1;
@@ -450,9 +490,10 @@ module capture_core
                 state      <= C_REPLY;
               end
               OP_FLUSH: begin
-                flush <= 1'b1;
-                count <= 7'd8;
-                state <= C_FLUSH;
+                flush      <= 1'b1;
+                count      <= 7'd8;
+                count_zero <= (7'd8 == '0);
+                state      <= C_FLUSH;
               end
               default:
                 state <= C_REPLY;
@@ -468,9 +509,12 @@ module capture_core
                   delay_move[lane]      <= 1'b1;
                   delay_direction[lane] <= (tap_target < tap[lane]);
                 end
-              if (tap_need != '0)  move_phase <= 2'd1;
-              else if (count == '0) state     <= C_REPLY;
-              else                  count     <= count - 1'b1;
+              if (tap_any)         move_phase <= 2'd1;
+              else if (count_zero) state      <= C_REPLY;
+              else begin
+                count      <= count - 1'b1;
+                count_zero <= (count == 7'd1);
+              end
             end
             2'd1: begin
               for (int lane = 0; lane < 9; lane++)
@@ -486,18 +530,22 @@ module capture_core
         // the first cycles after a tap change still hold old bits
         C_CHECK: begin
           if (count < 7'(CHECK_CYCLES)) pass <= pass & lane_ok;
-          if (count == '0) state <= C_REPLY;
-          else             count <= count - 1'b1;
+          if (count_zero) state <= C_REPLY;
+          else begin
+            count      <= count - 1'b1;
+            count_zero <= (count == 7'd1);
+          end
         end
 
         C_LOCK:
           if (lock_found) begin
             pass[0] <= 1'b1;
             state   <= C_REPLY;
-          end else if (count == '0) begin
+          end else if (count_zero) begin
             state <= C_REPLY;
           end else begin
-            count <= count - 1'b1;
+            count      <= count - 1'b1;
+            count_zero <= (count == 7'd1);
           end
 
         C_VERIFY:
@@ -505,16 +553,20 @@ module capture_core
             for (int lane = 0; lane < 9; lane++)
               if (field[lane] != training_bits(lane)) pass[lane] <= 1'b0;
             rotation <= rotation_now;
-            if (count == '0) state <= C_REPLY;
-            else             count <= count - 1'b1;
+            if (count_zero) state <= C_REPLY;
+            else begin
+              count      <= count - 1'b1;
+              count_zero <= (count == 7'd1);
+            end
           end
 
         C_FLUSH:
-          if (count == '0) begin
+          if (count_zero) begin
             flush <= 1'b0;
             state <= C_REPLY;
           end else begin
-            count <= count - 1'b1;
+            count      <= count - 1'b1;
+            count_zero <= (count == 7'd1);
           end
 
         C_REPLY:
@@ -524,6 +576,17 @@ module capture_core
           state <= C_IDLE;
       endcase
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_cap)
+    if (!rst_cap && count_zero != (count == '0))
+      $fatal(1, "capture_core: count_zero %0b disagrees with count %0d", count_zero, count);
+
+  always_ff @(posedge clk_cap)
+    if (!rst_cap && (idle_limit_less != idle_limit - 1'b1 || idle_limit_set != (idle_limit != '0)))
+      $fatal(1, "capture_core: idle limit copies %0d, %0b disagree with the limit %0d",
+             idle_limit_less, idle_limit_set, idle_limit);
+`endif
 
   // replies take the link before fault events
   assign cap_status_valid = (state == C_REPLY) || event_pending;

@@ -44,10 +44,14 @@ module cdc_fifo #(
   logic [PW-1:0] rd_ptr;
   logic [PW-1:0] rd_gray;
 
-  // write side, level and full registered from a registered decode of the read pointer
+  // write side, level and full registered from a registered decode of the read pointer; wr_full
+  // is written with wr_level and equals (wr_level == depth), checked below, so that push, the
+  // pointer adder and the level subtractor do not also wait for a compare of the level
   logic [PW-1:0] rd_gray_sync;
   logic [PW-1:0] rd_ptr_at_wr;
   logic [PW-1:0] wr_ptr_next;
+  logic [PW-1:0] wr_level_next;
+  logic          wr_full;
   logic          push;
 
   cdc_sync #(.WIDTH(PW)) rd_gray_to_wr (
@@ -55,7 +59,8 @@ module cdc_fifo #(
 
   assign push        = wr_valid && wr_ready;
   assign wr_ptr_next = wr_ptr + PW'(push);
-  assign wr_ready    = !wr_side_rst && (wr_level != PW'(2**DEPTH_LOG2));
+  assign wr_ready    = !wr_side_rst && !wr_full;
+  assign wr_level_next = wr_ptr_next - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk)
     if (push) mem[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
@@ -66,12 +71,21 @@ module cdc_fifo #(
       wr_gray      <= '0;
       rd_ptr_at_wr <= '0;
       wr_level     <= '0;
+      wr_full      <= 1'b0;
     end else begin
       wr_ptr       <= wr_ptr_next;
       wr_gray      <= to_gray(wr_ptr_next);
       rd_ptr_at_wr <= from_gray(rd_gray_sync);
-      wr_level     <= wr_ptr_next - rd_ptr_at_wr;
+      wr_level     <= wr_level_next;
+      wr_full      <= (wr_level_next == PW'(2**DEPTH_LOG2));
     end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge wr_clk or posedge wr_side_rst)
+    if (wr_side_rst) ;
+    else if (wr_full != (wr_level == PW'(2**DEPTH_LOG2)))
+      $fatal(1, "cdc_fifo: full flag %0b disagrees with level %0d", wr_full, wr_level);
+`endif
 
   // read side, first word shown ahead from a registered read
   logic [PW-1:0] wr_gray_sync;

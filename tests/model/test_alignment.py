@@ -34,7 +34,7 @@ def test_step_table():
     assert steps["training pattern, four writes and settle"] == (1294, 1294)
     assert steps["normal data, two writes and settle"] == (771, 771)
     assert sum(s[0] for s in steps.values()) == 10_592
-    assert sum(s[1] for s in steps.values()) == 11_417
+    assert sum(s[1] for s in steps.values()) == 11_418
 
 
 def test_bounds_grow_with_moves():

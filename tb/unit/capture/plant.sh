@@ -62,6 +62,14 @@ plant rtl/capture/capture_core.sv \
   ".rst_in(rst_sys | rst_sig), .rst_out(level_link_rst)" \
   ".rst_in(rst_sys), .rst_out(level_link_rst)" \
   "counted 1 faults and 1 alignments"
+plant rtl/capture/capture_core.sv \
+  "count_zero <= (count == 7'd1);" \
+  "count_zero <= (count == 7'd2);" \
+  "count_zero 1 disagrees with count 1"
+plant rtl/capture/capture_core.sv \
+  "idle_limit_less <= cap_cmd.arg[15:0] - 1'b1;" \
+  "idle_limit_less <= cap_cmd.arg[15:0];" \
+  "idle limit copies"
 
 [ -n "${ONLY:-}" ] || echo "$count faults planted"
 exit $missed
