@@ -21,9 +21,13 @@ yosys -q -l "$dir/synth.log" -p "
   tee -o $dir/utilization.txt stat
 "
 
-# the static placer has been seen to circle without converging on a design of a few cells, so a run is bounded
+# the static placer has been seen to circle without converging on a design of a few cells, so a run is
+# bounded; OOC_PLACER names another placer for a unit where that happened (flow/ooc_all.sh says which)
+placer=${OOC_PLACER:-static}
+case $placer in static|heap) ;; *) echo "ooc.sh: unknown placer '$placer'" >&2; exit 2 ;; esac
+echo "placer: $placer"
 timeout "${OOC_TIMEOUT:-2400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context \
-  --json "$dir/$top.json" --freq "$freq" --seed "$seed" --placer static \
+  --json "$dir/$top.json" --freq "$freq" --seed "$seed" --placer "$placer" \
   --report "$dir/report.json" --log "$dir/pnr.log" -q --timing-allow-fail
 
 # OOC_TARGETS="clk_sig:133 clk_sys:133" judges the named clocks against their own targets

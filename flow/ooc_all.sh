@@ -38,11 +38,16 @@ units=(
   "eth_mac_rx|167||rtl/eth/eth_pkg.sv rtl/eth/eth_mac_rx.sv"
   "eth_mac_tx|167||rtl/eth/eth_pkg.sv rtl/eth/eth_mac_tx.sv"
 )
+# The static placer circled for its whole time limit on meas_accum alone without spreading its six
+# block RAMs (release run at da83745, seeds 1 and 2), so that unit alone is placed with HeAP. The
+# whole device is placed with the static placer; the summary names the placer of every unit run.
+declare -A placer=([meas_accum]=heap)
+
 units+=("queue_unit|133||rtl/ffts_pkg.sv $lib rtl/system/sdram_ctrl.sv rtl/system/dump_queue.sv rtl/system/queue_regs.sv rtl/system/queue_unit.sv")
 
 run_one() {
   local unit=$1 freq=$2 targets=$3 sources=$4 seed=$5
-  OOC_TARGETS="$targets" flow/ooc.sh "$unit" "$freq" "$dir/${unit}_s$seed" "$seed" -- $sources \
+  OOC_TARGETS="$targets" OOC_PLACER="${placer[$unit]:-static}" flow/ooc.sh "$unit" "$freq" "$dir/${unit}_s$seed" "$seed" -- $sources \
     > "$dir/${unit}_s$seed.out" 2>&1
   echo $? > "$dir/${unit}_s$seed.status"
 }
@@ -64,7 +69,8 @@ for entry in "${units[@]}"; do
     clocks=$(grep -E "achieved" "$dir/${unit}_s$seed.out" | tr '\n' ' ')
     [ "$result" = 0 ] || status=1
     [ -n "$clocks" ] || { clocks="no timing report"; status=1; }
-    printf '%-14s seed %s  %s  %s\n' "$unit" "$seed" "$([ "$result" = 0 ] && echo pass || echo FAIL)" "$clocks"
+    printf '%-14s seed %s  %s  placer %s  %s\n' "$unit" "$seed" "$([ "$result" = 0 ] && echo pass || echo FAIL)" \
+      "${placer[$unit]:-static}" "$clocks"
   done
 done | tee "$dir/summary.txt"
 grep -q FAIL "$dir/summary.txt" && status=1
