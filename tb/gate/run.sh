@@ -2,6 +2,7 @@
 # usage: tb/gate/run.sh [--keep-netlist] [CASE]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source tb/top/case_summary.sh
 export TMPDIR=/tmp
 
 keep_netlist=0
@@ -98,9 +99,7 @@ simulate() {
   local dir=$1
   timeout "${GATE_TIMEOUT:-14400}" "$build/obj/tb_gate" +dir="$dir" $(cat "$dir/plusargs") \
     > "$dir/sim.log" 2>&1 || true
-  grep -E '^ERROR' "$dir/sim.log" | head -20 || true
-  grep -E '^RESULT' "$dir/sim.log" || true
-  grep -q "^RESULT $name " "$dir/sim.log" || echo "RESULT $name FAIL (no result line, crash or time-out)"
+  case_summary "$name" "$dir/sim.log"
 }
 
 python3 tb/top/cases.py "$name" --out "$build/cases" "${generator[@]}" > /dev/null

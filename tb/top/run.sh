@@ -2,6 +2,7 @@
 # usage: tb/top/run.sh [--coverage] [--ideal] [--front-door] [--rates] [--plant CASE:WORD] [CASE...|ci|all]
 set -euo pipefail
 cd "$(dirname "$0")/../.."
+source tb/top/case_summary.sh
 export TMPDIR=${TMPDIR:-/tmp}
 
 ci_cases=(checker_selftest normal_dumps lane_fault_mid_frame coefficient_swap clipped_offset queue_link_pulled
@@ -124,9 +125,7 @@ run_case() {
       simulate "$name" "$dir" ;;
   esac
   {
-    grep -E '^ERROR' "$dir/sim.log" | head -20 || true
-    grep -E '^RESULT' "$dir/sim.log" || true
-    grep -q "^RESULT $name " "$dir/sim.log" || echo "RESULT $name FAIL (no result line, crash or time-out)"
+    case_summary "$name" "$dir/sim.log"
     echo "$name: $((SECONDS - start)) s"
   } > "$build/$name.out"
 }
