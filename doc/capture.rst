@@ -178,7 +178,9 @@ The register file refuses a REALIGN for a subband whose capture side is down
 side comes up.
 While aligned, a change of an offset register or of ``LANE_IDLE_LIMIT`` is
 sent to the capture domain without leaving the aligned state, so the words
-around the change may use either value.
+around the change may use either value. A new ``LANE_IDLE_LIMIT`` also
+restarts the idle count of every lane, so a lane that is already idle is
+faulted after at most the new limit counted from the change.
 
 Every command of the sequencer is an absolute setting (tap, slip, offset,
 limit) or a restartable step, and HALT has the opcode 0. A command that is

@@ -272,7 +272,11 @@ module capture_core
   logic [15:0]      idle_limit;
   logic [15:0]      idle_limit_less;
   logic             idle_limit_set;
+  // reached says that the count has stopped at the limit, and is written with the count (checked
+  // below), so the count's enable waits for no compare. A new limit clears the counts through
+  // idle_clear, so reached never compares a count against a limit that it was not counted to.
   logic [7:0][15:0] idle_count;
+  logic [7:0]       reached;
   logic [7:0]       at_limit;
   logic [7:0]       idle;
   logic             idle_clear;
@@ -280,16 +284,20 @@ module capture_core
   always_ff @(posedge clk_cap or posedge rst_cap)
     if (rst_cap) begin
       idle_count <= '0;
+      reached    <= '1;
       at_limit   <= '0;
     end else
       for (int lane = 0; lane < 8; lane++)
         if (idle_clear || (word_valid && transition[lane])) begin
           idle_count[lane] <= '0;
+          reached[lane]    <= !idle_limit_set;
           at_limit[lane]   <= 1'b0;
         end else if (word_valid) begin
-          if (idle_count[lane] != idle_limit) idle_count[lane] <= idle_count[lane] + 1'b1;
-          at_limit[lane] <= idle_limit_set
-                            && (idle_count[lane] == idle_limit || idle_count[lane] == idle_limit_less);
+          if (!reached[lane]) begin
+            idle_count[lane] <= idle_count[lane] + 1'b1;
+            reached[lane]    <= (idle_count[lane] == idle_limit_less);
+          end
+          at_limit[lane] <= idle_limit_set && (reached[lane] || idle_count[lane] == idle_limit_less);
         end
 
   assign idle = word_valid ? (at_limit & ~transition) : '0;
@@ -375,7 +383,14 @@ module capture_core
   logic                 event_pending;
   logic [7:0][2:0]      rotation;
   logic [8:0][TAP_W-1:0] tap;
-  logic [TAP_W-1:0]     tap_target;
+  // one copy of the target per lane, next to the lane's tap counter and delay cell: the nine
+  // lanes span about 25 rows along the device edge, and one shared target register headed the
+  // golden image's seed 1 clk_cap_b path (full-device record); the width is TAP_W, checked below
+  logic [8:0][6:0]      tap_target_replica;
+
+  if (TAP_W != 7) begin : tap_width_check
+    $error("capture_core: tap_target_replica is declared for TAP_W = 7");
+  end
   logic [8:0]           tap_mask;
   logic [1:0]           move_phase;
 
@@ -387,7 +402,7 @@ module capture_core
   always_ff @(posedge clk_cap) begin
     logic [8:0] need;
     for (int lane = 0; lane < 9; lane++)
-      need[lane] = tap_mask[lane] && (tap[lane] != tap_target);
+      need[lane] = tap_mask[lane] && (tap[lane] != tap_target_replica[lane]);
     tap_need <= need;
     tap_any  <= (need != '0);
   end
@@ -409,7 +424,7 @@ module capture_core
       event_pending   <= 1'b0;
       rotation        <= '0;
       tap             <= '0;
-      tap_target      <= '0;
+      tap_target_replica <= '0;
       tap_mask        <= '0;
       move_phase      <= '0;
       delay_move      <= '0;
@@ -448,7 +463,7 @@ module capture_core
               end
               OP_SET_TAP: begin
                 tap_mask   <= cap_cmd.arg[8:0];
-                tap_target <= cap_cmd.arg[16 +: TAP_W];
+                tap_target_replica <= {9{cap_cmd.arg[16 +: TAP_W]}};
                 count      <= 7'd4;
                 count_zero <= (7'd4 == '0);
                 state      <= C_TAP;
@@ -481,6 +496,7 @@ module capture_core
                 idle_limit      <= cap_cmd.arg[15:0];
                 idle_limit_less <= cap_cmd.arg[15:0] - 1'b1;
                 idle_limit_set  <= (cap_cmd.arg[15:0] != '0);
+                idle_clear      <= 1'b1;
                 state           <= C_REPLY;
               end
               OP_RUN: begin
@@ -507,7 +523,7 @@ module capture_core
               for (int lane = 0; lane < 9; lane++)
                 if (tap_need[lane]) begin
                   delay_move[lane]      <= 1'b1;
-                  delay_direction[lane] <= (tap_target < tap[lane]);
+                  delay_direction[lane] <= (tap_target_replica[lane] < tap[lane]);
                 end
               if (tap_any)         move_phase <= 2'd1;
               else if (count_zero) state      <= C_REPLY;
@@ -586,6 +602,13 @@ module capture_core
     if (!rst_cap && (idle_limit_less != idle_limit - 1'b1 || idle_limit_set != (idle_limit != '0)))
       $fatal(1, "capture_core: idle limit copies %0d, %0b disagree with the limit %0d",
              idle_limit_less, idle_limit_set, idle_limit);
+
+  // in the cycle after a new limit, the counts still belong to the old one until idle_clear acts
+  always_ff @(posedge clk_cap)
+    for (int lane = 0; lane < 8; lane++)
+      if (!rst_cap && !idle_clear && reached[lane] != (idle_count[lane] == idle_limit))
+        $fatal(1, "capture_core: lane %0d reached flag %0b disagrees with count %0d and limit %0d",
+               lane, reached[lane], idle_count[lane], idle_limit);
 `endif
 
   // replies take the link before fault events

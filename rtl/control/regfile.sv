@@ -193,6 +193,7 @@ module regfile
   logic        stitch_out_of_range;
   logic        bin_out_of_range;
   logic        bin_count_out_of_range;
+  logic        reset_request_any;
 
   assign take = reg_valid && !reg_ready && !held;
 
@@ -226,6 +227,7 @@ module regfile
     stitch_out_of_range    <= (held_wdata > 32'(STITCH_MAX));
     bin_out_of_range       <= (held_wdata > 32'd512);
     bin_count_out_of_range <= (held_wdata[6:0] > 7'd64) || (held_wdata[22:16] > 7'd64);
+    reset_request_any      <= (held_wdata[4:0] != '0);
   end
 
   // wide read selects, narrowed from the held address in the same cycle
@@ -475,7 +477,7 @@ module regfile
     end else begin
       reset_whole  <= 1'b0;
       reset_domain <= '0;
-      if (written[R_RESET] && held_wdata[4:0] != '0 && reset_bits == '0) begin
+      if (written[R_RESET] && reset_request_any && reset_bits == '0) begin
         reset_bits <= held_wdata[4:0];
         reset_wait <= '1;
       end else if (reset_bits != '0) begin

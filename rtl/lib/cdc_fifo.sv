@@ -46,7 +46,10 @@ module cdc_fifo #(
 
   // write side, level and full registered from a registered decode of the read pointer; wr_full
   // is written with wr_level and equals (wr_level == depth), checked below, so that push, the
-  // pointer adder and the level subtractor do not also wait for a compare of the level
+  // pointer adder and the level subtractor do not also wait for a compare of the level. wr_full
+  // is set in reset, so the port shows not ready in reset and at the first edge after it without
+  // the reset net in its logic: synthesis merges equal reset synchronizers across units, and the
+  // merged register's net had come to head the write path of a FIFO far from it.
   logic [PW-1:0] rd_gray_sync;
   logic [PW-1:0] rd_ptr_at_wr;
   logic [PW-1:0] wr_ptr_next;
@@ -59,7 +62,7 @@ module cdc_fifo #(
 
   assign push        = wr_valid && wr_ready;
   assign wr_ptr_next = wr_ptr + PW'(push);
-  assign wr_ready    = !wr_side_rst && !wr_full;
+  assign wr_ready    = !wr_full;
   assign wr_level_next = wr_ptr_next - rd_ptr_at_wr;
 
   always_ff @(posedge wr_clk)
@@ -71,7 +74,7 @@ module cdc_fifo #(
       wr_gray      <= '0;
       rd_ptr_at_wr <= '0;
       wr_level     <= '0;
-      wr_full      <= 1'b0;
+      wr_full      <= 1'b1;
     end else begin
       wr_ptr       <= wr_ptr_next;
       wr_gray      <= to_gray(wr_ptr_next);
@@ -81,10 +84,15 @@ module cdc_fifo #(
     end
 
 `ifndef SYNTHESIS
+  logic full_checked;
+
   always_ff @(posedge wr_clk or posedge wr_side_rst)
-    if (wr_side_rst) ;
-    else if (wr_full != (wr_level == PW'(2**DEPTH_LOG2)))
-      $fatal(1, "cdc_fifo: full flag %0b disagrees with level %0d", wr_full, wr_level);
+    if (wr_side_rst) full_checked <= 1'b0;
+    else begin
+      full_checked <= 1'b1;
+      if (full_checked && wr_full != (wr_level == PW'(2**DEPTH_LOG2)))
+        $fatal(1, "cdc_fifo: full flag %0b disagrees with level %0d", wr_full, wr_level);
+    end
 `endif
 
   // read side, first word shown ahead from a registered read

@@ -353,21 +353,28 @@ module frame_ctrl
 
   // The bin list is latched here once per dump and both the measurement units and the
   // stitch take this copy, so they cannot see different lists for one dump.
-  // The load enables about 1,300 flip-flops, so it is registered one cycle
-  // ahead: the cycle after the last frame's end is the first frame's start.
-  logic bin_load;
+  // The load enables about 1,300 flip-flops in both halves of the device, so it is registered
+  // one cycle ahead (the cycle after the last frame's end is the first frame's start) and in
+  // sixteen copies, one per eighth of each list; each count takes the first copy of its list.
+  // One copy drove all of them across the device at 10.5 ns of routing (full-device record).
+  localparam int LOAD_GROUP = MEAS_BINS / 8;
+
+  logic [15:0] bin_load_replica;
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
-    bin_load <= rst || (frame_end && last_frame);
+    for (int c = 0; c < 16; c++) bin_load_replica[c] <= rst || (frame_end && last_frame);
 
-  always_ff @(posedge clk)
-    if (bin_load) begin
+  always_ff @(posedge clk) begin
+    if (bin_load_replica[0])
       bin_count_a <= (meas_bin_count_a > 7'(MEAS_BINS)) ? 7'(MEAS_BINS) : meas_bin_count_a;
+    if (bin_load_replica[8])
       bin_count_b <= (meas_bin_count_b > 7'(MEAS_BINS)) ? 7'(MEAS_BINS) : meas_bin_count_b;
-      bin_list_a  <= meas_bins_a;
-      bin_list_b  <= meas_bins_b;
+    for (int s = 0; s < MEAS_BINS; s++) begin
+      if (bin_load_replica[s / LOAD_GROUP])     bin_list_a[s] <= meas_bins_a[s];
+      if (bin_load_replica[8 + s / LOAD_GROUP]) bin_list_b[s] <= meas_bins_b[s];
     end
+  end
   /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk)

@@ -70,6 +70,10 @@ plant rtl/capture/capture_core.sv \
   "idle_limit_less <= cap_cmd.arg[15:0] - 1'b1;" \
   "idle_limit_less <= cap_cmd.arg[15:0];" \
   "idle limit copies"
+plant rtl/capture/capture_core.sv \
+  "reached[lane]    <= (idle_count[lane] == idle_limit_less);" \
+  "reached[lane]    <= 1'b0;" \
+  "reached flag 0 disagrees"
 
 [ -n "${ONLY:-}" ] || echo "$count faults planted"
 exit $missed
