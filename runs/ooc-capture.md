@@ -45,3 +45,24 @@ The DELAYF, IDDRX2F, ECLKSYNCB and CLKDIVF cells need pads and cannot be placed 
 
 - `clk_cap` misses 167 MHz on two of four seeds because of the write side of `cdc_fifo`. The fix would be in the library, for example a registered full flag computed one entry early, and is left to its owner.
 - The unit is about 45 % above its LUT share. The eight 16-bit idle counters and the 45-bit gearbox select are the largest parts and have not been reduced.
+
+## Converter clock logic shortened (1b85296)
+
+The release run at da83745 timed `capture_core` alone at 166.9 MHz on seed 1 (a path from `tap_need` through six LUT levels into the sequencer's enables) and 192.2 MHz on seed 2. In the whole device the capture clocks held the least margin of the image (primary seed 1 `clk_cap_a` 126.0 MHz, routing 6.64 of 7.93 ns from the sequencer into the FIFO's fault bit; golden seed 1 `clk_cap_b` 121.2 MHz, from the frame lane's history through the frame match into the sequencer's enables; primary seeds 3 and 4 from the FIFO's write pointer through its level compare back into the pointer). Three steps followed, each run with the same command as above (out of context, 167 MHz, clk_sig and clk_sys judged at 133 MHz, static placer) on seeds 1 to 4:
+
+1. The frame match registered beside the lane history; the tap move OR and a count-zero flag registered, so the sequencer's decisions start at registers.
+2. The idle counters compare against a registered limit less one instead of adding one to every count.
+3. The FIFO write port registered once more in `capture_core`; `cdc_fifo` keeps a registered full flag beside its level (this is the library fix that the Open list below names).
+4. After the first full-device run of these steps (full-device record): each idle counter stops on a reached flag written with the count instead of comparing the count with the limit in its own enable, and a new limit restarts the counts; the FIFO's full flag is set in reset, so its ready no longer reads the reset net.
+5. One tap target register per lane instead of one for all nine.
+
+| Step | seed 1 | seed 2 | seed 3 | seed 4 | TRELLIS_COMB |
+|---|---|---|---|---|---|
+| release at da83745 | 166.9 | 192.2 | not run | not run | |
+| 1 | 177.6 | 187.7 | 181.3 | 188.5 | 1,807 |
+| 2 | 183.9 | 177.3 | 187.8 | 176.1 | 1,863 |
+| 3 (1b85296) | 181.3 | 175.2 | 188.0 | 185.1 | 1,862 |
+| 4 | 185.0 | 191.4 | 179.6 | 186.8 | 1,801 |
+| 5 (e2e8480) | 181.5 | 190.6 | 190.3 | 190.8 | 1,784 |
+
+Figures are `clk_cap` in MHz; `clk_sig` was 185.5 to 241.5 MHz and `clk_sys` 222.3 to 315.7 MHz in every run, and every run passed `ooc.sh`. After step 1 the worst path on all four seeds was the idle counter's add-and-compare; after step 3 the paths are 1.48 to 1.65 ns of logic and 3.2 to 4.2 ns of routing (seed 2: from a lane's transition flag through the fault bit into the FIFO level, 5.71 ns). Each registered copy has a simulation check that the capture or library testbench sees fail on a planted fault. After step 5 the seed 1 path runs from a lane's fault flag into the status handshake's enable, 1.48 ns of logic and 4.03 ns of routing (5.51 ns). Whether the whole device gains is measured in the full-device record.
