@@ -391,6 +391,13 @@ module capture_core
   if (TAP_W != 7) begin : tap_width_check
     $error("capture_core: tap_target_replica is declared for TAP_W = 7");
   end
+
+  // Loaded in a block of its own, where synthesis keeps the register's name for the replica
+  // check; no reset, because tap_mask is cleared in reset and no lane reads its target before
+  // a SET_TAP loads both.
+  always_ff @(posedge clk_cap)
+    if (state == C_IDLE && cap_cmd_valid && cap_cmd.op == OP_SET_TAP)
+      for (int lane = 0; lane < 9; lane++) tap_target_replica[lane] <= cap_cmd.arg[16 +: TAP_W];
   logic [8:0]           tap_mask;
   logic [1:0]           move_phase;
 
@@ -424,7 +431,6 @@ module capture_core
       event_pending   <= 1'b0;
       rotation        <= '0;
       tap             <= '0;
-      tap_target_replica <= '0;
       tap_mask        <= '0;
       move_phase      <= '0;
       delay_move      <= '0;
@@ -463,7 +469,6 @@ module capture_core
               end
               OP_SET_TAP: begin
                 tap_mask   <= cap_cmd.arg[8:0];
-                tap_target_replica <= {9{cap_cmd.arg[16 +: TAP_W]}};
                 count      <= 7'd4;
                 count_zero <= (7'd4 == '0);
                 state      <= C_TAP;
