@@ -153,13 +153,15 @@ flash-image:
 	flow/flash_image.sh $(BUILD)/golden/seed$(FLASH_SEED)/ffts_top.bit \
 	  $(BUILD)/primary/seed$(FLASH_SEED)/ffts_top.bit $(BUILD)/flash.bin
 
-# the release builds the golden image beside the primary seeds and assembles both afterwards
+# the release builds the golden image on three seeds beside the primary seeds, and assembles the
+# first golden seed that passes every check with the primary image's committed seed
 release-golden:
-	GOLDEN=1 flow/synth.sh $(BUILD)/golden
-	flow/pnr.sh 1 $(BUILD)/golden
+	flow/golden.sh $(BUILD)/golden 1 2 3
 
 release-flash-file:
-	flow/flash_image.sh $(BUILD)/golden/seed1/ffts_top.bit $(BUILD)/release/seed1/ffts_top.bit $(BUILD)/flash.bin
+	test -s $(BUILD)/golden/chosen_seed || { echo "no golden seed was chosen"; exit 1; }
+	flow/flash_image.sh $(BUILD)/golden/seed$$(cat $(BUILD)/golden/chosen_seed)/ffts_top.bit \
+	  $(BUILD)/release/seed1/ffts_top.bit $(BUILD)/flash.bin
 
 clean:
 	rm -rf $(BUILD)/*

@@ -227,3 +227,18 @@ two stand-in bitstreams (``tests/cases/flash_standin.sv``) into a clean file
 that must pass and a file with the images swapped that must fail. The
 target fails when either image misses timing on its seed, because
 ``flow/pnr.sh`` packs no bitstream then.
+
+The release builds the golden image with ``flow/golden.sh`` on seeds 1 to 3
+side by side, checks each run as the primary image's seeds are checked
+(``flow/seeds.sh``: timing, crossings, hold) and writes the first passing
+seed to ``golden/chosen_seed``; no passing seed fails the part.
+``release-flash-file`` assembles that golden seed with the primary image's
+committed seed 1. The golden image differs from the primary image only in
+its ``GOLDEN`` parameter, so its placement differs as any other seed's
+would, and on the release netlist at da83745 it met on seed 3 only of seeds
+1 to 3.
+
+Every ``flow/pnr.sh`` run is bounded by ``PNR_TIMEOUT`` (4,800 s by
+default). A run stopped at the limit fails with its own message. The static
+placer once made no progress for 47 minutes in its refinement on one seed
+(full-device record), where a whole run takes 20 to 40 minutes.

@@ -36,12 +36,13 @@ Whole device
   (166.9), on a path from ``tap_need`` through six LUT levels into the
   status link's data enable (5.99 ns). Seed 2 passes at 192.2 MHz.
 - The static placer did not converge on ``meas_accum`` alone within the
-  2,400 s limit of ``flow/ooc.sh`` in the release (no timing report on seeds
-  1 and 2). The HeAP placer placed the same netlist at 171.5 and 170.6 MHz
-  against 133. ``flow/ooc.sh`` has no fallback.
-- The flash file of the release was assembled by hand from golden seed 3
-  and primary seed 1, because ``release-flash-file`` takes the committed
-  seed of both images.
+  2,400 s limit of ``flow/ooc.sh`` in the release at da83745 (no timing
+  report on seeds 1 and 2). ``flow/ooc_all.sh`` now places that unit alone
+  with HeAP, and names the placer of every unit run; the unit alone is not
+  shown to place with the static placer.
+- The golden image is taken from the first of seeds 1 to 3 that passes every
+  check (``flow/golden.sh``), not from a committed seed, because it has met
+  on one of three seeds only in the runs recorded.
 - The release gate has passed every part once but not in one run: the
   release stopped on its own script after the netlist test, and the rerun
   stopped on a register file plant whose target line had moved. The top-level

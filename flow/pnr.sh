@@ -25,14 +25,23 @@ rm -f "$dir/report.json" "$dir/ffts_top.config" "$dir/ffts_top.bit"
 # nextpnr fails on a missed clock but still writes its report, which the summary reads.
 # The static placer and router2 are used because only this pair routed the whole device
 # (full-device run record, runs P1 and P2). PNR_THREADS sets router2's threads.
+# A run is bounded by PNR_TIMEOUT seconds: the static placer once made no progress for 47 minutes
+# in its refinement on one seed (full-device record), where a whole run takes 20 to 40 minutes.
 routed=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+status=0
+limit=${PNR_TIMEOUT:-4800}
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$base/ffts_top.json" --lpf constraints/ffts.lpf \
   --pre-pack constraints/floorplan.py --seed "$seed" \
   --placer static --router router2 --threads "${PNR_THREADS:-2}" \
   --report "$dir/report.json" --detailed-timing-report \
   --write "$dir/routed.json" --textcfg "$dir/ffts_top.config" \
-  --log "$dir/pnr.log" -q || routed=1
+  --log "$dir/pnr.log" -q || status=$?
+if [ $status -eq 124 ]; then
+  echo "pnr.sh: seed $seed: nextpnr did not finish in $limit s and was stopped" >&2
+  exit 1
+fi
+[ $status -eq 0 ] || routed=1
 
 [ -s "$dir/report.json" ] || { echo "pnr.sh: nextpnr wrote no report" >&2; exit 1; }
 python3 flow/timing_summary.py "$dir/report.json" "$dir/pnr.log" || routed=1

@@ -105,7 +105,7 @@ Outside CI:
 | `make model` | the Murphi models of the dump queue and their planted faults (Rumur) |
 | `make release` | every part below side by side (`flow/release.sh`), each reported with its time and result |
 | `make release-pnr` | place and route of the whole device on four seeds with the routed crossing bounds and hold checks of each (`flow/full.sh`; seed 1 and one other must meet) |
-| `make release-golden`, `make release-flash-file` | the golden image, and the flash file of both images assembled with `ecpmulti` and read back against the boot chapter's layout |
+| `make release-golden`, `make release-flash-file` | the golden image on seeds 1 to 3 with the first passing seed chosen (`flow/golden.sh`), and the flash file of it and the primary image assembled with `ecpmulti` and read back against the boot chapter's layout |
 | `make release-top`, `make release-rates` | every top-level case with line coverage; the full-length run with its rate checks |
 | `make release-gate` | the netlist smoke test and the planted faults of the four-state run, the register file and the top level |
 | `make release-ooc`, `make release-model` | every unit alone on two seeds; the model acceptance runs |
