@@ -101,7 +101,8 @@ fewer flip-flops in the netlist than bits in the source.
 Register                                   Copies  Sinks per copy
 =========================================  ======  ======================================
 ``meas_accum.bin_1_replica``               8       eight 10-bit slot compares
-``dump_stitch.copy_low_replica``           8       one 8-way select of 20 bits
+``dump_stitch.copy_low_a_replica``         8       one 8-way select of subband A's 10 bits
+``dump_stitch.copy_low_b_replica``         8       one 8-way select of subband B's 10 bits
 ``meas_accum.allocate_4_replica``          8       eight slot-table updates
 ``mismatch_corr.read_addr_replica``        2       the read ports of the four banks of a half
 ``mismatch_corr.data_re_3_replica``        2       the four multipliers of a half
@@ -113,6 +114,9 @@ Register                                   Copies  Sinks per copy
 ``regfile.offset_select_replica``          1       the 8-way offset select of the read
 ``regfile.bins_written_replica``           8       the enables of sixteen bin slots
 ``regfile.bin_data_replica``               8       the data of sixteen bin slots
+``frame_ctrl.bin_load_replica``            16      the load enables of eight bins of one list
+``meas_accum.list_load_replica``           8       the load enables of eight bins
+``capture_core.tap_target_replica``        9       one lane's tap compare and direction
 =========================================  ======  ======================================
 
 The register file's address copies exist because ``request_addr`` and

@@ -96,8 +96,11 @@ module dump_stitch
 
   // The 64-way select is split into two registered stages of eight, and the
   // first stage has its own copy of the select per group of eight entries,
-  // because one select over all 1,280 bits did not route.
-  logic [7:0][2:0]  copy_low_replica;
+  // because one select over all 1,280 bits did not route. Each group has one
+  // copy per subband's list, because the two lists sit in the two halves of the
+  // device and one copy for both ran 8.4 ns to the far one (full-device record).
+  logic [7:0][2:0]  copy_low_a_replica;
+  logic [7:0][2:0]  copy_low_b_replica;
   logic [2:0]       copy_high_1, copy_high_2;
   logic [7:0]       copy_addr_1, copy_addr_2, copy_addr_3;
   logic             copy_write_1, copy_write_2, copy_write_3;
@@ -109,13 +112,16 @@ module dump_stitch
     else     {copy_write_1, copy_write_2, copy_write_3} <= {copying, copy_write_1, copy_write_2};
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < 8; g++) copy_low_replica[g] <= copy_index[2:0];
+    for (int g = 0; g < 8; g++) begin
+      copy_low_a_replica[g] <= copy_index[2:0];
+      copy_low_b_replica[g] <= copy_index[2:0];
+    end
     copy_high_1  <= copy_index[5:3];
     copy_addr_1  <= {start_slot, copy_index};
 
     for (int g = 0; g < 8; g++)
-      copy_group_2[g] <= {meas_bins_a[8*g + 32'(copy_low_replica[g])],
-                          meas_bins_b[8*g + 32'(copy_low_replica[g])]};
+      copy_group_2[g] <= {meas_bins_a[8*g + 32'(copy_low_a_replica[g])],
+                          meas_bins_b[8*g + 32'(copy_low_b_replica[g])]};
     copy_high_2  <= copy_high_1;
     copy_addr_2  <= copy_addr_1;
 

@@ -359,11 +359,37 @@ module frame_ctrl
   // One copy drove all of them across the device at 10.5 ns of routing (full-device record).
   localparam int LOAD_GROUP = MEAS_BINS / 8;
 
+  // The copies take a register, load_next, set in reset and otherwise equal to frame_end &&
+  // last_frame (checked below), formed a cycle early from the frame counter: one LUT of the
+  // three terms fed every copy, placed apart from all of them (full-device record).
   logic [15:0] bin_load_replica;
+  logic        frame_end_early;
+  logic        load_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_end_early <= 1'b0;
+      load_next       <= 1'b1;
+    end else begin
+      frame_end_early <= (frame_count == 10'd1021);
+      load_next       <= frame_end_early && last_frame;
+    end
+
+`ifndef SYNTHESIS
+  logic load_checked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) load_checked <= 1'b0;
+    else begin
+      load_checked <= 1'b1;
+      if (load_checked && load_next != (frame_end && last_frame))
+        $fatal(1, "frame_ctrl: bin-list load out of step with the last frame's end");
+    end
+`endif
 
   /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
-    for (int c = 0; c < 16; c++) bin_load_replica[c] <= rst || (frame_end && last_frame);
+    for (int c = 0; c < 16; c++) bin_load_replica[c] <= load_next;
 
   always_ff @(posedge clk) begin
     if (bin_load_replica[0])

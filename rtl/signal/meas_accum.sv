@@ -40,25 +40,38 @@ module meas_accum
 
   // The load of about 700 flip-flops is registered from in_first_early, which
   // leads in_first by one cycle. The token is stable around in_first, and the
-  // check below stops a simulation if the two ever disagree.
-  logic list_load;
+  // check below stops a simulation if the two ever disagree. The load is eight
+  // copies, one per eight bins, set in reset so that the list loads in reset
+  // without the reset net in front of the enables (one LUT of rst and the load
+  // drove every enable at 6.6 ns of routing, full-device record); it loads once
+  // more in the cycle after reset, from the same list.
+  localparam int LOAD_GROUP = MEAS_BINS / 8;
 
-  /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk)
-    list_load <= in_first_early && in_token.first;
+  logic [7:0] list_load_replica;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) list_load_replica <= '1;
+    else
+      for (int g = 0; g < 8; g++) list_load_replica[g] <= in_first_early && in_token.first;
 
   always_ff @(posedge clk)
-    if (rst || list_load) begin
-      list <= bin_list;
-      for (int s = 0; s < MEAS_BINS; s++) enabled[s] <= 7'(s) < bin_count;
-    end
+    for (int s = 0; s < MEAS_BINS; s++)
+      if (list_load_replica[s / LOAD_GROUP]) begin
+        list[s]    <= bin_list[s];
+        enabled[s] <= 7'(s) < bin_count;
+      end
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    if (!rst && list_load != (in_first && in_token.first))
-      $fatal(1, "meas_accum: bin-list load out of step with in_first");
+  logic load_checked;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) load_checked <= 1'b0;
+    else begin
+      load_checked <= 1'b1;
+      if (load_checked && list_load_replica != {8{in_first && in_token.first}})
+        $fatal(1, "meas_accum: bin-list load out of step with in_first");
+    end
 `endif
-  /* verilator lint_on SYNCASYNCNET */
 
   // capture pipeline
   logic         running;
