@@ -148,23 +148,22 @@ Top-level testbench
   starts each case with a load count of 16,385 (run number 0x4001 in the
   upper half). The flash access itself is run by the boot testbench.
 - No case fills the queue in measurement mode (review row P8).
-- ``lane_fault_mid_frame`` and ``domain_resets`` fail and are listed in
-  ``tests/known_failures.tsv``. ``realign_across_boundary`` failed the same
-  way from 59142c1 to c727cac and passes from dbe13a7 on, with no change to
-  the capture unit, so its REALIGN lands where the power-up alignment
-  landed again by chance and can move back.
-  After each realignment the subband's stream comes one sample group
-  earlier or later than before it (the testbench reports a move of 1 or -1
-  samples), so the frames after it are formed one sample apart from the
-  model's. The capture FIFO's reader starts on a level that it sees through
-  the write pointer's synchronizer, so where an alignment lands is not fixed
-  to one sample group (capture chapter, FIFO to the signal clock). The
-  samples of the move are flagged, and none of the good ones is lost. The
-  testbench and the model take the stream offset once, before the case, and
-  do not follow such a move. The cases passed at 805d869, where a spurious
-  second alignment at power-up (the fault fixed in 4b18760) happened to land
-  where the later alignments land, and the landing point has moved with the
-  timing changes since.
+- ``lane_fault_mid_frame``, ``domain_resets`` and ``realign_across_boundary``
+  pass from e2e8480 on, and ``tests/known_failures.tsv`` lists no case. They
+  failed at times before (the first two from 805d869 to 1b85296, the third
+  from 59142c1 to c727cac) with no fault in the capture unit: after each
+  realignment the subband's stream can come one sample group earlier or
+  later than before it (the testbench reports a move of 1 or -1 samples), so
+  the frames after it are formed one sample apart from the model's. The
+  capture FIFO's reader starts on a level that it sees through the write
+  pointer's synchronizer, so where an alignment lands is not fixed to one
+  sample group (capture chapter, FIFO to the signal clock). The samples of
+  the move are flagged, and none of the good ones is lost. The testbench and
+  the model take the stream offset once, before the case, and do not follow
+  such a move, so the cases pass while the landing point of every
+  realignment in them happens to match the first alignment's, which each
+  change of the capture path's latency can move again (the extra register
+  in front of the capture FIFO's write port moved it back at e2e8480).
 - ``phy_100_mbps`` holds two records at 100 Mb/s, and the PHY model still
   decodes what the image sends after the speed change, where a real PHY
   would lose it.

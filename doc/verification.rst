@@ -493,9 +493,9 @@ bounds (Fault bounds below).
        idle limit 32. The frame is not integrated, the dump is flagged and
        the subband realigns without the host.
      - R7 (P7), Q5
-     - passed at ``805d869``, failed at ``2e779f8``; fails at ``59142c1``
-       on a move of one sample group at the realignment, listed (known
-       issues)
+     - passed at ``805d869``, failed from ``2e779f8`` to ``1b85296`` on a
+       move of one sample group at the realignment; passes from
+       ``e2e8480`` (known issues)
    * - ``coefficient_swap``
      - One group of 16 burst writes (1,024 words into the set not in use),
        COEF_SWAP (generation 2) and a refused coefficient write ends 400
@@ -509,8 +509,9 @@ bounds (Fault bounds below).
        followed by an access in the first system cycle after its reset
        ends, then records and COEF_GENERATION as before.
      - R5 (P5)
-     - passed at ``805d869``; fails at ``59142c1`` on a move of one sample
-       group after the capture reset of B, listed (known issues)
+     - passed at ``805d869``; failed from ``59142c1`` to ``1b85296`` on a
+       move of one sample group after the capture reset of B; passes from
+       ``e2e8480`` (known issues)
    * - ``front_door_load``
      - ``normal_dumps`` with both coefficient sets loaded through the
        register protocol.
