@@ -769,3 +769,81 @@ and clk_cap_b on the seeds compared except seed 2, although the capture
 unit did not change. The likely cause, not traced further, is the placer's
 wirelength, which rose with the 5,200 flip-flops of the pass, while the
 capture logic has no region of its own.
+
+## Capture pass: Runs Y (1b85296) and Z2 (03a53c9)
+
+The release run at da83745 left the capture clocks with the least margin
+(clk_cap_a 126.0 MHz on seed 1) and its golden image missing on clk_cap_b
+(121.2 MHz on seed 1). The capture unit alone was shortened first
+(capture out-of-context record, steps 1 to 3), then each run's worst paths
+were read from its reports and fixed before the next. Every run is the
+whole release netlist of its commit through `flow/full.sh` (seeds 1 to 4
+side by side) and the golden image of the same sources on seeds 1 to 3,
+each from a clean export of the commit.
+
+| Clock | Target | Y seed 1 | seed 3 | seed 4 | Z2 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| clk_sig | 100 | 116.2 | **92.0** | 120.9 | **96.2** | 121.0 | 117.1 | 118.1 |
+| clk_sys | 100 | 105.0 | 114.9 | 117.3 | 110.9 | 103.4 | 107.4 | 114.7 |
+| clk_cap_a | 125 | 129.6 | 128.2 | 137.7 | 131.2 | 154.0 | 163.4 | 153.2 |
+| clk_cap_b | 125 | 149.8 | **122.2** | 142.7 | 149.0 | 147.1 | 152.3 | 140.8 |
+| clk_eth_tx | 125 | 136.5 | 136.3 | 158.4 | 167.7 | 152.4 | 144.8 | 159.0 |
+| rgmii_rxc | 125 | 155.1 | 162.2 | 175.3 | 170.0 | 177.9 | 180.9 | 172.2 |
+
+Figures are routed MHz. Seed 2 of Run Y made no progress for 47 minutes in
+the static placer's refinement (iteration 10, wirelength 519,354) and was
+stopped after 55 minutes; `flow/pnr.sh` now bounds every run
+(`PNR_TIMEOUT`, flow chapter). Run Y met every clock on seeds 1 and 4, and
+seed 1 was at least 3 % above every clock for the first time (clk_cap_a
+129.6 against 128.75). Run Z (e2e8480) stopped in synthesis: the replica
+check found no flip-flops under the name of the new tap target copies,
+which synthesis had dropped inside the sequencer's block; Z2 loads them in
+a block of their own. Run Z2 met every clock on seeds 2, 3 and 4 and
+missed on the committed seed 1. Both runs used about 49,300 logic cells
+and 50,900 flip-flops; hold was met with zero skew on every routed seed
+(worst 0.264 ns) and every crossing was within its bound (2,117 bits).
+
+The golden image missed on every seed of both runs:
+
+| Run | seed 1 | seed 2 | seed 3 |
+|---|---|---|---|
+| Y | clk_cap_b 123.0, clk_sys 96.3 | clk_sys 96.9 | meets |
+| Z2 | clk_sys 96.8 | clk_sig 96.7 | clk_sig 95.5 |
+
+The misses and what followed, each from the run's critical path report:
+
+    Y seed 3 clk_sig    10.87 ns: frame control's bin_load, one register, into the enables of
+                        the 1,280 bin-list flip-flops, one net of 10.48 ns (X95Y45 -> X31Y77)
+                        -> sixteen copies (e2e8480)
+    Y seed 3 clk_cap_b  8.19 ns: an idle counter through its compare with the limit into its own
+                        enable, 1.12 ns logic and 7.07 ns routing within five tiles
+                        -> a reached flag written with the count (e2e8480)
+    Y golden 1 cap_b    8.13 ns: the one tap target register (X111Y65) to the nine lanes' compares
+                        along the edge (X116Y41 to X121Y44) -> one copy per lane (e2e8480)
+    Y golden 1 clk_sys  10.39 ns: a reset synchronizer that synthesis merged across units (named
+                        after the capture unit's level link), 4.46 ns into a coefficient FIFO's
+                        write path -> the FIFO's full flag set in reset, ready without the
+                        reset net (e2e8480)
+    Y golden 2 clk_sys  10.32 ns: the register file's held write data through the reset request
+                        test, 9.21 ns of routing -> the test registered with the range checks
+                        (e2e8480)
+    Z2 seed 1 clk_sig   10.40 ns: the signal reset and meas_accum's list load in one LUT driving
+                        the enables of about 700 flip-flops, 6.59 ns -> eight copies with
+                        asynchronous set (cc2f343)
+    Z2 golden 2 clk_sig 10.35 ns: the one LUT of rst, frame_end and last_frame feeding the
+                        sixteen bin-load copies from far away -> one register, load_next,
+                        formed a cycle early (cc2f343)
+    Z2 golden 3 clk_sig 10.47 ns: the stitch's bin copy select, one copy per group for both
+                        lists, 8.37 ns to subband B's list -> one copy per group and list
+                        (cc2f343)
+    Z2 golden 1 clk_sys 10.33 ns: the dump queue's slot arithmetic near the SDRAM pins, 2.16 ns
+                        logic and 8.18 ns routing in ten tiles; left as it is
+
+The golden image differs from the primary image only in its `GOLDEN`
+parameter, so its misses are those of other placements of the same logic.
+The release now takes it from the first of three seeds that passes every
+check (`flow/golden.sh`). The fixes of cc2f343 went into the release run
+directly, without a run of their own (release record).
+
+![placement of Run Y, seed 1](full-device-placement-y.png)
+![placement of Run Z2, seed 2](full-device-placement-z2.png)
