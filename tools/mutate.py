@@ -165,6 +165,7 @@ def run(ids, timeout, jobs):
     work.mkdir(parents=True, exist_ok=True)
     pending = []
     results = {}
+    moved = {}
     for row in rows:
         if row["note"].startswith("equivalent"):
             results[row["id"]] = "equivalent (listed)"
@@ -173,8 +174,13 @@ def run(ids, timeout, jobs):
         lines = path.read_text().splitlines(keepends=True) if path.exists() else []
         index = int(row["line"]) - 1
         if index >= len(lines) or lines[index].strip() != row["original"]:
-            results[row["id"]] = "line gone"
-            continue
+            # a line that moved is still the same mutant when its text occurs exactly once
+            found = [i for i, line in enumerate(lines) if line.strip() == row["original"]]
+            if len(found) != 1:
+                results[row["id"]] = "line gone"
+                continue
+            index = found[0]
+            moved[row["id"]] = index + 1
         copy = work / row["id"]
         copy_tree(copy)
         ending = "\n" if lines[index].endswith("\n") else ""
@@ -211,7 +217,8 @@ def run(ids, timeout, jobs):
         if row["id"] not in results:
             continue
         result = results[row["id"]]
-        print(f"{row['id']}  {result:20s} {row['file']}:{row['line']} {row['operator']}")
+        where = f" (moved to line {moved[row['id']]})" if row["id"] in moved else ""
+        print(f"{row['id']}  {result:20s} {row['file']}:{row['line']} {row['operator']}{where}")
         if result in ("MISSED", "timeout", "line gone"):
             missed += 1
     caught = sum(1 for result in results.values() if result == "caught")
