@@ -234,17 +234,33 @@ module flash_ctrl #(
   // Neither read that is used can meet a write: the host's buffer reads are refused while
   // busy, which covers every fill, and the engine reads it only for a host program, during
   // which the fill is idle and host writes are refused. Synthesis leaves out the bypass.
+  // The write port is registered once, so the memory is written the cycle after the decision:
+  // the decision's logic through the engine's state ran 9.1 ns of routing into the LUT RAM's write
+  // enable on the release run's seed 1 (full-device record). The checks below cover a read in
+  // the cycle of the decision and in the cycle of the write.
   (* no_rw_check *) logic [31:0] buffer [32];
   logic        buffer_write;
   logic [4:0]  buffer_write_index;
   logic [31:0] buffer_write_data;
+  logic        buffer_write_q;
+  logic [4:0]  buffer_write_index_q;
+  logic [31:0] buffer_write_data_q;
   logic [31:0] host_read_data;
 
   initial
     for (int i = 0; i < 32; i++) buffer[i] = '0;
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) buffer_write_q <= 1'b0;
+    else     buffer_write_q <= buffer_write;
+
+  always_ff @(posedge clk) begin
+    buffer_write_index_q <= buffer_write_index;
+    buffer_write_data_q  <= buffer_write_data;
+  end
+
   always_ff @(posedge clk)
-    if (buffer_write) buffer[buffer_write_index] <= buffer_write_data;
+    if (buffer_write_q) buffer[buffer_write_index_q] <= buffer_write_data_q;
 
   assign spi_wdata = op_host ? buffer[spi_wdata_index] : boot_wdata;
 
@@ -398,10 +414,13 @@ module flash_ctrl #(
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (request && read_buffer && !busy && buffer_write && buffer_write_index == request_word)
+    if (request && read_buffer && !busy
+        && ((buffer_write && buffer_write_index == request_word)
+            || (buffer_write_q && buffer_write_index_q == request_word)))
       $fatal(1, "flash_ctrl: host read of a buffer word in the cycle it is written");
-    if (op_state == O_MAIN && op_kind == OP_PROGRAM && op_host && buffer_write
-        && buffer_write_index == spi_wdata_index)
+    if (op_state == O_MAIN && op_kind == OP_PROGRAM && op_host
+        && ((buffer_write && buffer_write_index == spi_wdata_index)
+            || (buffer_write_q && buffer_write_index_q == spi_wdata_index)))
       $fatal(1, "flash_ctrl: program data read from a buffer word in the cycle it is written");
     if (op_idle != (op_state == O_IDLE))
       $fatal(1, "flash_ctrl: idle flag differs from the operation state");
