@@ -847,3 +847,45 @@ directly, without a run of their own (release record).
 
 ![placement of Run Y, seed 1](full-device-placement-y.png)
 ![placement of Run Z2, seed 2](full-device-placement-z2.png)
+
+## Release netlist at 93288c8 and Run V (2246e27)
+
+The fixes of cc2f343 went into the release run at 93288c8 directly
+(release record). Its place and route met every clock on seeds 2, 3 and 4
+and missed clk_sys on the committed seed 1 (98.9 MHz) in the flash unit:
+
+    93288c8 seed 1 clk_sys  10.11 ns, 1.02 logic and 9.09 routing: flash_spi's with_address
+                            through two LUTs into the write enable of the flash data buffer's
+                            LUT RAM, one hop of 3.93 ns between two adjacent tiles (X60Y16 ->
+                            X60Y17) -> the buffer's write port registered once (2246e27)
+
+Run V is `flow/full.sh` at 2246e27 on seeds 1 to 4, from a clean export of
+the commit, while the release run at 93288c8 was still running on the same
+machine. Every clock and hold was met on all four seeds, and the committed
+seed 1 is at least 3 % above every clock.
+
+| Clock | Target | Goal, 3 % above | 93288c8 seed 1 | seed 2 | seed 3 | seed 4 | V seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|---|
+| clk_sig | 100 | 103.0 | 113.0 | 129.1 | 108.9 | 117.0 | 122.0 | 127.1 | 116.5 | 125.6 |
+| clk_sys | 100 | 103.0 | **98.9** | 107.7 | 114.3 | 120.5 | 114.6 | 100.8 | 107.4 | 118.1 |
+| clk_cap_a | 125 | 128.75 | 145.5 | 144.7 | 126.6 | 144.2 | 149.1 | 138.8 | 159.5 | 162.5 |
+| clk_cap_b | 125 | 128.75 | 155.1 | 154.8 | 148.3 | 146.2 | 152.0 | 143.6 | 148.6 | 157.2 |
+| clk_eth_tx | 125 | 128.75 | 152.8 | 162.8 | 138.8 | 157.2 | 159.7 | 158.8 | 160.0 | 160.1 |
+| rgmii_rxc | 125 | 128.75 | 173.1 | 169.8 | 189.7 | 176.3 | 179.4 | 174.9 | 188.5 | 196.6 |
+
+    seeds met: 1 2 3 4 of 1 2 3 4
+    seeds.sh: committed seed 1 and 4 of 4 seeds met
+
+Hold was met with zero skew on every seed (worst 0.264 ns, clk_sig) and
+every crossing was within its bound (2,117 bits in 130 groups). Seed 1 used
+49,215 logic cells and 51,042 flip-flops. Its worst paths are mostly
+routing:
+
+    clk_sig  8.20 ns, 7.08 of routing: meas_accum's bin_1 copy into a slot compare (subband A)
+    clk_sys  8.73 ns, 6.57 of routing: the dump queue's slot arithmetic into its rewind logic
+
+Seed 2 holds the least margin of the run, clk_sys at 100.8 MHz. The capture
+clocks, which held the least margin before this pass, are now 138.8 MHz or
+more on every seed of Run V.
+
+![placement of Run V, seed 1](full-device-placement-v.png)
