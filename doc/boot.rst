@@ -384,7 +384,8 @@ Status
 
 The behaviour marked "assumed" in the device table has not been checked
 against the device sections of the Lattice documents or on a board, and
-the flash file has been assembled from real images only once, by hand
-from the release run's images (primary seed 2, golden seed 5), and read
-back against the layout without error. No image was loaded on a device.
+the flash file of release 1.0 at 2246e27 was assembled by
+``release-flash-file`` from golden seed 1 and primary seed 1 and read back
+against the layout without error (release record). No image was loaded on a
+device.
 The poll time-out (SPI access) has no case in the test plan.

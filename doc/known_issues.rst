@@ -18,36 +18,31 @@ Checks not run or not met
 Whole device
 ~~~~~~~~~~~~
 
-- The release run at da83745 (release record) meets every clock and hold
-  on all four seeds, so the requirement and the goal of three of four seeds
-  are met. The goal of 3 % above every clock on the committed seed is missed
-  on clk_cap_a, which seed 1 meets at 126.0 MHz against 128.75 (seed 4
-  128.0 MHz). The capture clocks fell on most seeds with the cross-device
-  pass (full-device record) although the capture unit did not change. The
-  likely cause, not traced further, is the spread of the capture logic,
-  which has no region of its own, as the placer's wirelength rose.
-- The capture unit's alignment gearbox runs six LUT levels in the converter
-  clock, from the lane history through the frame pattern search and the
-  position into the rotation enables. It is the worst path of the golden
-  image of the release on seed 1, which misses clk_cap_b (121.2 MHz). Its
-  depth was not reduced. Golden seed 2 misses clk_sig (92.9 MHz, path not
-  analysed) and golden seed 3 meets every clock.
-- The capture core alone misses its 167 MHz target on seed 1 by 0.1 MHz
-  (166.9), on a path from ``tap_need`` through six LUT levels into the
-  status link's data enable (5.99 ns). Seed 2 passes at 192.2 MHz.
+- The release run at 2246e27 (release record) meets every clock and hold
+  on all four seeds, and its committed seed 1 is at least 3 % above every
+  clock. Seed 2 holds the least margin, clk_sys at 100.8 MHz (0.8 %). The
+  release run before it, at 93288c8, missed clk_sys on seed 1 (98.9 MHz) in
+  the flash unit's buffer write, which 2246e27 registered; no other path of
+  that run was changed for the release at 2246e27.
 - The static placer did not converge on ``meas_accum`` alone within the
   2,400 s limit of ``flow/ooc.sh`` in the release at da83745 (no timing
   report on seeds 1 and 2). ``flow/ooc_all.sh`` now places that unit alone
   with HeAP, and names the placer of every unit run; the unit alone is not
   shown to place with the static placer.
 - The golden image is taken from the first of seeds 1 to 3 that passes every
-  check (``flow/golden.sh``), not from a committed seed, because it has met
-  on one of three seeds only in the runs recorded.
-- The release gate has passed every part once but not in one run: the
-  release stopped on its own script after the netlist test, and the rerun
-  stopped on a register file plant whose target line had moved. The top-level
-  plants then ran from copies of their script, one plant each (release
-  record).
+  check (``flow/golden.sh``), not from a committed seed, because it met on
+  one of three seeds in the release run at da83745 and in Run Y, and on none
+  in Run Z2 (full-device record).
+- The static placer made no progress for 47 minutes in its refinement on
+  seed 2 of Run Y (full-device record) and was stopped after 55 minutes. The cause
+  was not traced. ``flow/pnr.sh`` now stops any run after ``PNR_TIMEOUT``
+  (4,800 s) and fails it, so a release cannot wait on such a run for ever,
+  but a stalled seed still counts as a seed that did not meet.
+- The routed worst paths of every clock are mostly routing (6.6 to 7.1 ns of
+  8.2 to 8.7 ns on seed 1 of Run V), and the misses of the capture pass
+  moved between units from run to run (full-device record). The margin of a
+  future netlist change is therefore not predictable from these runs; the
+  chopper-phase change has to be closed by its own runs.
 - Hold is decided by nextpnr's own check and by ``flow/hold_check.py`` with
   the skew of the primary clock lines taken as zero and an assumed hold
   figure for six I/O cell pins that the Trellis database lacks. The database

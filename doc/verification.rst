@@ -910,6 +910,8 @@ case passed with the same figures, except a readout of 7,134 cycles per
 record over 4 records. Each subband gave 783 whole frames of 2,048 channels
 in 1,024 cycles with no gap, 64 dump datagrams left in 4 dumps (16 per
 dump, 7,972 per second), and the planted gap was caught (release record).
+The release runs at ``93288c8`` and ``2246e27`` (2,025 s) gave the same
+figures, and the planted gap was caught in both.
 
 Running
 -------
@@ -943,12 +945,14 @@ time on top of the watchdog.
 ``build/tb/coverage.txt`` with the line coverage of each RTL file and of
 all of them, merged over the cases of the run. The coverage data of earlier
 runs in the folder is deleted first. The release target is 90 % of the RTL
-lines. In the release run at ``da83745`` (``make release-top``, all 18
-cases, 16 passed and the two listed failures failed) the testbench covered
-5,579 of 5,737 lines (97.2 %). The least covered files were
-``flash_boot.sv`` (84.5 %), ``reg_slice.sv`` (85.0 %),
-``eth_rx_proc.sv`` (86.0 %), ``eth_mac_tx.sv``
-(89.0 %) and ``queue_unit.sv`` (91.7 %). In the release run at ``805d869``
+lines. In the release run at ``2246e27`` (``make release-top``, all 18
+cases passed, none listed as a known failure) the testbench covered 5,655
+of 5,810 lines (97.3 %). The least covered files were ``flash_boot.sv``
+(84.5 %), ``reg_slice.sv`` (85.0 %), ``eth_rx_proc.sv`` (86.0 %),
+``eth_mac_tx.sv`` (89.0 %) and ``queue_unit.sv`` (91.7 %). In the release
+run at ``da83745`` (16 passed, the two then listed failures failed) it
+covered 5,579 of 5,737 lines (97.2 %) with the same least covered files. In
+the release run at ``805d869``
 (16 passed) it covered 5,244 of 5,404 lines (97.0 %), and the least
 covered files were ``flash_boot.sv`` (82.8 %), ``eth_rx_proc.sv``
 (85.5 %), ``eth_mac_tx.sv`` (89.0 %), ``queue_unit.sv`` (89.1 %) and

@@ -15,65 +15,58 @@ in the reference manual under `doc/` (start at `doc/index.rst`).
 
 ## Status
 
-Release 1.0 is `make release` at da83745, run once as one command from a
-clean clone with an empty build folder (`runs/release-1.0.md`). Place and
-route of the whole device met every clock and hold on all four seeds. The
-run ended with failed parts, listed under Open with their cause and what
-followed. Each figure below names the record that made it and the commit.
+Release 1.0 is `make release` at 2246e27, run once as one command from a
+clean clone with an empty build folder (5,374 s, `runs/release-1.0.md`).
+Every part passed. Place and route met every clock and hold on all four seeds, with
+the committed seed 1 at least 3 % above every clock, and the golden image
+met on all three of its seeds. The figures below come from that run unless
+the row names another. The release run before it, at 93288c8, missed
+clk_sys on seed 1 in the flash unit, which 2246e27 fixed (release record).
 The CI cases of `make test` run on every landing.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock and hold met on the committed seed and one of three others, no allow-fail or allow-unconstrained option | all four seeds met; seed 1: clk_sig 110.8, clk_sys 108.7, clk_cap_a 126.0, clk_cap_b 136.9, clk_eth_tx 153.0, rgmii_rxc 189.0 MHz; worst hold slack 0.264 ns with zero skew | release at da83745; `runs/release-1.0.md` |
-| Release goal of three of four seeds meeting every clock | four of four | release at da83745 |
-| Interleaving images at least 60 dB below the tone, coefficients derived from measurement-mode records, 34 tones per subband | worst -75.1 dB (A), -73.3 dB (B); -38.9 and -36.9 dB uncorrected | release at da83745; `runs/model-images.md` |
-| No step above 0.1 dB at the stitch with flat noise and unequal analog gains | worst 0.0868 dB | release at da83745; `runs/model-stitch.md` |
-| Dump queue protocol model-checked before its RTL | both Murphi models pass, three planted faults found | `make model` at b6f1272 (the release part found no `rumur`, see Open) |
-| RTL bit for bit against the model at the top level, records at the record FIFO and as UDP datagrams through the SDRAM model | 16 of 18 release cases pass (two listed under Open); CI set of 8 cases passes | release at da83745; `make test` at this commit |
-| Tests fill the dump queue with the link pulled, drop a lane and load coefficients mid-run | `queue_fill` (four-slot build, drops counted, held records drained in order), the 2,048-slot ring filled and wrapped in the queue unit testbench, `lane_fault_mid_frame` against the alignment bounds, `coefficient_swap`, `measurement_mode` and `full_rates` loads through the register protocol | release at da83745 |
-| Full-length run in Verilator shows the stated rates | 196-frame dumps, full 16 KiB records: 2,048 channels per 1,024 cycles in every frame, readout 7,134 cycles per record, SDRAM busy 9.02 %, 16 datagrams per dump (7.05 % of the line), no frame or record lost | release at da83745; `runs/release-1.0.md` |
-| Golden image and fallback, load counter, run number new at every load | 14 boot cases at the top level with a flash model and a configuration-loader model, six planted faults caught | release at da83745 (`make boot`, `make boot-plant`) |
-| Netlist smoke test | `normal_dumps` passes on the synthesized netlist, 374 datagrams, 375 SDRAM read bursts | release at da83745 |
-| Every clock crossing listed, synchronized and bounded in the routed delays | 2,117 bits in 128 groups, 0 over their bound on all four seeds | release at da83745 |
-| Line coverage of the RTL by the top-level testbench | 97.2 % (90 % required) | release at da83745 |
+| Every clock and hold met on the committed seed and one of three others, no allow-fail or allow-unconstrained option | all four seeds met; worst hold slack 0.264 ns with zero skew; every crossing within its bound (2,117 bits, 130 groups) | release at 2246e27 |
+| Release goal: committed seed at least 3 % above every clock | seed 1: clk_sig 122.0, clk_sys 114.6, clk_cap_a 149.1, clk_cap_b 152.0, clk_eth_tx 159.7, rgmii_rxc 179.4 MHz (goal 103.0 and 128.75) | release at 2246e27 |
+| Release goal: three of four seeds meeting every clock | four of four; least margin seed 2 clk_sys 100.8 MHz | release at 2246e27 |
+| Golden image | seeds 1, 2 and 3 met every clock and hold; seed 1 chosen for the flash file | release at 2246e27 (`flow/golden.sh`) |
+| Every unit alone a third faster than its clock, seeds 1 and 2 | every unit passes; least margin `dump_stitch` 143.7 MHz against 133; `meas_accum` placed with HeAP | release at 2246e27 (`make release-ooc`) |
+| Interleaving images at least 60 dB below the tone, coefficients derived from measurement-mode records, 34 tones per subband | worst -75.1 dB (A), -73.3 dB (B); -38.9 and -36.9 dB uncorrected | release at 2246e27; `runs/model-images.md` |
+| No step above 0.1 dB at the stitch with flat noise and unequal analog gains | worst 0.0868 dB | release at 2246e27; `runs/model-stitch.md` |
+| Dump queue protocol model-checked before its RTL | both Murphi models pass, three planted faults found | release at 2246e27 (`make model`) |
+| RTL bit for bit against the model at the top level, records at the record FIFO and as UDP datagrams through the SDRAM model | 18 of 18 release cases pass, none listed as a known failure; CI set of 8 cases passes | release at 2246e27; `make test` at 2246e27 |
+| Tests fill the dump queue with the link pulled, drop a lane and load coefficients mid-run | `queue_fill` (four-slot build, drops counted, held records drained in order), the 2,048-slot ring filled and wrapped in the queue unit testbench, `lane_fault_mid_frame` against the alignment bounds, `coefficient_swap`, `measurement_mode` and `full_rates` loads through the register protocol | release at 2246e27 |
+| Full-length run in Verilator shows the stated rates | 196-frame dumps, full 16 KiB records: 2,048 channels per 1,024 cycles in every frame, readout 7,134 cycles per record, SDRAM busy 9.02 %, 16 datagrams per dump (7.05 % of the line), no frame or record lost | release at 2246e27; `runs/release-1.0.md` |
+| Line coverage of the RTL by the top-level testbench | 97.3 % (90 % required) | release at 2246e27 |
+| Golden image and fallback, load counter, run number new at every load | 14 boot cases at the top level with a flash model and a configuration-loader model, six planted faults caught | release at 2246e27 (`make boot`, `make boot-plant`) |
+| Netlist smoke test | `normal_dumps` passes on the synthesized netlist, 374 datagrams, 375 SDRAM read bursts | release at 2246e27 |
+| Every clock crossing listed, synchronized and bounded in the routed delays | 2,117 bits in 130 groups, 0 over their bound on all four seeds | release at 2246e27 |
+| No unknown control output after reset (Icarus, four-state) | passes, both planted faults caught | release at 2246e27 (`make release-gate`); `make test` |
+| Flash file of both images | golden seed 1 and primary seed 1 assembled by `ecpmulti` and read back against the boot chapter's layout, 0 errors; not loaded on a device | release at 2246e27 |
 | Pins, banks and I/O standards against the Trellis database | 98 ports on 119 of 259 I/O, 0 errors | `python3 flow/check_pins.py` |
-| No unknown control output after reset (Icarus, four-state) | passes, planted faults caught | `make test`; release gate run again at b6f1272 |
-| Device resources | 49,231 logic cells (59 %), 50,720 flip-flops (61 %), 159 of 208 EBR, 112 of 156 MULT18X18D, 98 I/O cells | release at da83745, seed 1 |
+| Device resources | 49,215 logic cells (58 %), 51,042 flip-flops (61 %), 159 of 208 EBR, 112 of 156 MULT18X18D, 98 I/O cells | release at 2246e27, seed 1 |
 
 ### Open
 
-- **The 3 % margin on every clock of the committed seed is missed on
-  clk_cap_a**, which seed 1 meets at 126.0 MHz (goal 128.75); every other
-  clock of seed 1 is at least 8.7 % above its target. The capture clocks
-  fell on most seeds with the cross-device pass although the capture unit
-  did not change, and they are the least margin left (release record,
-  full-device record).
-- **The golden image misses on the committed seed**: clk_cap_b 121.2 MHz
-  on seed 1 and clk_sig 92.9 MHz on seed 2; seed 3 meets every clock. The
-  flash file was assembled by hand from golden seed 3 and primary seed 1
-  and read back against the boot chapter's layout, 0 errors; it was not
-  loaded on a device.
-- Failed release parts and what followed: the netlist test passed but the
-  gate script stopped before its planted faults. After the script fix the
-  part was run again at b6f1272: the netlist test and the four-state,
-  correction and Ethernet plants passed, and the register file and
-  top-level plants passed once their targets followed the cross-device
-  changes (abb8c59, 5c501c9), but not in one run of the part.
-  `capture_core` alone misses 167 MHz on seed 1 by 0.1 MHz. The static placer did not converge on `meas_accum` alone, which
-  HeAP placed at 171.5 and 170.6 MHz (target 133). `make model` found no
-  `rumur` on the release machine and passed once it was installed.
-- `lane_fault_mid_frame` and `domain_resets` fail and are listed: after a
-  realignment the subband's stream can land one sample group apart, and the
-  testbench and the model do not follow the move (known issues).
 - Hold is met by nextpnr's check and by the project's check with zero skew
   on the primary clock lines. With the skew of the routed clock tree at an
   assumed 39.1 ps per tile every seed misses; the device data has no
   figure for the primary clock network, so hold with skew is not shown.
+- The worst path of every clock is mostly routing, and the misses of the
+  last runs moved between units from run to run, so the margin of the
+  chopper-phase change cannot be taken from these runs (known issues).
+- The golden image is taken from the first of three seeds that passes,
+  not from a committed seed.
+- After a realignment a subband's stream can land one sample group apart
+  from where it was; the testbench and the model do not follow such a
+  move, and every top-level case passes because the landing points of the
+  current RTL match (known issues).
 - Two device behaviours of the boot chapter (what PROGRAMN loads, and the
   fallback through the jump command) rest on `ecpmulti` and a second-hand
-  source, not on the Lattice device sections.
+  source, not on the Lattice device sections. No image was loaded on a
+  device.
 - The chopper-phase gating (a later change) is not built; its input pin is
   placed.
 
@@ -90,7 +83,8 @@ The test command, run by `.ci/run` on every landing:
 It lints the whole top level (Verilator `-Wall` and yosys `read_slang`),
 checks the generated twiddle table and the manual's tables, runs the model
 tests and their planted faults, the tests of the flow tools (placement
-estimate, hold check and long-connection list on small routed designs), every unit testbench and
+estimate, hold check and long-connection list on small routed designs, and
+the case summary shared by the run scripts), every unit testbench and
 the capture unit's planted faults, the short top-level cases against the
 bit-exact model (records and datagrams), the four-state check of the top
 level in Icarus, synthesizes the whole design with its replica, crossing and

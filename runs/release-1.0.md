@@ -1,6 +1,124 @@
 # Release 1.0
 
-Release 1.0 is `make release` at da83745, run once as one command in a
+Release 1.0 is `make release` at 2246e27, run once as one command in a
+fresh clone of main with an empty build folder (`flow/release.sh`, four
+parts side by side, longest first). It took 5,374 s and every part passed. Place
+and route met every clock and hold on all four seeds, with the committed
+seed 1 at least 3 % above every clock, and the golden image met on all
+three of its seeds. The runs before it, at 93288c8, da83745, 805d869 and
+c727cac, are recorded below.
+
+    commit 2246e27, files changed against it: 0
+    part             result  seconds
+    release-pnr      pass       2120
+    release-gate     pass       5340
+    release-golden   pass       2048
+    release-ooc      pass        298
+    release-top      pass       2589
+    release-rates    pass       2025
+    boot-plant       pass        579
+    boot             pass        138
+    release-model    pass        297
+    model            pass         16
+    release-flash-file pass         33
+    release at 2246e27: 5374 s, every part passed
+
+| Part | Result at 2246e27 |
+|---|---|
+| `release-pnr` | every clock and hold met on seeds 1 to 4 (below); every crossing within its bound on every seed (2,117 bits in 130 groups) |
+| `release-golden` | seeds 1, 2 and 3 met every clock and hold; seed 1 chosen |
+| `release-ooc` | every unit on seeds 1 and 2 a third above its clock; least margin `dump_stitch` 143.7 MHz against 133; `meas_accum` with HeAP (171.5 and 178.0 MHz), `capture_core` 182.8 and 197.4 MHz on clk_cap against 167, `flash_ctrl` 180.6 and 182.6 MHz |
+| `release-top` | 18 of 18 cases pass, none listed as a known failure; line coverage 97.3 % (5,655 of 5,810 lines), least covered `flash_boot.sv` 84.5 %, `reg_slice.sv` 85.0 %, `eth_rx_proc.sv` 86.0 % |
+| `release-rates` | pass: each subband 783 whole frames of 2,048 channels in 1,024 cycles with no gap, readout 7,134 cycles per record over 4 records, the queue at most one record, SDRAM busy 9.02 %, 64 dump datagrams in 4 dumps (16 per dump, 7.05 % of the line), 6 records with none dropped or abandoned; the planted gap was caught |
+| `release-gate` | pass: the netlist test passed `normal_dumps` on the synthesized netlist (374 datagrams, 375 SDRAM read bursts); the four-state run's two plants, 20 correction, integrator and measurement plants, three Ethernet plants, the register file and sequencer plants and the four top-level plants were all caught |
+| `boot`, `boot-plant` | 14 boot cases pass; six planted faults caught |
+| `model`, `release-model` | both Murphi models of the dump queue pass and their three planted faults are found; images -75.1 dB (A) and -73.3 dB (B) below their tones with derived coefficients, stitch step at most 0.0868 dB |
+| `release-flash-file` | pass: golden seed 1 and primary seed 1 at 0x000000, 0x400000 and 0x800000 (2,296,283 bytes each), next-pattern addresses 0x400000, 0x800000 and 0x000000, jump command at 0xFFFF20 to 0x400000, 0 errors against the boot chapter's layout |
+
+## Place and route of the whole device at 2246e27
+
+Static placer, router2, seeds 1 to 4 side by side, no allow-fail or
+allow-unconstrained option. The netlist and seeds are those of Run V of the
+full-device record, and every figure below equals Run V's.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Goal, 3 % above |
+|---|---|---|---|---|---|---|
+| clk_sig | 100 | 122.0 | 127.1 | 116.5 | 125.6 | 103.0 |
+| clk_sys | 100 | 114.6 | 100.8 | 107.4 | 118.1 | 103.0 |
+| clk_cap_a | 125 | 149.1 | 138.8 | 159.5 | 162.5 | 128.75 |
+| clk_cap_b | 125 | 152.0 | 143.6 | 148.6 | 157.2 | 128.75 |
+| clk_eth_tx | 125 | 159.7 | 158.8 | 160.0 | 160.1 | 128.75 |
+| rgmii_rxc | 125 | 179.4 | 174.9 | 188.5 | 196.6 | 128.75 |
+| hold violations (nextpnr) | 0 | none | none | none | none | |
+| worst hold slack, zero skew (ns) | above 0 | 0.264 | 0.337 | 0.264 | 0.264 | |
+| routed crossings over their bound | 0 | 0 | 0 | 0 | 0 | |
+
+    seeds met: 1 2 3 4 of 1 2 3 4
+    seeds.sh: committed seed 1 and 4 of 4 seeds met
+
+The requirement (every clock and hold on the committed seed and on one of
+three others) is met, and so are both goals of this release: seed 1 is at
+least 3 % above every clock, and four of four seeds meet every clock. Seed
+2 holds the least margin, clk_sys at 100.8 MHz. With the skew of the routed
+clock tree at the assumed 39.1 ps per tile every seed misses hold, as
+before; that figure is reported and not part of the verdict (known
+issues).
+
+| Golden image | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|
+| clk_sig | 121.2 | 107.0 | 108.2 |
+| clk_sys | 112.2 | 108.9 | 106.9 |
+| clk_cap_a | 143.4 | 149.9 | 159.9 |
+| clk_cap_b | 156.6 | 152.5 | 159.7 |
+| clk_eth_tx | 152.9 | 151.8 | 157.8 |
+| rgmii_rxc | 177.5 | 164.4 | 165.4 |
+
+Resources of seed 1: 49,215 logic cells of 83,640, 51,042 flip-flops,
+159 of 208 DP16KD, 112 of 156 MULT18X18D, 98 I/O cells, 14 of 56 DCCA.
+
+![placement of seed 1, the same as Run V's](full-device-placement-v.png)
+
+## Release run at 93288c8
+
+`make release` at 93288c8, one command in a fresh clone of main with an
+empty build folder, the first release with the capture pass and the golden
+image chosen from three seeds. Place and route missed clk_sys on the
+committed seed 1, and every other part that ended passed. The flash unit's
+fix (2246e27) followed, Run V of the full-device record met every clock on
+all four seeds with it, and the release ran again at 2246e27 (above). The
+run at 93288c8 was stopped after 6,405 s, in the top-level plants of its
+netlist gate, to give the machine to the release at 2246e27, so
+`release-gate` did not end and `release-flash-file`, which runs last, did
+not run.
+
+    commit 93288c8, files changed against it: 0
+    part             result  seconds
+    release-ooc      pass        289
+    release-golden   pass       2371
+    release-pnr      FAIL       2632
+    boot-plant       pass        625
+    release-top      pass       2989
+    boot             pass        169
+    model            pass         19
+    release-model    pass        358
+    release-rates    pass       2388
+    release-gate     stopped (not in parts.txt)
+    release-flash-file not run
+
+| Part | Result at 93288c8 | Cause | After |
+|---|---|---|---|
+| `release-pnr` | seeds 2, 3 and 4 met every clock and hold; the committed seed 1 missed clk_sys at 98.9 MHz | the flash unit's buffer write decision through two LUTs into the LUT RAM's write enable, 9.09 ns of routing (full-device record) | the write port registered (2246e27); Run V met every clock on all four seeds |
+| `release-golden` | pass, every seed of 1 to 3 met every clock and hold; seed 1 chosen | | |
+| `release-flash-file` | not run; it would have failed, because seed 1 packed no primary bitstream | seed 1 missed | release at 2246e27 |
+| `release-top` | 18 of 18 cases pass, none listed as a known failure; line coverage 97.3 % (5,649 of 5,804 lines) | | |
+| `release-rates` | pass: 2,048 channels in 1,024 cycles in every whole frame with no gap, readout 7,134 cycles per record, SDRAM busy 9.02 %, 16 datagrams per dump, nothing dropped; planted gap caught | | |
+| `release-ooc` | pass, every unit on seeds 1 and 2, `meas_accum` with HeAP (171.5 and 178.0 MHz), `capture_core` 182.8 and 197.4 MHz on clk_cap | | |
+| `release-gate` | stopped: the netlist test had passed `normal_dumps` (374 datagrams, 375 SDRAM read bursts), the four-state, correction, Ethernet and register file plants had all been caught, and three top-level plants had been caught when the run was stopped in the fourth | the run was stopped | release at 2246e27 |
+| `boot`, `boot-plant`, `model`, `release-model` | pass: 14 boot cases, six planted faults caught; both queue models and their three planted faults; images -75.1 and -73.3 dB, stitch step 0.0868 dB | | |
+
+## Release run at da83745
+
+`make release` at da83745 ran once as one command in a
 fresh clone of main with an empty build folder (`flow/release.sh`, four
 parts side by side, longest first). It took 4,913 s (82 minutes) and ended
 with a failure, because five of its eleven parts failed. Place and route
@@ -35,7 +153,7 @@ and at c727cac, are recorded below it.
 | `model` | failed at once | `rumur` was not installed on the machine of this run | installed from Debian, `make model` passed at b6f1272 (no change under `formal/` since da83745): both models pass and their three planted faults are found |
 | `release-flash-file` | failed | no golden bitstream of seed 1 | `flow/flash_image.sh` on golden seed 3 and primary seed 1 of the release run: images at 0x000000, 0x400000 and 0x800000 of 2,296,283 bytes each, next-pattern addresses 0x400000, 0x800000 and 0x000000, jump to 0x400000, 0 errors against the boot chapter's layout |
 
-## Place and route of the whole device at da83745
+### Place and route of the whole device at da83745
 
 Static placer, router2, seeds 1 to 4 side by side, no allow-fail or
 allow-unconstrained option.
@@ -108,7 +226,7 @@ The golden image of the same sources:
 Seeds 2 and 3 of the golden netlist were run from the release run's
 synthesized netlist with one router thread each, after the release.
 
-## Other parts at da83745
+### Other parts at da83745
 
 - Units alone (`release-ooc`): every other unit passes a third above its
   clock on seeds 1 and 2, among them the flash controller (192.6 and
@@ -133,7 +251,7 @@ synthesized netlist with one router thread each, after the release.
 - Model acceptance: worst images -75.1 dB (A) and -73.3 dB (B), stitch step
   0.0868 dB.
 
-## Not run or not met at da83745
+### Not run or not met at da83745
 
 - The netlist test of the release passed, but the release gate's planted
   faults did not run in the release; they ran in the rerun of the part at
@@ -149,7 +267,7 @@ synthesized netlist with one router thread each, after the release.
 - Hold with clock skew is not shown (flow chapter).
 - No image was loaded on a device.
 
-## Release gate run again at b6f1272
+### Release gate run again at b6f1272
 
 `make release-gate` was run again in a fresh clone at b6f1272, which
 differs from da83745 in the gate run script, the capture testbench and
