@@ -579,7 +579,7 @@ host read racing the hold          two REALIGN requests, each with a host
                                    write
 =================================  ===========================================
 
-``tb/unit/capture/plant.sh`` plants seven faults in copies of the RTL and
+``tb/unit/capture/plant.sh`` plants ten faults in copies of the RTL and
 fails unless each stops the testbench with the check it aims at: a command
 pulse sent on every cycle of a stale ready (slot full), a sequencer write
 sent without waiting for its done (sequencer transfer waiting), a first
@@ -588,11 +588,14 @@ writes), a status register that holds its value for one cycle only (status
 changed between the registered reply match and the step that reads it), a
 step strobe set for the wrong state (step strobe outside its state), a
 settle flag registered a cycle early (settle flag differs from the counter),
-and a level fault crossing whose system side is reset by the system reset
-alone (a signal reset counted a fault and an alignment). A fault that only
+a level fault crossing whose system side is reset by the system reset
+alone (a signal reset counted a fault and an alignment), and three
+registered copies of the sequencer written wrong: the count-zero flag set
+one count early, the idle limit less one taken as the limit, and an idle
+counter's reached flag held low (each stops on its own copy check). A fault that only
 swaps the order of a waiting host and sequencer transfer in ``adc_spi`` is
 not caught, because the nine-cycle hold leaves the two never waiting
-together. It takes about two minutes on two cores.
+together. It takes about three minutes on two cores.
 
 Register block
 ~~~~~~~~~~~~~~
