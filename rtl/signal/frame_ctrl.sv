@@ -387,7 +387,6 @@ module frame_ctrl
     end
 `endif
 
-  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge clk)
     for (int c = 0; c < 16; c++) bin_load_replica[c] <= load_next;
 
@@ -401,7 +400,6 @@ module frame_ctrl
       if (bin_load_replica[8 + s / LOAD_GROUP]) bin_list_b[s] <= meas_bins_b[s];
     end
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk)
     if (frame_start && first_frame) begin
