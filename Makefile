@@ -118,6 +118,7 @@ release-top:
 	mkdir -p $(BUILD)/tb
 	tb/top/run.sh --coverage all 2>&1 | tee $(BUILD)/tb/top_all.log || true
 	python3 flow/expect_results.py $(BUILD)/tb/top_all.log $(TOP_ALL_CASES)
+	python3 tb/top/coverage.py --info $(BUILD)/tb/coverage.info | tail -2
 
 # full-length dumps of 196 frames, the register minimum, so the image keeps its MIN_DUMP_FRAMES
 release-rates:

@@ -9,14 +9,24 @@ dir=$1
 shift
 parts=("$@")
 jobs=${RELEASE_JOBS:-4}
+
+# the release record names a commit, so its tree must be the one that runs, into an empty build folder
+commit=$(git rev-parse --short HEAD) || exit 1
+changed=$(git status --porcelain --untracked-files=all) || exit 1
+if [ -n "$changed" ]; then
+  echo "release refused: the checkout at $commit has modified or untracked files"
+  echo "$changed" | head -20
+  exit 1
+fi
+if [ -n "$(ls -A build/ 2>/dev/null)" ]; then
+  echo "release refused: the build folder is not empty"
+  exit 1
+fi
+
 mkdir -p "$dir"
 summary=$dir/parts.txt
 : > "$summary"
-
-commit=$(git rev-parse --short HEAD)
-changed=$(git status --porcelain --untracked-files=no | wc -l)
-echo "commit $commit, files changed against it: $changed" | tee "$dir/commit.txt"
-[ -n "$(ls -A build/ 2>/dev/null | grep -v "^$(basename "$dir")$")" ] && echo "build folder not empty at the start" | tee -a "$dir/commit.txt"
+echo "commit $commit, clean checkout, empty build folder" | tee "$dir/commit.txt"
 
 run_part() {
   local part=$1 start=$SECONDS status

@@ -9,16 +9,25 @@ TARGET = 90.0
 
 
 def main(argv=None):
-    parser = argparse.ArgumentParser(description="Line coverage of the RTL from the top-level runs.")
-    parser.add_argument("build", type=Path, help="folder holding CASE/coverage.dat")
+    parser = argparse.ArgumentParser(description="Line coverage of the RTL from the top-level runs, "
+                                                 f"failing below {TARGET:.0f} %.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("build", type=Path, nargs="?", help="folder holding CASE/coverage.dat, merged here")
+    source.add_argument("--info", type=Path, help="merged coverage.info of an earlier run, judged again")
     args = parser.parse_args(argv)
 
-    data = sorted(args.build.glob("*/coverage.dat"))
-    if not data:
-        print("coverage: no coverage.dat found, build with --coverage")
-        return 1
-    info = args.build / "coverage.info"
-    subprocess.run(["verilator_coverage", "--write-info", str(info), *map(str, data)], check=True)
+    if args.info is not None:
+        info = args.info
+        if not info.is_file():
+            print(f"coverage: {info} not found")
+            return 1
+    else:
+        data = sorted(args.build.glob("*/coverage.dat"))
+        if not data:
+            print("coverage: no coverage.dat found, build with --coverage")
+            return 1
+        info = args.build / "coverage.info"
+        subprocess.run(["verilator_coverage", "--write-info", str(info), *map(str, data)], check=True)
 
     lines = defaultdict(dict)
     current = None
@@ -44,6 +53,10 @@ def main(argv=None):
         return 1
     share = 100.0 * covered / total
     print(f"{'RTL total':40s} {total:6d} {covered:6d} {share:6.1f}  (release target {TARGET:.0f} %)")
+    if share < TARGET:
+        print(f"coverage: FAIL, {share:.1f} % of the RTL's lines is below the release target of {TARGET:.0f} %")
+        return 1
+    print("coverage: pass")
     return 0
 
 

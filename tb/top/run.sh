@@ -140,7 +140,7 @@ run_case() {
 
 # coverage.py merges every CASE/coverage.dat of the folder, so none may be left from an earlier run
 if [[ ${#coverage[@]} -gt 0 ]]; then
-  rm -f "$build"/*/coverage.dat
+  rm -f "$build"/*/coverage.dat "$build/coverage.info" "$build/coverage.txt"
 fi
 
 # cases are written first in one process, so the coefficients are derived once
@@ -170,9 +170,10 @@ for name in "${cases[@]}"; do
   fi
 done
 
+coverage_failed=0
 if [[ ${#coverage[@]} -gt 0 ]]; then
-  python3 tb/top/coverage.py "$build" | tee "$build/coverage.txt"
+  python3 tb/top/coverage.py "$build" | tee "$build/coverage.txt" || coverage_failed=1
 fi
 
 echo "$(( ${#cases[@]} - ${#failed[@]} )) passed, ${#failed[@]} failed"
-[[ ${#failed[@]} -eq 0 ]]
+[[ ${#failed[@]} -eq 0 && $coverage_failed -eq 0 ]]

@@ -49,7 +49,7 @@ at 2246e27, `runs/release-1.0.md`) met every part in one run.
 | Tests fill the dump queue with the link pulled, drop a lane and load coefficients mid-run | `queue_fill`, `queue_fill_measurement` and `chop_queue_fill` (four-slot build, drops counted, held records drained in order), the 2,048-slot ring in the queue unit testbench, `lane_fault_mid_frame` and `lane_stop_sweep`, `coefficient_swap`, `measurement_mode` and `full_rates` loads through the register protocol | release cases |
 | Full-length run in Verilator shows the stated rates | 196-frame dumps with a chopper, full 16 KiB records: 2,048 channels per 1,024 cycles in every frame, readout 7,134 to 7,141 cycles per record, SDRAM busy 9.02 %, 16 datagrams per dump (7.05 % of the line), no frame or record lost, no frame of one phase in a dump of the other | release 1.1 at 608d018 |
 | Drain of a held queue at full length | 256 full records held with the link pulled, then 15.643 us per datagram (3,995 records per second, budget limit 15.8 us) with the host acknowledging and reading registers; a full ring drains in 0.586 s at 2 ms dumps, and a reboot of up to 4.11 s drops no record | release 1.1 at 608d018 (`make release-drain`) |
-| Line coverage of the RTL by the top-level testbench | 97.4 % (5,854 of 6,009 lines) (90 % required) | `make release-top` at e09cfd3 (same RTL and testbench as 608d018); `make test` |
+| Line coverage of the RTL by the top-level testbench, judged by `make release-top`, which fails below 90 % | 97.4 % (5,854 of 6,009 lines) (90 % required) | `make release-top` at e09cfd3 (same RTL and testbench as 608d018); `make test` builds without coverage |
 | Golden image and fallback, load counter, run number new at every load | 14 boot cases at the top level with a flash model and a configuration-loader model, six planted faults caught | release 1.1 at 608d018 (`make boot`, `make boot-plant`) |
 | Netlist smoke test | `normal_dumps` passes on the synthesized netlist, 374 datagrams, 375 SDRAM read bursts | `make release-gate` at e09cfd3 (the release run at 608d018 stopped in its testbench copy) |
 | No unknown control output after reset (Icarus, four-state) | passes, both planted faults caught | `make release-gate` at e09cfd3 (the release run at 608d018 stopped in its testbench copy); `make test` |
