@@ -5,7 +5,8 @@ The Ethernet unit connects the image to the host over one gigabit RGMII link.
 It answers ARP requests for its own address and ICMP echo requests, serves
 the register protocol on UDP and sends the dump datagrams of the dump queue.
 The link is treated as up only while the PHY reports a resolved
-1000BASE-T full-duplex link.
+1000BASE-T full-duplex link. Only the dump sender waits for it. ARP, echo
+and register requests are received and answered whatever the link state.
 
 The unit has three clock domains. The receive MAC runs on ``clk_eth_rx``,
 the receive clock of the PHY. The transmit MAC runs on ``clk_eth_tx``, and
@@ -131,7 +132,8 @@ mid-frame, the MAC asserts TX_ER for one byte, ends the frame, discards the
 rest of it and counts an underrun.
 
 IPv4 headers carry version 4, header length 5, DF set, TTL 64 and an
-identification that counts up separately for answers and for datagrams.
+identification that counts up separately for echo and register answers and
+for datagrams.
 
 Register protocol
 -----------------
@@ -262,9 +264,8 @@ Link state
 frames (32-bit preamble) every ``POLL_CYCLES`` cycles of ``clk_sys``. MDC is
 ``clk_sys`` divided by 40 (2.5 MHz). The driver changes MDIO on the falling
 edge of MDC, and read data are sampled through a two-flop synchronizer at
-the rising edge. The sample is taken 30 ns before the MDC pin rises and
-370 ns after the previous rising edge, which covers the 300 ns the PHY may
-take to drive a bit.
+the rising edge. The timing of the sample is derived in the chapter on I/O
+timing (MDIO).
 
 ``link_up`` is set after a poll when all of these hold:
 

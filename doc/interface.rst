@@ -248,8 +248,8 @@ outside the stated range of DUMP_FRAMES, STITCH_LENGTH, STITCH_CROSSOVER,
 LANE_IDLE_LIMIT, MEAS_BIN_COUNT or MEAS_BINS is refused. The upper limit of
 LANE_IDLE_LIMIT keeps a stopped lane's unflagged words inside the fault window
 of frame control (readout chapter, Fault window). A GAIN write with bit 16
-clear is refused. The lower limit of DUMP_FRAMES is the parameter ``DUMP_FRAMES_LOW``
-of the register file, which a simulation build may set below 196.
+clear is refused. The lower limit of DUMP_FRAMES is ``MIN_DUMP_FRAMES`` (196 in the
+image), a top-level parameter that a simulation build may set lower.
 
 Side effects and domains
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -404,7 +404,11 @@ Address  Name            Mode  Reset        Content
 0x0820   DROPS_PENDING   RO    0            records dropped since the last stored record
                                             (``D``)
 0x0824   DROPPED         RO    0            records dropped by a full queue
-0x0828   ABORTED         RO    0            records aborted by the readout
+0x0828   ABORTED         RO    0            records discarded by the queue: an abort entry,
+                                            a record longer than a slot, or a start entry
+                                            inside an open record. A record abandoned with
+                                            no entry in the record FIFO writes no abort
+                                            entry and is counted in word 13 only
 0x082C   ACK_REJECTED    RO    0            acknowledgements counted and ignored
 0x0830   REWINDS         RO    0            rewinds of S to A, by timeout or link loss
 =======  ==============  ====  ===========  ==================================================
@@ -918,7 +922,7 @@ Ethernet reset                    A bus access is answered as before. The MACs
                                   their clocks later, and the PHY is held in
                                   reset for 10.5 ms, so no request can arrive
                                   through the network before the PHY has
-                                  restarted and the image has seen its link.
+                                  restarted.
 system or whole-image reset       Every target leaves reset with the decoder in
                                   the same cycle and answers with its reset
                                   values. The flash controller answers with
@@ -949,9 +953,12 @@ Requests                          Outcome
 two requests back to back         Carried out one at a time in arrival order. The
                                   bus accesses of the second start only after the
                                   answer to the first has left the reply buffer.
-                                  The receive buffer holds two frames, so a third
-                                  request that arrives while two wait is lost and
-                                  counted in RX_OVERFLOW, without an answer.
+                                  The receive buffer holds two frames, and the
+                                  frame being answered keeps its slot until its
+                                  answer is in the reply buffer, so a request that
+                                  arrives while it and one more frame are held is
+                                  lost and counted in RX_OVERFLOW, without an
+                                  answer.
 a burst refused in the middle     The words before the refused one are written,
                                   each as its own bus access, and those writes
                                   stand. The refused word and every word after it
