@@ -484,7 +484,10 @@ A reset of the system domain empties the FIFO. The readout sees it as a
 FIFO that is not ready with a level below its depth. A record in progress
 then starts again from its first word once the FIFO leaves reset, and it is
 not counted as abandoned. A record whose end entry meets the first cycle of
-the reset is lost with the rest of the queue.
+the reset is lost with the rest of the queue. In the image a system reset
+also resets the signal domain and the readout with it, so a record starts
+again only where the system side of the FIFO is reset alone, as in the
+readout's unit testbench.
 
 Ports
 ~~~~~
