@@ -1,0 +1,90 @@
+"""The regions of constraints/floorplan.py, built on the block RAM and multiplier sites of the
+LFE5U-85F (rows and columns as nextpnr-ecp5 lists them) with the cell counts of the image."""
+import pathlib
+import re
+from collections import namedtuple
+
+import pytest
+
+REPO = pathlib.Path(__file__).resolve().parents[2]
+SCRIPT = REPO / "constraints" / "floorplan.py"
+
+Loc = namedtuple("Loc", "x y z")
+Cell = namedtuple("Cell", "type")
+
+RAM_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58,
+               60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109, 111,
+               114, 116, 118, 120]
+MULT_COLUMNS = [4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36, 40, 41, 44, 45, 49, 50, 53, 54, 58,
+                59, 62, 63, 69, 70, 73, 74, 78, 79, 82, 83, 87, 88, 91, 92, 96, 97, 100, 101, 105, 106, 109, 110,
+                114, 115, 118, 119]
+
+
+class Device:
+    def __init__(self, cells):
+        self.bels = [("DP16KD", Loc(x, y, 0)) for y in (22, 46, 70, 82) for x in RAM_COLUMNS]
+        self.bels += [("MULT18X18D", Loc(x, y, 0)) for y in (10, 34, 58) for x in MULT_COLUMNS]
+        self.bels += [("TRELLIS_SLICE", Loc(x, y, 0)) for y in (5, 50) for x in (30, 70)]
+        self.regions = {}
+        self.bound = {}
+        self.cells = cells
+
+    def getBels(self):
+        return range(len(self.bels))
+
+    def getBelType(self, bel):
+        return self.bels[bel][0]
+
+    def getBelLocation(self, bel):
+        return self.bels[bel][1]
+
+    def createRectangularRegion(self, name, x0, y0, x1, y1):
+        self.regions[name] = {b for b in self.getBels()
+                              if x0 <= self.bels[b][1].x <= x1 and y0 <= self.bels[b][1].y <= y1}
+
+    def addBelToRegion(self, name, bel):
+        self.regions[name].add(bel)
+
+    def constrainCellToRegion(self, cell, region):
+        self.bound[cell] = region
+
+
+def image_cells(system_rams=11):
+    cells = []
+    for side in "ab":
+        cells += [(f"core.subband_{side}.ram{i}", Cell("DP16KD")) for i in range(74)]
+        cells += [(f"core.subband_{side}.mult{i}", Cell("MULT18X18D")) for i in range(55)]
+    cells += [(f"core.queue.ram{i}", Cell("DP16KD")) for i in range(system_rams)]
+    cells += [("core.readout.convert.mult0", Cell("MULT18X18D")), ("core.readout.convert.mult1",
+                                                                     Cell("MULT18X18D"))]
+    return cells
+
+
+def run(text, device):
+    exec(compile(text, str(SCRIPT), "exec"), {"ctx": device, "__name__": "floorplan"})
+
+
+def test_image_regions():
+    device = Device(image_cells())
+    run(SCRIPT.read_text(), device)
+    kept = {b for b in device.getBels()
+            if device.bels[b][0] == "DP16KD" and device.bels[b][1].y == 22 and 46 <= device.bels[b][1].x <= 82}
+    assert len(kept) == 16
+    assert kept <= device.regions["system"]
+    assert not kept & (device.regions["subband_a"] | device.regions["subband_b"])
+    assert sum(1 for region in device.bound.values() if region == "system") == 13
+    assert sum(1 for region in device.bound.values() if region == "subband_a") == 129
+
+
+def test_shared_row_refused():
+    # the regions as they were, with every system block RAM site shared with a subband
+    text = SCRIPT.read_text()
+    old, count = re.subn(r"^system_row = .*$", "system_row = (22, 1, 0)", text, flags=re.M)
+    assert count == 1
+    with pytest.raises(RuntimeError, match="system DP16KD: 11 cells, 0 sites"):
+        run(old, Device(image_cells()))
+
+
+def test_growth_past_kept_sites_refused():
+    with pytest.raises(RuntimeError, match="system DP16KD: 17 cells, 16 sites"):
+        run(SCRIPT.read_text(), Device(image_cells(system_rams=17)))
