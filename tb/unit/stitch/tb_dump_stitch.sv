@@ -61,27 +61,32 @@ module tb_dump_stitch;
   assign meas_rd_data_a  = meas_pipe_a[MEAS_RD_LATENCY-1];
   assign meas_rd_data_b  = meas_pipe_b[MEAS_RD_LATENCY-1];
 
-  // record consumer on the system clock, ready about half of the time
+  // record consumer on the system clock, ready about half of the time unless held
   int log_file;
   logic [15:0] lfsr = 16'hACE1;
+  bit held = 1'b0;
 
   always @(posedge sys_clk) begin
     lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     if (!sys_rst && rec_valid && rec_ready) $fwrite(log_file, "W %0d %08x\n", rec_tag, rec_data);
   end
 
-  always @(negedge sys_clk) rec_ready <= lfsr[0] || lfsr[3];
+  always @(negedge sys_clk) rec_ready <= (lfsr[0] || lfsr[3]) && !held;
 
   // the FIFO must never refuse a word outside a reset
   int refused = 0;
   always @(posedge clk)
     if (!rst && dut.wr_valid && !dut.wr_ready && !dut.fifo_in_reset) refused++;
 
+  int abandoned_pulses = 0;
+  always @(posedge clk)
+    if (!rst && record_abandoned) abandoned_pulses++;
+
   // record plan
   int plan;
   string prefix;
   int number, bank, meas, length, crossover, b_offset, order, count_a, count_b;
-  int reclaim_delay, reclaim_subband, reclaim_bank, sysrst_delay;
+  int reclaim_delay, reclaim_subband, reclaim_bank, sysrst_delay, hold_at, release_after;
   logic [31:0] plan_gain_a, plan_gain_b;
   int seconds, cycles, frames, integrated_a, integrated_b, flagbits, generation_a, generation_b;
   int chop_enable, chop_phase, chop_end, chop_edge_known;
@@ -108,9 +113,11 @@ module tb_dump_stitch;
     #20 sys_rst = 1'b0;
     cycles_wait(20);
 
-    while ($fscanf(plan, "R %d %d %d %d %d %d %d %h %h %d %d %d %d %d %d\n", number, bank, meas,
+    while ($fscanf(plan, "R %d %d %d %d %d %d %d %h %h %d %d %d %d %d %d %d %d\n", number, bank, meas,
                    length, crossover, b_offset, order, plan_gain_a, plan_gain_b, count_a, count_b,
-                   reclaim_delay, reclaim_subband, reclaim_bank, sysrst_delay) == 15) begin
+                   reclaim_delay, reclaim_subband, reclaim_bank, sysrst_delay, hold_at,
+                   release_after) == 17) begin
+      int waited;
       if ($fscanf(plan, "D %d %d %d %d %d %d %d %d %d %d %d %d %h\n", seconds, cycles, frames,
                   integrated_a, integrated_b, flagbits, generation_a, generation_b, chop_enable,
                   chop_phase, chop_end, chop_edge_known, chop_offset) != 13)
@@ -126,6 +133,7 @@ module tb_dump_stitch;
         meas_bins_b[i] = value[9:0];
       end
       void'($fscanf(plan, "\n"));
+      if (hold_at == 0) held = 1'b1;
 
       // dump start takes the bins, the counts come with the descriptor
       dump_start = 1'b1;
@@ -177,8 +185,14 @@ module tb_dump_stitch;
       desc_valid = 1'b0;
       desc = '0;
 
+      // the consumer is held from the start of the record or some cycles after its descriptor
+      if (hold_at > 0) begin
+        cycles_wait(hold_at);
+        held = 1'b1;
+      end
+
       if (reclaim_delay > 0) begin
-        cycles_wait(reclaim_delay);
+        cycles_wait(reclaim_delay - ((hold_at > 0) ? hold_at : 0));
         if (reclaim_subband == 0) begin
           integ_first_a = 1'b1;
           integ_token_a = '{first: 1'b1, last: 1'b0, bank: 1'(reclaim_bank), coef_set: 1'b0,
@@ -195,6 +209,11 @@ module tb_dump_stitch;
         integ_token_b = '0;
       end
 
+      if (release_after > 0) begin
+        cycles_wait(release_after);
+        held = 1'b0;
+      end
+
       if (sysrst_delay > 0) begin
         cycles_wait(sysrst_delay);
         @(negedge sys_clk);
@@ -204,14 +223,24 @@ module tb_dump_stitch;
         sys_rst = 1'b0;
       end
 
-      while (!desc_ready) cycles_wait(1);
+      // a readout that never returns to idle ends the plan, and the check reports the rest missing
+      waited = 0;
+      while (!desc_ready && waited < 200_000) begin
+        cycles_wait(1);
+        waited++;
+      end
+      if (!desc_ready) begin
+        $fwrite(log_file, "BUSY %0d %0d\n", number, waited);
+        break;
+      end
       cycles_wait(50);
     end
 
     // let the consumer empty the FIFO
+    held = 1'b0;
     while (rec_valid || dut.wr_level != 0) @(negedge sys_clk);
     repeat (20) @(negedge sys_clk);
-    $fwrite(log_file, "REFUSED %0d\nEND\n", refused);
+    $fwrite(log_file, "REFUSED %0d\nABANDONED %0d\nEND\n", refused, abandoned_pulses);
     $fclose(log_file);
     $finish;
   end
