@@ -67,7 +67,7 @@ TOP_CI_CASES := checker_selftest normal_dumps lane_fault_mid_frame coefficient_s
 TOP_ALL_CASES := $(TOP_CI_CASES) realign_across_boundary realign_phase_step domain_resets front_door_load \
                  queue_rewind_mid_drain register_blocks queue_go_back_n phy_100_mbps measurement_mode pps_events \
                  late_ack_after_reset lane_stop_sweep queue_fill_measurement queue_reset_mid_drain reset_alone_status \
-                 chop_edge_sweep chop_dump_ends chop_faults chop_signal_reset chop_queue_fill
+                 chop_edge_sweep chop_dump_ends chop_faults chop_signal_reset chop_queue_fill records_after_abandon
 
 # a case listed in tests/known_failures.tsv must fail and every other case must pass
 top-short:

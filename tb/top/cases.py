@@ -627,6 +627,31 @@ def case_queue_fill_measurement(args, coefficients):
     return case
 
 
+def case_records_after_abandon(args, coefficients):
+    # The flash model takes 0.78 ms for the page program of the count word, so the timeline starts
+    # while the records are held at the queue input. Measurement records of four slots a subband
+    # (184 words) let the record FIFO take lead dumps 0 and 1 whole and the first words of case dump
+    # 2, which the readout abandons with an abort entry at the first frame of dump 4. The load count
+    # becomes valid during dump 4, and every record from dump 3 on must come as a datagram, dump 3
+    # with word 13 at 1, for six dump periods after the abandonment.
+    if args.dump_frames != 16:
+        raise SystemExit("records_after_abandon: the flash program time is set for dumps of 16 frames")
+    tones_a = [Tone(channel_frequency(40.3), 230.0)]
+    tones_b = [Tone(channel_frequency(480.6), 210.0, 1.3)]
+    case = base_case("records_after_abandon", args, 9, tones_a, tones_b, coefficients, front_door=False,
+                     stitch=(1000, 500, 500))
+    bins_a = (40, 100, 300, 500)
+    bins_b = (24, 200, 333, 480)
+    abandoned = case.lead_dumps
+    case.run.settings = replace(case.run.settings, meas_enable=True, meas_bins_a=bins_a, meas_bins_b=bins_b)
+    case.run.abandoned = {abandoned}
+    reset = case.setup.index(("reset", 0x1))
+    case.setup[reset:reset] = meas_bin_writes(bins_a, bins_b) + [(REG_MEAS_ENABLE, 0x1)]
+    case.datagrams = True
+    case.plusargs += ["+flash_model", f"+abandoned_dump={abandoned}"]
+    return case
+
+
 def case_queue_go_back_n(args, coefficients):
     # Datagram 13 (record 3, fragment 1) never reaches the host, which then acknowledges nothing
     # until the queue rewinds to the acknowledged record after ACK_TIMEOUT.
@@ -1224,6 +1249,7 @@ CASES = {
     "register_blocks": case_register_blocks,
     "queue_fill": case_queue_fill,
     "queue_go_back_n": case_queue_go_back_n,
+    "records_after_abandon": case_records_after_abandon,
     "phy_100_mbps": case_phy_100_mbps,
     "measurement_mode": case_measurement_mode,
     "time_set_after_reset": case_time_set_after_reset,

@@ -11,7 +11,7 @@ all_cases=(checker_selftest normal_dumps clipped_offset realign_across_boundary 
            lane_fault_mid_frame lane_stop_sweep coefficient_swap domain_resets front_door_load
            queue_link_pulled queue_rewind_mid_drain queue_fill register_blocks queue_go_back_n phy_100_mbps
            measurement_mode time_set_after_reset pps_events late_ack_after_reset queue_fill_measurement
-           queue_reset_mid_drain reset_alone_status
+           queue_reset_mid_drain reset_alone_status records_after_abandon
            chop_phases chop_edge_sweep chop_dump_ends chop_faults chop_signal_reset chop_queue_fill)
 
 coverage=()
@@ -43,6 +43,9 @@ if grep -q 'rec_valid' rtl/top/ffts_core.sv; then
   probes+=(+define+TB_RECORD_TAP=tb_top.dut.core)
 fi
 
+# the flash model is clocked from the USRMCLK output, which the netlist copy of the testbench lacks
+probes+=(+define+TB_FLASH_CLOCK=tb_top.dut.flash_clock.MCLK)
+
 if grep -q 'MIN_DUMP_FRAMES' rtl/top/ffts_top.sv; then
   probes+=(+define+TB_MIN_DUMP_FRAMES=${TB_DUMP_FRAMES:-16})
   generator+=(--dump-frames "${TB_DUMP_FRAMES:-16}")
@@ -57,7 +60,8 @@ if [[ " ${cases[*]} " == *" queue_fill "* || " ${cases[*]} " == *" queue_fill_me
     verilator --binary --timing -j "$jobs" -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
     --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     "${coverage[@]}" "${probes[@]}" +define+TB_QUEUE_SLOTS=4 -f flow/sources.f \
-    tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/top/adc_model.sv tb/top/phy_model.sv tb/top/tb_top.sv \
+    tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/top/adc_model.sv \
+    tb/top/phy_model.sv tb/top/tb_top.sv \
     +define+TB_CHOPPER tb/top/chop_checks.sv \
     --top-module tb_top -Mdir "$build/obj_fill" -o tb_top > "$build/build_fill.log" 2>&1 || status=$?
     echo "$status" > "$build/build_fill.status"; } &
@@ -71,7 +75,8 @@ if [[ " ${cases[*]} " == *" pps_events "* || " ${cases[*]} " == *" reset_alone_s
     verilator --binary --timing -j "$jobs" -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
     --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
     "${coverage[@]}" "${probes[@]}" +define+TB_PPS_PERIOD=10000 -f flow/sources.f \
-    tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/top/adc_model.sv tb/top/phy_model.sv tb/top/tb_top.sv \
+    tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/top/adc_model.sv \
+    tb/top/phy_model.sv tb/top/tb_top.sv \
     +define+TB_CHOPPER tb/top/chop_checks.sv \
     --top-module tb_top -Mdir "$build/obj_pps" -o tb_top > "$build/build_pps.log" 2>&1 || status=$?
     echo "$status" > "$build/build_pps.status"; } &
@@ -83,7 +88,8 @@ fi
 verilator --binary --timing -j "$jobs" -O3 --x-assign fast --x-initial fast -CFLAGS -O2 \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
   "${coverage[@]}" "${probes[@]}" -f flow/sources.f \
-  tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/top/adc_model.sv tb/top/phy_model.sv tb/top/tb_top.sv \
+  tb/ecp5/*.v tb/ecp5/*.sv tb/models/sdram_model.sv tb/models/spi_flash_model.sv tb/top/adc_model.sv \
+  tb/top/phy_model.sv tb/top/tb_top.sv \
   +define+TB_CHOPPER tb/top/chop_checks.sv \
   "${rates[@]}" "${drain[@]}" \
   --top-module tb_top -Mdir "$build/obj" -o tb_top > "$build/build.log" 2>&1 || {

@@ -160,6 +160,35 @@ module tb_top;
       if (dq_conflicts <= 3) fail($sformatf("both the image and the SDRAM drive DQ at %0t", $time));
     end
 
+  // Configuration flash. A case with +flash_model selects the flash model, whose page program takes
+  // FLASH_PROGRAM_PS, with SCLK 8 ns after the fabric as in the boot testbench. Every other case and
+  // a build without the model (the netlist copy) keep the model deselected and MISO low, so the
+  // image reads a full counter sector from a flash that is never busy, and the load count becomes
+  // valid soon after the boot.
+  localparam longint FLASH_PROGRAM_PS = 64'd780_000_000;
+
+  bit  flash_model = 1'b0;
+  wire flash_miso;
+
+  initial flash_model = $test$plusargs("flash_model");
+
+`ifdef TB_FLASH_CLOCK
+  wire flash_sck;
+  wire flash_miso_out, flash_miso_enable;
+
+  assign #8000 flash_sck = `TB_FLASH_CLOCK;
+  assign flash_miso = !flash_model ? 1'b0 : flash_miso_enable ? flash_miso_out : 1'b1;
+
+  // the model divides every time of the part by its TIME_DIVISOR of 1,000
+  spi_flash_model #(.T_PP_PS(FLASH_PROGRAM_PS * 1000)) flash (
+    .sck(flash_sck), .cs_n(flash_cs_n || !flash_model), .mosi(flash_mosi), .miso(flash_miso_out),
+    .miso_enable(flash_miso_enable), .wp_n(flash_wp_n), .hold_n(flash_hold_n));
+`else
+  assign flash_miso = 1'b0;
+
+  initial if ($test$plusargs("flash_model")) $fatal(1, "+flash_model given to a build without the flash model");
+`endif
+
   // a simulation build shortens the minimum dump length of the image
   // and the queue_fill build shortens the queue
 `ifdef TB_QUEUE_SLOTS
@@ -184,7 +213,7 @@ module tb_top;
     .mdc, .mdio, .phy_reset_n,
     .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_dqm, .sdram_ba, .sdram_a, .sdram_dq,
-    .flash_cs_n, .flash_mosi, .flash_miso(1'b0), .flash_wp_n, .flash_hold_n);
+    .flash_cs_n, .flash_mosi, .flash_miso, .flash_wp_n, .flash_hold_n);
 
   // clocks and resets seen at the top level
   wire clk_sys = dut.clk_sys;
@@ -605,6 +634,9 @@ module tb_top;
   int          records_ended = 0;
   longint      last_end_time = 0;
   int          records_aborted = 0;
+  // a case with +abandoned_dump expects the readout to abandon that dump with an abort entry
+  int          abandoned_dump = -1;
+  int          abandon_entries = 0;
   int          record_word = 0;
   logic [31:0] record_buffer [11];
   logic [1:0]  tag_buffer [11];
@@ -725,7 +757,11 @@ module tb_top;
       end
       if (rec_tag == TAG_ABORT) begin
         records_aborted++;
-        if (skipping) $display("INFO %s: lead record aborted after %0d words", case_name, record_word);
+        if (int'(rec_data) == abandoned_dump) begin
+          abandon_entries++;
+          $display("INFO %s: record of dump %0d abandoned after %0d words at %0t", case_name, abandoned_dump,
+                   record_word, $time);
+        end else if (skipping) $display("INFO %s: lead record aborted after %0d words", case_name, record_word);
         else fail($sformatf("record %0d aborted after %0d words", records_checked, record_word));
         record_word = 0;
       end else begin
@@ -738,9 +774,9 @@ module tb_top;
           record_dump = int'(rec_data);
           // records after the case part come while the queue drains and are not compared
           skipping = (rec_data < first_case_dump) || (rec_data >= first_case_dump + case_dumps)
-                     || system_reset_seen || timeline_ended;
+                     || system_reset_seen || timeline_ended || int'(rec_data) == abandoned_dump;
           if (rec_data < first_case_dump) records_skipped++;
-          else if (skipping) records_trailing++;
+          else if (skipping && int'(rec_data) != abandoned_dump) records_trailing++;
         end else if (record_word == 10 && !skipping) begin
           automatic int c = candidate(record_dump, rec_data);
           dump_flags[record_dump] = rec_data;
@@ -753,6 +789,9 @@ module tb_top;
             compare_word(w, tag_buffer[w], record_buffer[w]);
         end else if (record_word > 10 && !skipping) begin
           compare_word(record_word, rec_tag, rec_data);
+          if (record_word == 13 && abandoned_dump >= 0 && record_dump == abandoned_dump + 1 && rec_data != 1)
+            fail($sformatf("dump %0d: word 13 reads %0d after the abandoned dump %0d", record_dump, rec_data,
+                           abandoned_dump), 1'b1);
         end
         record_word++;
         if (rec_tag == TAG_END) begin
@@ -1026,8 +1065,10 @@ module tb_top;
     dgram_checked++;
   endtask
 
+  // With the flash model no record reaches the queue before the load count is valid, and a datagram
+  // that comes before the run number has been read waits for it.
   always @(posedge clk_sys)
-    while (phy.dump_frames.size() != 0) take_datagram(phy.dump_frames.pop_front());
+    while (phy.dump_frames.size() != 0 && (run_known || !flash_model)) take_datagram(phy.dump_frames.pop_front());
 
   // Actions of the register block cases, numbered from 32. A field read carries its mask in the
   // deadline word, so it has no deadline.
@@ -1895,6 +1936,7 @@ module tb_top;
     drops_allowed = $test$plusargs("drops_allowed");
     if ($value$plusargs("lose_datagram=%d", value)) phy.lose_dump_frame = value;
     if (!$value$plusargs("drain_us=%d", drain_us)) $fatal(1, "no +drain_us");
+    if (!$value$plusargs("abandoned_dump=%d", abandoned_dump)) abandoned_dump = -1;
     // the checker self-test feeds the record FIFO checker only
     if (loopback) datagram_records = 0;
 
@@ -1933,10 +1975,13 @@ module tb_top;
     read_reg(32'h0000, value);
     if (value != 32'h5346_4654) fail($sformatf("ID reads %08h", value));
 
-    // the run number takes the load count once the flash sequencer has written it
-    do read_reg(32'h0908, value); while (!value[2]);
-    read_reg(32'h0010, run_number);
-    run_known = 1'b1;
+    // the run number takes the load count once the flash sequencer has written it, which a case
+    // with the flash model waits for after its setup
+    if (!flash_model) begin
+      do read_reg(32'h0908, value); while (!value[2]);
+      read_reg(32'h0010, run_number);
+      run_known = 1'b1;
+    end
 
     retries = 0;
     for (int i = 0; i < setup_count; ) begin
@@ -2821,8 +2866,50 @@ module tb_top;
   endtask
 `endif
 
+  // With the flash model the count word is still being programmed when the case starts. The reads
+  // of FLASH_STATUS show that bit 2 was still clear at the first frame of the dump after the
+  // abandoned one, and set before the first frame of the dump after that, so the hold at the queue
+  // input covers exactly one abandonment.
+  task automatic wait_load_count();
+    logic [31:0] value;
+    longint      start = sig_cycle;
+    longint      last_clear = -1;
+    longint      limit = longint'(case_end_frame()) * 1024;
+    do begin
+      repeat (100) @(posedge clk_sys);
+      start = sig_cycle;
+      read_reg(32'h0908, value);
+      if (!value[2]) last_clear = start;
+    end while (!value[2] && sig_cycle < limit);
+    if (!value[2]) begin
+      fail($sformatf("FLASH_STATUS reads %08h at cycle %0d, the load count never became valid", value, sig_cycle));
+      return;
+    end
+    read_reg(32'h0010, run_number);
+    run_known = 1'b1;
+    $display("INFO %s: FLASH_STATUS bit 2 clear at cycle %0d and set by cycle %0d, run %08h", case_name,
+             last_clear, sig_cycle, run_number);
+    if (abandoned_dump >= 0 && last_clear < longint'(dump_first(abandoned_dump + 2)) * 1024)
+      fail($sformatf("FLASH_STATUS bit 2 last seen clear at cycle %0d, before dump %0d began at cycle %0d",
+                     last_clear, abandoned_dump + 2, longint'(dump_first(abandoned_dump + 2)) * 1024));
+    if (abandoned_dump >= 0 && sig_cycle > longint'(dump_first(abandoned_dump + 3)) * 1024)
+      fail($sformatf("FLASH_STATUS bit 2 seen set only at cycle %0d, after dump %0d began at cycle %0d",
+                     sig_cycle, abandoned_dump + 3, longint'(dump_first(abandoned_dump + 3)) * 1024));
+  endtask
+
+  task automatic check_abandoned();
+    if (abandon_entries != 1)
+      fail($sformatf("%0d abort entries of dump %0d at the record FIFO, one expected", abandon_entries,
+                     abandoned_dump));
+    if (records_aborted != abandon_entries)
+      fail($sformatf("%0d records aborted at the record FIFO, dump %0d alone was to be", records_aborted,
+                     abandoned_dump));
+    if (ended_dumps.exists(abandoned_dump)) fail($sformatf("the record of dump %0d ended whole", abandoned_dump));
+  endtask
+
   task automatic run_case();
     -> lanes_start;
+    if (flash_model) wait_load_count();
     run_actions();
     while (!lanes_done[0] || !lanes_done[1]) @(posedge clk_sys);
     while (records_checked < expect_records) @(posedge clk_sys);
@@ -2834,6 +2921,7 @@ module tb_top;
     check_fault_rules();
     check_host_side();
     if (measurement_records) check_held_dumps();
+    if (abandoned_dump >= 0) check_abandoned();
     check_queue();
 `ifdef TB_CHOPPER
     chop.check_case();
