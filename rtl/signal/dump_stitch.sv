@@ -262,6 +262,7 @@ module dump_stitch
   // word issue
   logic [FIFO_DEPTH_LOG2:0] level_q;
   logic [5:0]               in_flight;
+  logic                     wr_word;
   logic                     room;
   logic                     reclaimed;
   logic                     can_issue;
@@ -587,7 +588,7 @@ module dump_stitch
       level_q <= wr_level;
       room    <= (32'(level_q) + 32'(in_flight)) < 32'(DEPTH - MARGIN);
       if (flush) in_flight <= '0;
-      else       in_flight <= in_flight + 6'(issue) - 6'(wr_valid && wr_ready);
+      else       in_flight <= in_flight + 6'(issue) - 6'(wr_word);
     end
 
   // word pipeline
@@ -650,10 +651,24 @@ module dump_stitch
   // FIFO write, a pipeline word or the abort entry
   assign end_next = state != ABORT && pipe_valid[AT_LAST] && !flush && pipe_tag[AT_LAST] == TAG_END;
 
+  // in_flight counts issued words until they are offered to the FIFO, taken or
+  // not, so neither the abort entry nor a word refused in a FIFO reset unbalances it
   always_ff @(posedge clk or posedge rst)
-    if (rst) wr_valid <= 1'b0;
-    else     wr_valid <= (pipe_valid[AT_LAST] && !flush)
-                      || (state == ABORT && opened && !(wr_valid && wr_ready) && !fifo_reset_seen);
+    if (rst) begin
+      wr_valid <= 1'b0;
+      wr_word  <= 1'b0;
+    end else begin
+      wr_valid <= (pipe_valid[AT_LAST] && !flush)
+               || (state == ABORT && opened && !(wr_valid && wr_ready) && !fifo_reset_seen);
+      wr_word  <= pipe_valid[AT_LAST] && !flush;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (32'(in_flight) != $countones(pipe_valid) + 32'(wr_word))
+      $fatal(1, "dump_stitch: %0d words counted in flight, %0d in the pipeline", in_flight,
+             $countones(pipe_valid) + 32'(wr_word));
+`endif
 
   always_ff @(posedge clk)
     if (state == ABORT)
