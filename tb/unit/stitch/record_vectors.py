@@ -187,12 +187,12 @@ def check(log_path, plan, seed):
     entries, refused, ended, busy, pulses = parse(log_path)
     errors = []
     if not ended:
-        errors.append("log has no END line")
-    if refused != 0:
+        errors.append("log has no END line, the simulation stopped")
+    elif refused != 0:
         errors.append(f"the FIFO refused {refused} words outside a reset")
     if busy is not None:
         errors.append(f"readout still busy {busy[1]} cycles after record {busy[0]}, the plan stopped there")
-    if pulses != abandonments(plan):
+    if ended and pulses != abandonments(plan):
         errors.append(f"record_abandoned pulsed {pulses} times, {abandonments(plan)} records abandoned")
 
     # split the stream into records at start entries, dropping what a reset cut off
