@@ -757,7 +757,7 @@ module tb_top;
       end
       if (rec_tag == TAG_ABORT) begin
         records_aborted++;
-        if (int'(rec_data) == abandoned_dump) begin
+        if (abandoned_dump >= 0 && int'(rec_data) == abandoned_dump) begin
           abandon_entries++;
           $display("INFO %s: record of dump %0d abandoned after %0d words at %0t", case_name, abandoned_dump,
                    record_word, $time);
@@ -774,9 +774,12 @@ module tb_top;
           record_dump = int'(rec_data);
           // records after the case part come while the queue drains and are not compared
           skipping = (rec_data < first_case_dump) || (rec_data >= first_case_dump + case_dumps)
-                     || system_reset_seen || timeline_ended || int'(rec_data) == abandoned_dump;
+                     || system_reset_seen || timeline_ended || (abandoned_dump >= 0 && int'(rec_data) == abandoned_dump);
           if (rec_data < first_case_dump) records_skipped++;
-          else if (skipping && int'(rec_data) != abandoned_dump) records_trailing++;
+          else if (skipping && (abandoned_dump < 0 || int'(rec_data) != abandoned_dump)) records_trailing++;
+        end else if (record_word == 10 && abandoned_dump >= 0 && record_dump == abandoned_dump) begin
+          // the model has no record of an abandoned dump, but the chopper check reads its word 10
+          dump_flags[record_dump] = rec_data;
         end else if (record_word == 10 && !skipping) begin
           automatic int c = candidate(record_dump, rec_data);
           dump_flags[record_dump] = rec_data;
@@ -2866,13 +2869,13 @@ module tb_top;
   endtask
 `endif
 
-  // With the flash model the count word is still being programmed when the case starts. The reads
-  // of FLASH_STATUS show that bit 2 was still clear at the first frame of the dump after the
-  // abandoned one, and set before the first frame of the dump after that, so the hold at the queue
-  // input covers exactly one abandonment.
+  // With the flash model the count word is still being programmed when the case starts. For an
+  // abandoned dump n the reads of FLASH_STATUS must show bit 2 still clear after the first frame of
+  // dump n + 2 and set before that of dump n + 3, so the hold at the queue input covers exactly one
+  // abandonment.
   task automatic wait_load_count();
     logic [31:0] value;
-    longint      start = sig_cycle;
+    longint      start;
     longint      last_clear = -1;
     longint      limit = longint'(case_end_frame()) * 1024;
     do begin
