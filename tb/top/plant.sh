@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/top/plant.sh [BUILD_DIR]
+# usage: [PLANTS="N ..."] tb/top/plant.sh [BUILD_DIR]
 # each planted fault must fail its top-level case with the expected message
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,21 +7,30 @@ work=${1:-$root/build/tb_plant}
 mkdir -p "$work" && work=$(cd "$work" && pwd)
 missed=0
 count=0
+planted=0
 
-# plants run side by side, PLANT_JOBS at a time, each in its own copy with its own build
+# plants run side by side, PLANT_JOBS at a time, each in its own copy with its own build, all of
+# them or those numbered in PLANTS
 jobs=${PLANT_JOBS:-4}
+chosen=" ${PLANTS:-} "
 
+# further pairs of texts after the message are changes made with the fault in the same file
 plant_one() {
-  local file=$1 from=$2 to=$3 case=$4 message=$5 copy=$6
+  local copy=$1 file=$2 from=$3 to=$4 case=$5 message=$6
+  shift 6
   rm -rf "$copy" && mkdir -p "$copy"
   cp -r "$root"/rtl "$root"/tb "$root"/model "$root"/tools "$root"/flow "$copy/"
   mkdir -p "$copy/tests" && cp -r "$root"/tests/cases "$copy/tests/"
   grep -qF -- "$from" "$copy/$file" || { echo "MISSED: '$from' not in $file" > "$copy.result"; return; }
-  python3 - "$copy/$file" "$from" "$to" <<'PY'
+  python3 - "$copy/$file" "$from" "$to" "$@" <<'PY' || { echo "MISSED: a text of the plant is not in $file" > "$copy.result"; return; }
 import sys
-path, old, new = sys.argv[1:]
+path, *pairs = sys.argv[1:]
 text = open(path).read()
-open(path, "w").write(text.replace(old, new, 1))
+for old, new in zip(pairs[::2], pairs[1::2]):
+    if old not in text:
+        sys.exit(1)
+    text = text.replace(old, new, 1)
+open(path, "w").write(text)
 PY
   if TB_JOBS=1 TB_BUILD="$copy/build" "$copy/tb/top/run.sh" "$case" > "$copy.log" 2>&1; then
     echo "MISSED: $file: '$from' -> '$to'" > "$copy.result"
@@ -34,9 +43,11 @@ PY
 
 plant() {
   count=$((count + 1))
+  [[ $chosen == "  " || $chosen == *" $count "* ]] || return 0
+  planted=$((planted + 1))
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
   rm -f "$work/$count.result"
-  plant_one "$1" "$2" "$3" "$4" "$5" "$work/$count" &
+  plant_one "$work/$count" "$@" &
 }
 
 # a settle step four times as long as the specification's, judged on a realignment case that
@@ -150,11 +161,21 @@ plant rtl/signal/frame_ctrl.sv \
   "assign chop_amend = 1'b0;" \
   chop_edge_sweep "integrated by [AB]: samples of"
 
+# the old count of words in flight of the readout, taken down by every write into the record FIFO
+# with the abort entry included, and the readout's own check of that count taken out, so that the
+# case must find the records that stop after the abandoned one
+plant rtl/signal/dump_stitch.sv \
+  "in_flight + 6'(issue) - 6'(wr_word);" \
+  "in_flight + 6'(issue) - 6'(wr_valid && wr_ready);" \
+  records_after_abandon "case stream used up with [0-9]* of [0-9]* records compared" \
+  "if (32'(in_flight) != \$countones(pipe_valid) + 32'(wr_word))" "if (1'b0)"
+
 wait
 for n in $(seq 1 "$count"); do
+  [[ $chosen == "  " || $chosen == *" $n "* ]] || continue
   result=$(cat "$work/$n.result" 2>/dev/null) || result="MISSED: plant $n left no result"
   echo "plant $n: $result"
   case $result in caught:*) ;; *) missed=1 ;; esac
 done
-echo "$count faults planted"
+echo "$planted of $count faults planted"
 exit $missed
