@@ -797,6 +797,22 @@ for ``queue_fill`` and ``pps_events``) without coverage.
        domains are reset alone (Resets alone, below).
      - R5 (resets alone, first access after each)
      - see the run table
+   * - ``records_after_abandon``
+     - The flash model on the pins, with a page program of 0.78 ms, so the
+       count word of the boot sequence is still being programmed when the
+       signal reset starts the timeline, and the records wait at the queue
+       input. Measurement mode with four chosen bins in each subband from
+       the start (records of 184 words), so lead dumps 0 and 1 pass the
+       record FIFO whole and case dump 2 must be abandoned with one abort
+       entry at the first frame of dump 4. FLASH_STATUS bit 2 must read
+       clear after dump 4 has begun and set before dump 5 begins. Dumps 3
+       to 10 are compared with the model, in which dump 2 is abandoned, at
+       the record FIFO and as datagrams, word 13 of dump 3 must read 1 and
+       ABORTED 1. Every other case keeps the flash model deselected and
+       MISO low.
+     - P1 (abandoned record), Q4 (records held until the load count is
+       valid)
+     - see the run table
    * - ``chop_phases``
      - Chopper mode with a settling time of 1,500 cycles and 4,080-channel
        records. The phase changes three times about 40 frames apart (two
@@ -1251,6 +1267,10 @@ Case                           Time (s)  Commit       Result
                                                       datagrams, both REALIGN
                                                       writes taken with the
                                                       capture side up
+``records_after_abandon``      119       ``e5feb14``  passes, dump 2 abandoned
+                                                      after 138 words, bit 2
+                                                      set by cycle 73,978, 8
+                                                      records as datagrams
 =============================  ========  ===========  =========================
 
 The rows of ``pps_events`` and ``late_ack_after_reset`` are one run of
@@ -1259,6 +1279,10 @@ included, one case at a time. The row of ``reset_alone_status`` is one run
 of ``TB_JOBS=1 tb/top/run.sh reset_alone_status domain_resets``, which took
 11 min 19 s with both builds, ``domain_resets`` 71 s. The case simulates
 about 3 ms and runs on the build with the short PPS period.
+
+The row of ``records_after_abandon`` is one run of ``TB_JOBS=3
+tb/top/run.sh checker_selftest normal_dumps records_after_abandon``, which
+took 12 min 27 s with the build, ``normal_dumps`` 150 s.
 
 The rows at ``8f72001`` are one run of ``TB_JOBS=2 tb/top/run.sh
 phy_100_mbps queue_reset_mid_drain queue_fill_measurement``, which took
