@@ -360,9 +360,10 @@ flash and an idle flash whenever ``reload_n`` goes low.
      - passes
 
 Not run at the top level: the status poll time-out, which takes 5.4 s of
-simulated time that no parameter of the image shortens, a power loss during
-the erase of a full counter sector, and records held at the dump queue input
-until the load count is valid (the boot testbench runs no converters).
+simulated time that no parameter of the image shortens, and a power loss
+during the erase of a full counter sector. Records held at the dump queue
+input until the load count is valid are run at the top level by
+``records_after_abandon`` (verification chapter).
 
 Implementation
 --------------

@@ -342,15 +342,16 @@ c5aba6f has exactly these counts in each region (floorplan chapter).
 ===============  ======  ======  ==========  ==========
 Region           EBR     Used    MULT18X18D  Used
 ===============  ======  ======  ==========  ==========
-left half        108     74      81          55
-right half       100     74      72          55
-system units     any     11      any         2
+left half        100     74      81          55
+right half       92      74      72          55
+system units     23      11      46          2
 device           208     159     156         112
 ===============  ======  ======  ==========  ==========
 
-The right half keeps 26 EBR and 17 multipliers spare, and still keeps 15 EBR
-if every system unit block RAM lands there. The device use is 76 % of the
-EBR and 72 % of the multipliers.
+The halves leave out the 16 EBR of row 22 that are kept for the system
+units (floorplan chapter), so the right half keeps 18 EBR and 17
+multipliers spare, and the system units keep 5 of their 16 EBR. The device
+use is 76 % of the EBR and 72 % of the multipliers.
 
 The estimates disagree. The requirements' table sums to 146 RAMs
 (``2 + 40 + 16 + 48 + 24 + 4 + 6 + 4 + 2``) and 106 multipliers. The

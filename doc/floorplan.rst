@@ -22,15 +22,42 @@ is the centre of the device.
 ==========  ==============  =====  ==========  ======  ==========
 Region      Columns, rows   LUT4   MULT18X18D  DP16KD  Cells
 ==========  ==============  =====  ==========  ======  ==========
-subband_a   1-62, 1-94      41480  81          108     subband A
-subband_b   64-125, 1-94    41480  72          100     subband B
+subband_a   1-62, 1-94      41480  81          100     subband A
+subband_b   64-125, 1-94    41480  72          92      subband B
 system      36-90, 1-40     15840  46          23      all others
 ==========  ==============  =====  ==========  ======  ==========
 
 The system region overlaps both subband regions. It cannot be cut out of
 them, because rows 10 and 34 inside it hold 46 multipliers that the
 subbands need. nextpnr keeps each cell inside its own region and lets the
-regions share the overlap.
+regions share the overlap, with one exception. The block RAM sites of row 22
+in columns 46 to 82 (16 sites) belong to the system region only, so the
+subband regions are built site by site. The system's other 7 block RAM
+sites and 44 of its 46 multipliers are shared, and the two multipliers of
+column 63 lie in no subband region.
+
+A cell whose region has no free site is legalised outside it, and nextpnr's
+refinement after the static placer then loops for good, because it clamps
+the cell's position to the region's edge and searches a window around that
+point that shrinks below the distance to the nearest site of the cell's
+type. Before the kept sites, all 23 block RAM sites of the system region
+were shared, and seeds 1 and 3 of a full-device run stopped this way
+(full-device record). ``constraints/floorplan.py`` therefore counts, for
+each region and cell type, the sites left when every other region fills the
+sites it shares with it, and stops nextpnr if a region's cells exceed them.
+It prints these counts with every run:
+
+==========  ==========  =====  =====  ==========
+Region      Type        Cells  Sites  Not shared
+                                      away
+==========  ==========  =====  =====  ==========
+subband_a   DP16KD      74     100    96
+subband_a   MULT18X18D  55     81     79
+subband_b   DP16KD      74     92     89
+subband_b   MULT18X18D  55     72     70
+system      DP16KD      11     23     16
+system      MULT18X18D  2      46     2
+==========  ==========  =====  =====  ==========
 
 The halves hold different numbers of blocks, because the centre column 63
 holds 3 multipliers and the block RAM and multiplier columns do not fall
@@ -44,8 +71,8 @@ them, and nextpnr packing that netlist with the script (the command of
 Region      DP16KD  Bound   MULT18X18D  Bound       LUT4 and       FF
                                                     carry halves
 ==========  ======  ======  ==========  ==========  =============  =======
-subband_a   108     74      81          55          13,917         13,898
-subband_b   100     74      72          55          13,980         13,985
+subband_a   100     74      81          55          13,917         13,898
+subband_b   92      74      72          55          13,980         13,985
 system      23      11      46          2           16,380         17,954
 device      208     159     156         112         44,400         45,926
 ==========  ======  ======  ==========  ==========  =============  =======
@@ -55,7 +82,7 @@ two for every CCU2C), which the placer adds to by packing, and the device
 row includes 123 logic cells and 89 flip-flops that synthesis named after a
 top-level port (in the converter and flash SPI masters, the PHY reset counter
 and the SDRAM read registers), which no pattern of the script matches. The logic is not bound, so the figures only show
-where it is drawn. The right half keeps 26 block RAMs and 17 multipliers
+where it is drawn. The right half keeps 18 block RAMs and 17 multipliers
 spare. The system units' block RAMs are those of the Ethernet unit (5), the
 queue (4) and the readout's record FIFO (2), and their multipliers the
 readout's gain. Their logic exceeds the 15,840 LUT4 sites of the system

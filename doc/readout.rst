@@ -609,11 +609,17 @@ tb/unit/stitch/run.sh  ``float_scale`` on 3,252 words and gains (0, 1,
                        empty record, an abandoned record, a reclaim of the
                        other bank, a system reset in mid-record, and a
                        consumer that takes about half of the cycles.
+                       Two further runs hold the FIFO's read side while
+                       records are abandoned: one abandonment with its
+                       abort entry written, then five whole records, and
+                       three in a row (abort entry, none, abort entry)
+                       followed by records whose word 13 counts them.
                        ``tb/unit/stitch/plant.sh`` plants six faults in
                        the chopper fields (two fields swapped, end cause
                        bits reversed, edge known merged with the phase,
-                       the offset parts shifted or swapped), and the
-                       record check fails on each.
+                       the offset parts shifted or swapped) and the count
+                       of words in flight taken down by the abort entry,
+                       and the record check fails on each.
 =====================  ===================================================
 
 Not covered by these testbenches: the pair split with an irregular

@@ -480,7 +480,8 @@ Check                    Fails on
 =======================  ======================================================
 record words             any word or tag that differs from the model, a
                          record beyond the expected ones, an aborted case
-                         record, fewer records than expected at the end
+                         record other than one that the case expects to be
+                         abandoned, fewer records than expected at the end
 frame timeline           ``fft_first`` in a cycle that is not ``1024 f``, or
                          missing in one that is
 FFT input samples        a good sample that is neither the expected stream
