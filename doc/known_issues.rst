@@ -44,11 +44,21 @@ Whole device
   check (``flow/golden.sh``), not from a committed seed, because it met on
   one of three seeds in the release run at da83745 and in Run Y, and on none
   in Run Z2 (full-device record).
-- The static placer made no progress for 47 minutes in its refinement on
-  seed 2 of Run Y (full-device record) and was stopped after 55 minutes. The cause
-  was not traced. ``flow/pnr.sh`` now stops any run after ``PNR_TIMEOUT``
-  (4,800 s) and fails it, so a release cannot wait on such a run for ever,
-  but a stalled seed still counts as a seed that did not meet.
+- nextpnr's refinement after the static placer loops for good when a
+  block RAM or multiplier lies outside its region and no site of its type
+  is near the region's edge. This stopped seeds 1 and 3 of Run AC and is
+  the likely cause of the stop on seed 2 of Run Y, which was not traced
+  (full-device record). The regions now keep enough sites of each type for
+  the cells bound to them, and ``constraints/floorplan.py`` refuses a
+  floorplan that does not (floorplan chapter). A cell could still leave its
+  region if the static placer's legalisation does so for another reason,
+  which was not examined in its source. ``flow/pnr.sh`` stops any run after
+  ``PNR_TIMEOUT`` (4,800 s) and fails it, so a stalled seed counts as a seed
+  that did not meet.
+- The system region's multipliers are exactly enough: its 2 multipliers have
+  the 2 sites of column 63, which no subband region holds, and the other 44
+  are shared with the subbands. A third system multiplier needs a kept
+  site, which the floorplan script would demand.
 - The routed worst paths of every clock are mostly routing (6.6 to 7.1 ns of
   8.2 to 8.7 ns on seed 1 of Run V), and the misses of the capture pass
   moved between units from run to run (full-device record). The margin of a
@@ -195,10 +205,25 @@ Top-level testbench
   image holds the pin low (10.5 ms). The run after the system reset of
   ``queue_reset_mid_drain`` and ``late_ack_after_reset`` sends its first
   datagram at the image's first poll, about 1 ms after the reset.
-- The top-level testbench has no flash model and ties the flash MISO low,
+- The top-level testbench connects its flash model in
+  ``records_after_abandon`` only. Every other case ties the flash MISO low,
   so the boot sequencer reads a full counter sector of invalid words and
   starts each case with a load count of 16,385 (run number 0x4001 in the
   upper half). The flash access itself is run by the boot testbench.
+- The page program time of the top-level flash model is fixed in the build
+  (0.78 ms). ``records_after_abandon`` needs the count word to finish
+  between the first frames of dumps 4 and 5, and checks that it does with
+  about 76 us of margin on one side and 79 us on the other, so a change of
+  the boot or setup timing fails the case until the time is chosen again.
+  At 0.9 ms the count word finished after dump 5 began, dump 3 was
+  abandoned as well with nothing in the record FIFO, and dump 4's word 13
+  read 2.
+- An abandoned record with no entry in the record FIFO clears the readout's
+  count of words in flight, so the fault of that count that lost every
+  record after an abort entry hid wherever such an abandonment followed. The
+  unit testbench's first runs and a run of ``records_after_abandon`` at
+  0.9 ms kept their records for this reason. ``records_after_abandon`` runs
+  on the main build of 2,048 slots, not the four-slot build.
 - ``queue_fill_measurement`` fills the four-slot build, so the top level
   holds four measurement records and never a full queue of 2,048. The 2,048
   slots are filled in the queue unit testbench with records of random
