@@ -1,4 +1,4 @@
-"""The regions of constraints/floorplan.py, built on the block RAM and multiplier sites of the
+"""The checks of constraints/floorplan.py, run on the block RAM and multiplier sites of the
 LFE5U-85F (rows and columns as nextpnr-ecp5 lists them) with the cell counts of the image."""
 import pathlib
 import re
@@ -49,14 +49,14 @@ class Device:
         self.bound[cell] = region
 
 
-def image_cells(system_rams=11):
+def image_cells(subband_rams=74):
     cells = []
     for side in "ab":
-        cells += [(f"core.subband_{side}.ram{i}", Cell("DP16KD")) for i in range(74)]
+        cells += [(f"core.subband_{side}.ram{i}", Cell("DP16KD")) for i in range(subband_rams)]
         cells += [(f"core.subband_{side}.mult{i}", Cell("MULT18X18D")) for i in range(55)]
-    cells += [(f"core.queue.ram{i}", Cell("DP16KD")) for i in range(system_rams)]
-    cells += [("core.readout.convert.mult0", Cell("MULT18X18D")), ("core.readout.convert.mult1",
-                                                                     Cell("MULT18X18D"))]
+    cells += [(f"core.queue.ram{i}", Cell("DP16KD")) for i in range(11)]
+    cells += [("core.readout.convert.mult0", Cell("MULT18X18D")),
+              ("core.readout.convert.mult1", Cell("MULT18X18D"))]
     return cells
 
 
@@ -67,24 +67,37 @@ def run(text, device):
 def test_image_regions():
     device = Device(image_cells())
     run(SCRIPT.read_text(), device)
-    kept = {b for b in device.getBels()
-            if device.bels[b][0] == "DP16KD" and device.bels[b][1].y == 22 and 46 <= device.bels[b][1].x <= 82}
-    assert len(kept) == 16
-    assert kept <= device.regions["system"]
-    assert not kept & (device.regions["subband_a"] | device.regions["subband_b"])
-    assert sum(1 for region in device.bound.values() if region == "system") == 13
     assert sum(1 for region in device.bound.values() if region == "subband_a") == 129
+    assert sum(1 for region in device.bound.values() if region == "subband_b") == 129
+    assert len(device.bound) == 258
+    # column 63 holds multipliers only and goes to subband B, so that its edge has sites
+    column = {device.bels[b][0] for b in device.regions["subband_b"] if device.bels[b][1].x == 63}
+    assert column == {"MULT18X18D"}
 
 
-def test_shared_row_refused():
-    # the regions as they were, with every system block RAM site shared with a subband
+def test_edge_without_sites_refused():
+    # subband B from column 64, as before: its multipliers outside the region in column 63 would be
+    # clamped to column 64, whose neighbours hold no multiplier inside the region
     text = SCRIPT.read_text()
-    old, count = re.subn(r"^system_row = .*$", "system_row = (22, 1, 0)", text, flags=re.M)
-    assert count == 1
-    with pytest.raises(RuntimeError, match="system DP16KD: 11 cells, 0 sites"):
+    old = text.replace('"subband_b": (63, 1, 125, 94)', '"subband_b": (64, 1, 125, 94)')
+    assert old != text
+    with pytest.raises(RuntimeError, match="subband_b MULT18X18D: no site next to the edge on row 10"):
         run(old, Device(image_cells()))
 
 
-def test_growth_past_kept_sites_refused():
-    with pytest.raises(RuntimeError, match="system DP16KD: 17 cells, 16 sites"):
-        run(SCRIPT.read_text(), Device(image_cells(system_rams=17)))
+def test_system_region_refused():
+    # the system region of rows 1 to 40, as before: block RAMs of row 46 clamp to row 40, six rows
+    # from any site
+    text = SCRIPT.read_text()
+    region = '"subband_b": (63, 1, 125, 94),'
+    pattern = '(re.compile(r"^core\\.(subband|capture)_b\\."), "subband_b"),'
+    assert region in text and pattern in text
+    text = text.replace(region, region + '\n    "system": (36, 1, 90, 40),')
+    text = text.replace(pattern, pattern + '\n    (re.compile(r"^core\\."), "system"),')
+    with pytest.raises(RuntimeError, match="system DP16KD: no site next to the edge in column 37"):
+        run(text, Device(image_cells()))
+
+
+def test_too_many_cells_refused():
+    with pytest.raises(RuntimeError, match="subband_b DP16KD: 90 cells, 89 sites"):
+        run(SCRIPT.read_text(), Device(image_cells(subband_rams=90)))
