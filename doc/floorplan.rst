@@ -6,7 +6,8 @@ converter. Subband A (its ``adc_capture``, both ``fft1024``, both
 ``pair_split``, ``mismatch_corr``, ``power_integ`` and ``meas_accum``) is
 placed in the left half and subband B in the right half. Frame control, the
 readout, the register file, the queue, the SDRAM controller and the Ethernet
-units are placed in the upper middle, next to banks 0 and 1. The regions are
+units are left to the placer, which draws them to the upper middle, next to
+banks 0 and 1. The regions are
 set before packing by ``constraints/floorplan.py``, which nextpnr runs with
 ``--pre-pack``. The regions bind the block RAMs and multipliers, and the
 logic follows them.
@@ -17,63 +18,65 @@ Regions
 The LFE5U-85F grid has columns 0 to 126 and rows 0 to 95, with banks 0 and 1
 at row 0. Block RAMs sit in rows 22, 46, 70 and 82 and multipliers in rows 10,
 34 and 58, so two thirds of the multipliers lie in the upper half. Column 63
-is the centre of the device.
+is the centre of the device and holds multipliers only.
 
 ==========  ==============  =====  ==========  ======  ==========
 Region      Columns, rows   LUT4   MULT18X18D  DP16KD  Cells
 ==========  ==============  =====  ==========  ======  ==========
-subband_a   1-62, 1-94      41480  81          100     subband A
-subband_b   64-125, 1-94    41480  72          92      subband B
-system      36-90, 1-40     15840  46          23      all others
+subband_a   1-62, 1-94      41480  81          108     subband A
+subband_b   63-125, 1-94    42160  75          100     subband B
 ==========  ==============  =====  ==========  ======  ==========
 
-The system region overlaps both subband regions. It cannot be cut out of
-them, because rows 10 and 34 inside it hold 46 multipliers that the
-subbands need. nextpnr keeps each cell inside its own region and lets the
-regions share the overlap, with one exception. The block RAM sites of row 22
-in columns 46 to 82 (16 sites) belong to the system region only, so the
-subband regions are built site by site. The system's other 7 block RAM
-sites and 44 of its 46 multipliers are shared, and the two multipliers of
-column 63 lie in no subband region.
+The system units' block RAMs and multipliers are not bound and follow their
+logic, which the pins of banks 0 and 1 and the readout draw to the upper
+middle.
 
-A cell whose region has no free site is legalised outside it, and nextpnr's
-refinement after the static placer then loops for good, because it clamps
-the cell's position to the region's edge and searches a window around that
-point that shrinks below the distance to the nearest site of the cell's
-type. Before the kept sites, all 23 block RAM sites of the system region
-were shared, and seeds 1 and 3 of a full-device run stopped this way
-(full-device record). ``constraints/floorplan.py`` therefore counts, for
-each region and cell type, the sites left when every other region fills the
-sites it shares with it, and stops nextpnr if a region's cells exceed them.
-It prints these counts with every run:
+nextpnr's refinement after the static placer loops for good when a block
+lies outside its region and no site of the block's type lies within one
+tile of the point where the region's edge clamps it, because the window in
+which it draws sites shrinks to one tile around that point. The static
+placer legalises into a region's bounding box and can leave a block outside
+its region when the region is full. The earlier system region (columns 36
+to 90, rows 1 to 40) had an edge with no sites next to it, since its block
+RAMs could only be clamped to row 40, six rows from row 46, and all its 23
+block RAM sites lay in a subband region as well. Seeds 1 and 3 of a
+full-device run stopped this way (full-device record). Subband B starts at
+column 63 for the same reason, so that its multipliers clamp onto the sites
+of column 63 rather than onto column 64, which holds none.
 
-==========  ==========  =====  =====  ==========
-Region      Type        Cells  Sites  Not shared
-                                      away
-==========  ==========  =====  =====  ==========
-subband_a   DP16KD      74     100    96
+``constraints/floorplan.py`` checks both conditions before placement and
+stops nextpnr if either fails. Every region edge with sites of a bound type
+beyond it must hold a site of that type within one tile of it on each row
+(or column) of such sites, and every region must hold its bound blocks even
+when every free block of the type lands in it. The script prints these
+counts with every run:
+
+==========  ==========  =====  =====  ================
+Region      Type        Cells  Sites  Sites after the
+                                      free blocks
+==========  ==========  =====  =====  ================
+subband_a   DP16KD      74     108    97
 subband_a   MULT18X18D  55     81     79
-subband_b   DP16KD      74     92     89
-subband_b   MULT18X18D  55     72     70
-system      DP16KD      11     23     16
-system      MULT18X18D  2      46     2
-==========  ==========  =====  =====  ==========
+subband_b   DP16KD      74     100    89
+subband_b   MULT18X18D  55     75     73
+==========  ==========  =====  =====  ================
 
-The halves hold different numbers of blocks, because the centre column 63
-holds 3 multipliers and the block RAM and multiplier columns do not fall
-evenly on both sides of it (chapter on derived sizes and margins, Block RAM
-and multipliers). The netlist of ``flow/synth.sh`` at c5aba6f binds these
-cells, counted from the cell names as ``constraints/floorplan.py`` matches
-them, and nextpnr packing that netlist with the script (the command of
-``flow/pnr.sh`` with ``--pack-only``) printed the same totals (129, 129 and 13 cells, none unconstrained):
+The halves hold different numbers of blocks, because the block RAM and
+multiplier columns do not fall evenly on both sides of the centre (chapter
+on derived sizes and margins, Block RAM and multipliers). The netlist of
+``flow/synth.sh`` at c5aba6f holds these cells, counted from the cell names
+as ``constraints/floorplan.py`` matches them. At c549de6 nextpnr packing the
+netlist with the script (the command of ``flow/pnr.sh`` with
+``--pack-only``) printed 129 bound cells in each subband region and 13
+unbound, the system units' blocks:
 
 ==========  ======  ======  ==========  ==========  =============  =======
 Region      DP16KD  Bound   MULT18X18D  Bound       LUT4 and       FF
                                                     carry halves
 ==========  ======  ======  ==========  ==========  =============  =======
-subband_a   100     74      81          55          13,917         13,898
-subband_b   92      74      72          55          13,980         13,985
-system      23      11      46          2           16,380         17,954
+subband_a   108     74      81          55          13,917         13,898
+subband_b   100     74      75          55          13,980         13,985
+system      any     11      any         2           16,380         17,954
 device      208     159     156         112         44,400         45,926
 ==========  ======  ======  ==========  ==========  =============  =======
 
@@ -82,12 +85,11 @@ two for every CCU2C), which the placer adds to by packing, and the device
 row includes 123 logic cells and 89 flip-flops that synthesis named after a
 top-level port (in the converter and flash SPI masters, the PHY reset counter
 and the SDRAM read registers), which no pattern of the script matches. The logic is not bound, so the figures only show
-where it is drawn. The right half keeps 18 block RAMs and 17 multipliers
+where it is drawn. The right half keeps 26 block RAMs and 20 multipliers
 spare. The system units' block RAMs are those of the Ethernet unit (5), the
 queue (4) and the readout's record FIFO (2), and their multipliers the
-readout's gain. Their logic exceeds the 15,840 LUT4 sites of the system
-region, so part of it lands in the subband regions around it, which the
-placement picture of each run shows.
+readout's gain. Their blocks and logic land in both subband regions, which
+the placement picture of each run shows.
 
 Assignment
 ----------
@@ -97,9 +99,8 @@ cell name. The chain of each subband is one instance of ``subband``
 (``core.subband_a``, ``core.subband_b``), which holds both FFTs, both pair
 splits, the correction, the integrator and the measurement accumulator.
 These, and the capture units ``core.capture_a`` and ``core.capture_b``, go
-to their subband. Every other cell under ``core``
-or ``clocks`` goes to the system region. I/O cells, PLLs and clock cells are
-left to their pins.
+to their subband. Every other cell is left unbound. I/O cells, PLLs and
+clock cells are placed at their pins.
 
 Only the block RAMs and multipliers are constrained. The logic cells follow
 their blocks, and the placement picture of each run shows where they land.
