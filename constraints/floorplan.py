@@ -5,23 +5,28 @@ from collections import Counter
 regions = {
     "subband_a": (1, 1, 62, 94),
     "subband_b": (63, 1, 125, 94),
+    "system_ram": (36, 1, 90, 46),
+    "system_mult": (36, 1, 91, 34),
 }
 
-patterns = [
-    (re.compile(r"^core\.(subband|capture)_a\."), "subband_a"),
-    (re.compile(r"^core\.(subband|capture)_b\."), "subband_b"),
+# The system regions overlap both subband regions on purpose, because rows 10 and 34 hold two thirds
+# of the multipliers and each subband needs its own share of them. Each system region ends on a row
+# and columns that hold sites of its blocks' type (block RAM row 46, multiplier row 34 and column 91).
+groups = [
+    (re.compile(r"^core\.(subband|capture)_a\."), {"DP16KD": "subband_a", "MULT18X18D": "subband_a"}),
+    (re.compile(r"^core\.(subband|capture)_b\."), {"DP16KD": "subband_b", "MULT18X18D": "subband_b"}),
+    (re.compile(r"^(core|clocks)\."), {"DP16KD": "system_ram", "MULT18X18D": "system_mult"}),
 ]
 
 # Only block RAMs and multipliers are constrained. With logic cells in regions, HeAP either gave up
 # on a carry cell that the packer adds or did not finish its first iteration, because packed slice
-# clusters can mix cells of two regions. The logic follows its blocks, and the system units' blocks
-# follow their logic.
-site_type = {"DP16KD": "DP16KD", "PDPW16KD": "DP16KD", "MULT18X18D": "MULT18X18D", "ALU54B": "ALU54B"}
+# clusters can mix cells of two regions. The logic follows its blocks.
+site_type = {"DP16KD": "DP16KD", "PDPW16KD": "DP16KD", "MULT18X18D": "MULT18X18D"}
 
 for name, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
-sites = Counter()
+region_sites = {}
 site_locations = {}
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
@@ -30,41 +35,46 @@ for bel in ctx.getBels():
         site_locations.setdefault(kind, set()).add((loc.x, loc.y))
         for name, (x0, y0, x1, y1) in regions.items():
             if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
-                sites[name, kind] += 1
+                region_sites.setdefault((name, kind), set()).add((loc.x, loc.y))
 
+# bound blocks, which constraints/region_check.py finds again after placement
+bound = {}
 placed = Counter()
 free = Counter()
 for cell_name, cell in ctx.cells:
     kind = site_type.get(str(cell.type))
     if kind is None:
         continue
-    for pattern, region in patterns:
+    for pattern, by_type in groups:
         if pattern.match(cell_name):
-            ctx.constrainCellToRegion(cell_name, region)
-            placed[region, kind] += 1
+            ctx.constrainCellToRegion(cell_name, by_type[kind])
+            bound[cell_name] = by_type[kind]
+            placed[by_type[kind], kind] += 1
             break
     else:
         free[kind] += 1
 
 # A block placed outside its region stops nextpnr's refinement for good unless a site of its type
 # lies within one tile of the point where the region's edge clamps it, on the block's own row or
-# column. So every region edge with sites beyond it must hold sites next to it, and every region
-# must place its blocks even when all free blocks of the type land in it.
+# column. Every region edge with sites beyond it must therefore hold sites next to it.
 faults = []
-for name, (x0, y0, x1, y1) in regions.items():
-    for kind in sorted({k for (r, k) in placed if r == name}):
-        room = sites[name, kind] - free[kind]
-        print(f"floorplan: {name} {kind} {placed[name, kind]} cells, {sites[name, kind]} sites, "
-              f"{room} after the free blocks")
-        if placed[name, kind] > room:
-            faults.append(f"{name} {kind}: {placed[name, kind]} cells, {room} sites")
-        locations = site_locations.get(kind, set())
-        near = lambda x, y: any((a, b) in locations for a in (x - 1, x, x + 1) for b in (y - 1, y, y + 1)
-                                if x0 <= a <= x1 and y0 <= b <= y1)
-        for x, y in sorted(locations):
-            if y0 <= y <= y1 and (x < x0 or x > x1) and not near(min(max(x, x0), x1), y):
+for (name, kind), count in sorted(placed.items()):
+    x0, y0, x1, y1 = regions[name]
+    own = region_sites.get((name, kind), set())
+    shared = sum(min(len(own & region_sites.get((other, kind), set())), placed[other, kind])
+                 for other in regions if other != name)
+    print(f"floorplan: {name} {kind} {count} cells, {len(own)} sites, {len(own) - shared} when the "
+          f"other regions fill the sites they share")
+    if count > len(own) - free[kind]:
+        faults.append(f"{name} {kind}: {count} cells, {len(own) - free[kind]} sites")
+    for x, y in sorted(site_locations.get(kind, ())):
+        if y0 <= y <= y1 and (x < x0 or x > x1):
+            edge = min(max(x, x0), x1)
+            if not any((a, b) in own for a in (edge - 1, edge, edge + 1) for b in (y - 1, y, y + 1)):
                 faults.append(f"{name} {kind}: no site next to the edge on row {y}")
-            if x0 <= x <= x1 and (y < y0 or y > y1) and not near(x, min(max(y, y0), y1)):
+        if x0 <= x <= x1 and (y < y0 or y > y1):
+            edge = min(max(y, y0), y1)
+            if not any((a, b) in own for a in (x - 1, x, x + 1) for b in (edge - 1, edge, edge + 1)):
                 faults.append(f"{name} {kind}: no site next to the edge in column {x}")
 
 for name in regions:

@@ -1,5 +1,6 @@
-"""The checks of constraints/floorplan.py, run on the block RAM and multiplier sites of the
-LFE5U-85F (rows and columns as nextpnr-ecp5 lists them) with the cell counts of the image."""
+"""The checks of constraints/floorplan.py and constraints/region_check.py, run on the block RAM
+and multiplier sites of the LFE5U-85F (rows and columns as nextpnr-ecp5 lists them) with the cell
+counts of the image."""
 import pathlib
 import re
 from collections import namedtuple
@@ -8,6 +9,7 @@ import pytest
 
 REPO = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = REPO / "constraints" / "floorplan.py"
+CHECK = REPO / "constraints" / "region_check.py"
 
 Loc = namedtuple("Loc", "x y z")
 Cell = namedtuple("Cell", "type")
@@ -60,24 +62,27 @@ def image_cells(subband_rams=74):
     return cells
 
 
-def run(text, device):
-    exec(compile(text, str(SCRIPT), "exec"), {"ctx": device, "__name__": "floorplan"})
+def run(text, device, namespace=None):
+    namespace = {"ctx": device, "__name__": "floorplan"} if namespace is None else namespace
+    exec(compile(text, str(SCRIPT), "exec"), namespace)
+    return namespace
 
 
 def test_image_regions():
     device = Device(image_cells())
     run(SCRIPT.read_text(), device)
-    assert sum(1 for region in device.bound.values() if region == "subband_a") == 129
-    assert sum(1 for region in device.bound.values() if region == "subband_b") == 129
-    assert len(device.bound) == 258
+    counts = {}
+    for region in device.bound.values():
+        counts[region] = counts.get(region, 0) + 1
+    assert counts == {"subband_a": 129, "subband_b": 129, "system_ram": 11, "system_mult": 2}
     # column 63 holds multipliers only and goes to subband B, so that its edge has sites
     column = {device.bels[b][0] for b in device.regions["subband_b"] if device.bels[b][1].x == 63}
     assert column == {"MULT18X18D"}
 
 
 def test_edge_without_sites_refused():
-    # subband B from column 64, as before: its multipliers outside the region in column 63 would be
-    # clamped to column 64, whose neighbours hold no multiplier inside the region
+    # subband B from column 64: its multipliers outside the region in column 63 would be clamped to
+    # column 64, whose neighbours hold no multiplier inside the region
     text = SCRIPT.read_text()
     old = text.replace('"subband_b": (63, 1, 125, 94)', '"subband_b": (64, 1, 125, 94)')
     assert old != text
@@ -85,19 +90,53 @@ def test_edge_without_sites_refused():
         run(old, Device(image_cells()))
 
 
-def test_system_region_refused():
-    # the system region of rows 1 to 40, as before: block RAMs of row 46 clamp to row 40, six rows
-    # from any site
+def test_system_region_of_rows_1_to_40_refused():
+    # the system region before: block RAMs of row 46 clamp to row 40, six rows from any site
     text = SCRIPT.read_text()
-    region = '"subband_b": (63, 1, 125, 94),'
-    pattern = '(re.compile(r"^core\\.(subband|capture)_b\\."), "subband_b"),'
-    assert region in text and pattern in text
-    text = text.replace(region, region + '\n    "system": (36, 1, 90, 40),')
-    text = text.replace(pattern, pattern + '\n    (re.compile(r"^core\\."), "system"),')
-    with pytest.raises(RuntimeError, match="system DP16KD: no site next to the edge in column 37"):
-        run(text, Device(image_cells()))
+    old = text.replace('"system_ram": (36, 1, 90, 46)', '"system_ram": (36, 1, 90, 40)')
+    assert old != text
+    with pytest.raises(RuntimeError, match="system_ram DP16KD: no site next to the edge in column 37"):
+        run(old, Device(image_cells()))
 
 
 def test_too_many_cells_refused():
-    with pytest.raises(RuntimeError, match="subband_b DP16KD: 90 cells, 89 sites"):
-        run(SCRIPT.read_text(), Device(image_cells(subband_rams=90)))
+    with pytest.raises(RuntimeError, match="subband_b DP16KD: 101 cells, 100 sites"):
+        run(SCRIPT.read_text(), Device(image_cells(subband_rams=101)))
+
+
+class Placed:
+    def __init__(self, kind, bel):
+        self.type = kind
+        self.bel = bel
+
+
+def placed_device(move=None):
+    # every bound block on a site of its region, and one block moved when asked
+    device = Device(image_cells())
+    namespace = run(SCRIPT.read_text(), device)
+    free = {region: sorted(bels) for region, bels in device.regions.items()}
+    taken = set()
+    cells = []
+    # the system blocks first, since their sites are all shared with a subband
+    for name, cell in sorted(device.cells, key=lambda item: not namespace["bound"][item[0]].startswith("system")):
+        region = namespace["bound"][name]
+        bel = next(b for b in free[region] if device.bels[b][0] == cell.type and b not in taken)
+        taken.add(bel)
+        cells.append((name, Placed(cell.type, bel)))
+    if move is not None:
+        name, x, y = move
+        bel = next(b for b, (kind, loc) in enumerate(device.bels) if loc.x == x and loc.y == y and kind == "DP16KD")
+        cells = [(n, Placed(c.type, bel) if n == name else c) for n, c in cells]
+    device.cells = cells
+    return device, namespace
+
+
+def test_placement_inside_regions_passes():
+    device, namespace = placed_device()
+    run(CHECK.read_text(), device, namespace)
+
+
+def test_block_outside_its_region_refused():
+    device, namespace = placed_device(("core.queue.ram3", 46, 70))
+    with pytest.raises(RuntimeError, match=r"core.queue.ram3 at \(46,70\) outside system_ram"):
+        run(CHECK.read_text(), device, namespace)

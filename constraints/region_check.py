@@ -1,0 +1,17 @@
+# Run by nextpnr after placement, in the namespace of constraints/floorplan.py. The placer can leave
+# a block outside its region when the region is full, so the placement is refused then.
+outside = []
+cells = dict(ctx.cells)
+for cell_name, region in sorted(bound.items()):
+    cell = cells.get(cell_name)
+    if cell is None or cell.bel is None:
+        outside.append(f"{cell_name} not placed")
+        continue
+    loc = ctx.getBelLocation(cell.bel)
+    x0, y0, x1, y1 = regions[region]
+    if not (x0 <= loc.x <= x1 and y0 <= loc.y <= y1):
+        outside.append(f"{cell_name} at ({loc.x},{loc.y}) outside {region}")
+
+print(f"region_check: {len(bound)} bound blocks, {len(outside)} outside their regions")
+if outside:
+    raise RuntimeError("region_check: " + "; ".join(outside[:10]))
