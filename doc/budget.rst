@@ -335,23 +335,23 @@ integrator and one measurement unit::
     EBR   2 x 8 + 2 x 4 + 32 + 12 + 6 = 74
     MULT  2 x 12 + 24 + 4 + 3        = 55
 
-The system units take 2 + 5 + 0 + 4 = 11 EBR and 2 multipliers, which are
-not bound and follow their logic. The netlist of the whole image at c5aba6f
-has exactly these counts in each region (floorplan chapter).
+The system units take 2 + 5 + 0 + 4 = 11 EBR and 2 multipliers, placed in
+the upper middle across both halves. The netlist of the whole image at
+c5aba6f has exactly these counts in each region (floorplan chapter).
 
 ===============  ======  ======  ==========  ==========
 Region           EBR     Used    MULT18X18D  Used
 ===============  ======  ======  ==========  ==========
 left half        108     74      81          55
 right half       100     74      75          55
-system units     any     11      any         2
+system units     46      11      48          2
 device           208     159     156         112
 ===============  ======  ======  ==========  ==========
 
-The right half, with the centre column, keeps 26 EBR and 20 multipliers
-spare, and still keeps 15 EBR and 18 multipliers if every system unit
-block lands there. The device use is 76 % of the EBR and 72 % of the
-multipliers.
+The system units' sites are shared with the halves. The right half, with
+the centre column, keeps 26 EBR and 20 multipliers spare, and still keeps
+15 EBR and 18 multipliers if every system unit block lands there. The
+device use is 76 % of the EBR and 72 % of the multipliers.
 
 The estimates disagree. The requirements' table sums to 146 RAMs
 (``2 + 40 + 16 + 48 + 24 + 4 + 6 + 4 + 2``) and 106 multipliers. The

@@ -506,7 +506,7 @@ Ports between the units
 
 ``adc_spi`` is placed next to its converter's pins, the clk_sys side of
 ``adc_capture`` next to its I/O cells, and ``adc_align`` and the register
-slave ``capture_regs`` with the system units in the upper middle, so they can sit far apart. Every
+slave ``capture_regs`` with the system units, so they can sit far apart. Every
 input of these units from another unit enters a register, and every output
 leaves from a register. The handshakes between them are built on that rule.
 

@@ -6,8 +6,7 @@ converter. Subband A (its ``adc_capture``, both ``fft1024``, both
 ``pair_split``, ``mismatch_corr``, ``power_integ`` and ``meas_accum``) is
 placed in the left half and subband B in the right half. Frame control, the
 readout, the register file, the queue, the SDRAM controller and the Ethernet
-units are left to the placer, which draws them to the upper middle, next to
-banks 0 and 1. The regions are
+units are placed in the upper middle, next to banks 0 and 1. The regions are
 set before packing by ``constraints/floorplan.py``, which nextpnr runs with
 ``--pre-pack``. The regions bind the block RAMs and multipliers, and the
 logic follows them.
@@ -20,16 +19,22 @@ at row 0. Block RAMs sit in rows 22, 46, 70 and 82 and multipliers in rows 10,
 34 and 58, so two thirds of the multipliers lie in the upper half. Column 63
 is the centre of the device and holds multipliers only.
 
-==========  ==============  =====  ==========  ======  ==========
-Region      Columns, rows   LUT4   MULT18X18D  DP16KD  Cells
-==========  ==============  =====  ==========  ======  ==========
-subband_a   1-62, 1-94      41480  81          108     subband A
-subband_b   63-125, 1-94    42160  75          100     subband B
-==========  ==============  =====  ==========  ======  ==========
+============  ==============  =================================  =================
+Region        Columns, rows   Bound blocks                       Sites
+============  ==============  =================================  =================
+subband_a     1-62, 1-94      subband A                          108 DP16KD, 81
+                                                                 MULT18X18D
+subband_b     63-125, 1-94    subband B                          100 DP16KD, 75
+                                                                 MULT18X18D
+system_ram    36-90, 1-46     system units' block RAMs           46 DP16KD
+system_mult   36-91, 1-34     system units' multipliers          48 MULT18X18D
+============  ==============  =================================  =================
 
-The system units' block RAMs and multipliers are not bound and follow their
-logic, which the pins of banks 0 and 1 and the readout draw to the upper
-middle.
+The subband regions hold 41,480 and 42,160 LUT4 sites. The system regions
+overlap both subband regions. They cannot be cut out of them, because rows
+10 and 34 hold two thirds of the multipliers and each subband needs its own
+share of them, and nextpnr keeps each block inside its own region and lets
+the regions share the overlap.
 
 nextpnr's refinement after the static placer loops for good when a block
 lies outside its region and no site of the block's type lies within one
@@ -37,29 +42,35 @@ tile of the point where the region's edge clamps it, because the window in
 which it draws sites shrinks to one tile around that point. The static
 placer legalises into a region's bounding box and can leave a block outside
 its region when the region is full. The earlier system region (columns 36
-to 90, rows 1 to 40) had an edge with no sites next to it, since its block
-RAMs could only be clamped to row 40, six rows from row 46, and all its 23
-block RAM sites lay in a subband region as well. Seeds 1 and 3 of a
-full-device run stopped this way (full-device record). Subband B starts at
-column 63 for the same reason, so that its multipliers clamp onto the sites
-of column 63 rather than onto column 64, which holds none.
+to 90, rows 1 to 40, both types) had an edge with no sites next to it, since
+its block RAMs could only be clamped to row 40, six rows from row 46, and
+all its 23 block RAM sites lay in a subband region as well. Seeds 1 and 3 of
+a full-device run stopped this way (full-device record). Each region now
+ends on a row or column that holds sites of its blocks' type: the system
+block RAMs on row 46, the system multipliers on row 34 and column 91, and
+subband B on column 63, so that its multipliers clamp onto the sites of
+column 63 rather than onto column 64, which holds none.
 
-``constraints/floorplan.py`` checks both conditions before placement and
-stops nextpnr if either fails. Every region edge with sites of a bound type
-beyond it must hold a site of that type within one tile of it on each row
-(or column) of such sites, and every region must hold its bound blocks even
-when every free block of the type lands in it. The script prints these
-counts with every run:
+``constraints/floorplan.py`` checks before placement that every region edge
+with sites of a bound type beyond it holds a site of that type within one
+tile of it on each row (or column) of such sites, and that every region has
+more sites than its blocks and the free blocks of the type. It stops
+nextpnr if either fails. Because the system regions share every site with a
+subband, nextpnr also runs ``constraints/region_check.py`` after placement,
+which fails the run if a bound block lies outside its region. The scripts
+print these counts with every run:
 
-==========  ==========  =====  =====  ================
-Region      Type        Cells  Sites  Sites after the
-                                      free blocks
-==========  ==========  =====  =====  ================
-subband_a   DP16KD      74     108    97
-subband_a   MULT18X18D  55     81     79
-subband_b   DP16KD      74     100    89
-subband_b   MULT18X18D  55     75     73
-==========  ==========  =====  =====  ================
+============  ==========  =====  =====  =========================
+Region        Type        Cells  Sites  Sites when the other
+                                        regions fill those shared
+============  ==========  =====  =====  =========================
+subband_a     DP16KD      74     108    97
+subband_a     MULT18X18D  55     81     79
+subband_b     DP16KD      74     100    89
+subband_b     MULT18X18D  55     75     73
+system_ram    DP16KD      11     46     0
+system_mult   MULT18X18D  2      48     0
+============  ==========  =====  =====  =========================
 
 The halves hold different numbers of blocks, because the block RAM and
 multiplier columns do not fall evenly on both sides of the centre (chapter
@@ -67,8 +78,8 @@ on derived sizes and margins, Block RAM and multipliers). The netlist of
 ``flow/synth.sh`` at c5aba6f holds these cells, counted from the cell names
 as ``constraints/floorplan.py`` matches them. At c549de6 nextpnr packing the
 netlist with the script (the command of ``flow/pnr.sh`` with
-``--pack-only``) printed 129 bound cells in each subband region and 13
-unbound, the system units' blocks:
+``--pack-only``) printed 129 bound cells in each subband region, 11 and 2 in
+the system regions and none unbound:
 
 ==========  ======  ======  ==========  ==========  =============  =======
 Region      DP16KD  Bound   MULT18X18D  Bound       LUT4 and       FF
@@ -76,7 +87,7 @@ Region      DP16KD  Bound   MULT18X18D  Bound       LUT4 and       FF
 ==========  ======  ======  ==========  ==========  =============  =======
 subband_a   108     74      81          55          13,917         13,898
 subband_b   100     74      75          55          13,980         13,985
-system      any     11      any         2           16,380         17,954
+system      46      11      48          2           16,380         17,954
 device      208     159     156         112         44,400         45,926
 ==========  ======  ======  ==========  ==========  =============  =======
 
@@ -88,8 +99,9 @@ and the SDRAM read registers), which no pattern of the script matches. The logic
 where it is drawn. The right half keeps 26 block RAMs and 20 multipliers
 spare. The system units' block RAMs are those of the Ethernet unit (5), the
 queue (4) and the readout's record FIFO (2), and their multipliers the
-readout's gain. Their blocks and logic land in both subband regions, which
-the placement picture of each run shows.
+readout's gain. Their logic exceeds the LUT4 sites of the upper middle, so
+part of it lands in the subband regions around it, which the placement
+picture of each run shows.
 
 Assignment
 ----------
@@ -99,8 +111,8 @@ cell name. The chain of each subband is one instance of ``subband``
 (``core.subband_a``, ``core.subband_b``), which holds both FFTs, both pair
 splits, the correction, the integrator and the measurement accumulator.
 These, and the capture units ``core.capture_a`` and ``core.capture_b``, go
-to their subband. Every other cell is left unbound. I/O cells, PLLs and
-clock cells are placed at their pins.
+to their subband. Every other block goes to the system region of its type.
+I/O cells, PLLs and clock cells are placed at their pins.
 
 Only the block RAMs and multipliers are constrained. The logic cells follow
 their blocks, and the placement picture of each run shows where they land.

@@ -48,18 +48,25 @@ Whole device
   block RAM or multiplier lies outside its region and no site of its type
   is near the region's edge. This stopped seeds 1 and 3 of Run AC and is
   the likely cause of the stop on seed 2 of Run Y, which was not traced
-  (full-device record). The system units' blocks are no longer bound, and
-  ``constraints/floorplan.py`` refuses regions whose edges have no sites
-  next to them or that cannot hold their blocks (floorplan chapter). The
+  (full-device record). Every region now ends on sites of its blocks'
+  type, and ``constraints/floorplan.py`` refuses regions whose edges have no
+  sites next to them (floorplan chapter). The
   loop itself was found from stack samples of the stopped process and the
   placer's published source, not in a build of nextpnr with symbols, so the
   cause rests on that reading and on the runs that followed the fix.
   ``flow/pnr.sh`` stops any run after ``PNR_TIMEOUT`` (4,800 s) and fails
   it, so a stalled seed counts as a seed that did not meet.
-- A first fix, regions built site by site with 16 block RAM sites of row 22
-  kept for the system units, stopped all seven nextpnr runs of the release
-  at 988dcbd, because the static placer legalises into a region's bounding
-  box and put subband block RAMs on the kept sites (full-device record).
+- Two fixes before that one failed (full-device record). Regions built site
+  by site, with 16 block RAM sites of row 22 kept for the system units,
+  stopped all seven nextpnr runs of the release at 988dcbd, because the
+  static placer legalises into a region's bounding box and put subband
+  block RAMs on the kept sites. Leaving the system units' blocks unbound
+  spread them over the device and missed timing on seeds 1 and 4.
+- Every site of the system regions is shared with a subband, so a seed on
+  which the subbands fill the system's sites leaves a system block outside
+  its region. ``constraints/region_check.py`` then fails that seed after
+  placement. Nothing reserves sites for the system units, because regions
+  are rectangles to the static placer.
 - The routed worst paths of every clock are mostly routing (6.6 to 7.1 ns of
   8.2 to 8.7 ns on seed 1 of Run V), and the misses of the capture pass
   moved between units from run to run (full-device record). The margin of a
