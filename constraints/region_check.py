@@ -1,7 +1,10 @@
 # Run by nextpnr after placement, in the namespace of constraints/floorplan.py. The placer can leave
 # a block outside its region when the region is full, so the placement is refused then.
 outside = []
-cells = dict(ctx.cells)
+# the cell map's iterator has no __iter__ of its own, so it is walked in a plain loop
+cells = {}
+for cell_name, cell in ctx.cells:
+    cells[cell_name] = cell
 for cell_name, region in sorted(bound.items()):
     cell = cells.get(cell_name)
     if cell is None or cell.bel is None:
