@@ -4,17 +4,19 @@ from collections import Counter
 # device grid of the LFE5U-85F: columns 0 to 126, rows 0 to 95, bank 0 and 1 at row 0
 regions = {
     "subband_a": (1, 1, 62, 94),
-    "subband_b": (63, 1, 125, 94),
-    "system_ram": (36, 1, 90, 46),
+    "subband_b_ram": (64, 1, 125, 94),
+    "subband_b_mult": (63, 1, 125, 94),
+    "system_ram": (36, 1, 90, 22),
     "system_mult": (36, 1, 91, 34),
 }
 
 # The system regions overlap both subband regions on purpose, because rows 10 and 34 hold two thirds
-# of the multipliers and each subband needs its own share of them. Each system region ends on a row
-# and columns that hold sites of its blocks' type (block RAM row 46, multiplier row 34 and column 91).
+# of the multipliers and each subband needs its own share of them. Each type has its own regions so
+# that every edge lies on a row or column of sites of that type (block RAM row 22 and columns 64 and
+# 90, multiplier row 34 and columns 63 and 91).
 groups = [
     (re.compile(r"^core\.(subband|capture)_a\."), {"DP16KD": "subband_a", "MULT18X18D": "subband_a"}),
-    (re.compile(r"^core\.(subband|capture)_b\."), {"DP16KD": "subband_b", "MULT18X18D": "subband_b"}),
+    (re.compile(r"^core\.(subband|capture)_b\."), {"DP16KD": "subband_b_ram", "MULT18X18D": "subband_b_mult"}),
     (re.compile(r"^(core|clocks)\."), {"DP16KD": "system_ram", "MULT18X18D": "system_mult"}),
 ]
 
@@ -37,7 +39,7 @@ for bel in ctx.getBels():
             if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
                 region_sites.setdefault((name, kind), set()).add((loc.x, loc.y))
 
-# bound blocks, which constraints/region_check.py finds again after placement
+# bound blocks, which constraints/region_report.py finds again after placement
 bound = {}
 placed = Counter()
 free = Counter()

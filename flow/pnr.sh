@@ -32,7 +32,7 @@ status=0
 limit=${PNR_TIMEOUT:-4800}
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$base/ffts_top.json" --lpf constraints/ffts.lpf \
-  --pre-pack constraints/floorplan.py --pre-route constraints/region_check.py --seed "$seed" \
+  --pre-pack constraints/floorplan.py --pre-route constraints/region_report.py --seed "$seed" \
   --placer static --router router2 --threads "${PNR_THREADS:-2}" \
   --report "$dir/report.json" --detailed-timing-report \
   --write "$dir/routed.json" --textcfg "$dir/ffts_top.config" \

@@ -1,6 +1,6 @@
-"""The checks of constraints/floorplan.py and constraints/region_check.py, run on the block RAM
-and multiplier sites of the LFE5U-85F (rows and columns as nextpnr-ecp5 lists them) with the cell
-counts of the image."""
+"""The checks of constraints/floorplan.py and the report of constraints/region_report.py, run on
+the block RAM and multiplier sites of the LFE5U-85F (rows and columns as nextpnr-ecp5 lists them)
+with the cell counts of the image."""
 import pathlib
 import re
 from collections import namedtuple
@@ -9,7 +9,7 @@ import pytest
 
 REPO = pathlib.Path(__file__).resolve().parents[2]
 SCRIPT = REPO / "constraints" / "floorplan.py"
-CHECK = REPO / "constraints" / "region_check.py"
+REPORT = REPO / "constraints" / "region_report.py"
 
 Loc = namedtuple("Loc", "x y z")
 Cell = namedtuple("Cell", "type")
@@ -74,9 +74,10 @@ def test_image_regions():
     counts = {}
     for region in device.bound.values():
         counts[region] = counts.get(region, 0) + 1
-    assert counts == {"subband_a": 129, "subband_b": 129, "system_ram": 11, "system_mult": 2}
-    # column 63 holds multipliers only and goes to subband B, so that its edge has sites
-    column = {device.bels[b][0] for b in device.regions["subband_b"] if device.bels[b][1].x == 63}
+    assert counts == {"subband_a": 129, "subband_b_ram": 74, "subband_b_mult": 55, "system_ram": 11,
+                      "system_mult": 2}
+    # column 63 holds multipliers only and goes to subband B's multipliers, so that their edge has sites
+    column = {device.bels[b][0] for b in device.regions["subband_b_mult"] if device.bels[b][1].x == 63}
     assert column == {"MULT18X18D"}
 
 
@@ -84,23 +85,23 @@ def test_edge_without_sites_refused():
     # subband B from column 64: its multipliers outside the region in column 63 would be clamped to
     # column 64, whose neighbours hold no multiplier inside the region
     text = SCRIPT.read_text()
-    old = text.replace('"subband_b": (63, 1, 125, 94)', '"subband_b": (64, 1, 125, 94)')
+    old = text.replace('"subband_b_mult": (63, 1, 125, 94)', '"subband_b_mult": (64, 1, 125, 94)')
     assert old != text
-    with pytest.raises(RuntimeError, match="subband_b MULT18X18D: no site next to the edge on row 10"):
+    with pytest.raises(RuntimeError, match="subband_b_mult MULT18X18D: no site next to the edge on row 10"):
         run(old, Device(image_cells()))
 
 
 def test_system_region_of_rows_1_to_40_refused():
     # the system region before: block RAMs of row 46 clamp to row 40, six rows from any site
     text = SCRIPT.read_text()
-    old = text.replace('"system_ram": (36, 1, 90, 46)', '"system_ram": (36, 1, 90, 40)')
+    old = text.replace('"system_ram": (36, 1, 90, 22)', '"system_ram": (36, 1, 90, 40)')
     assert old != text
     with pytest.raises(RuntimeError, match="system_ram DP16KD: no site next to the edge in column 37"):
         run(old, Device(image_cells()))
 
 
 def test_too_many_cells_refused():
-    with pytest.raises(RuntimeError, match="subband_b DP16KD: 101 cells, 100 sites"):
+    with pytest.raises(RuntimeError, match="subband_b_ram DP16KD: 101 cells, 100 sites"):
         run(SCRIPT.read_text(), Device(image_cells(subband_rams=101)))
 
 
@@ -131,12 +132,22 @@ def placed_device(move=None):
     return device, namespace
 
 
-def test_placement_inside_regions_passes():
+def test_placement_inside_regions(capsys):
     device, namespace = placed_device()
-    run(CHECK.read_text(), device, namespace)
+    run(REPORT.read_text(), device, namespace)
+    assert "region_report: 271 bound blocks, 0 outside their regions" in capsys.readouterr().out
 
 
-def test_block_outside_its_region_refused():
+def test_block_outside_its_region_listed(capsys):
     device, namespace = placed_device(("core.queue.ram3", 46, 70))
-    with pytest.raises(RuntimeError, match=r"core.queue.ram3 at \(46,70\) outside system_ram"):
-        run(CHECK.read_text(), device, namespace)
+    run(REPORT.read_text(), device, namespace)
+    out = capsys.readouterr().out
+    assert "region_report: 271 bound blocks, 1 outside their regions" in out
+    assert "region_report: core.queue.ram3 at (46,70) outside system_ram" in out
+
+
+def test_unplaced_block_refused():
+    device, namespace = placed_device()
+    device.cells = device.cells[1:]
+    with pytest.raises(RuntimeError, match="not placed"):
+        run(REPORT.read_text(), device, namespace)
