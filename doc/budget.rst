@@ -344,7 +344,7 @@ Region           EBR     Used    MULT18X18D  Used
 ===============  ======  ======  ==========  ==========
 left half        108     74      81          55
 right half       100     74      75          55
-system units     46      11      48          2
+system units     23      11      48          2
 device           208     159     156         112
 ===============  ======  ======  ==========  ==========
 

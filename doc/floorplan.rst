@@ -19,58 +19,58 @@ at row 0. Block RAMs sit in rows 22, 46, 70 and 82 and multipliers in rows 10,
 34 and 58, so two thirds of the multipliers lie in the upper half. Column 63
 is the centre of the device and holds multipliers only.
 
-============  ==============  =================================  =================
-Region        Columns, rows   Bound blocks                       Sites
-============  ==============  =================================  =================
-subband_a     1-62, 1-94      subband A                          108 DP16KD, 81
-                                                                 MULT18X18D
-subband_b     63-125, 1-94    subband B                          100 DP16KD, 75
-                                                                 MULT18X18D
-system_ram    36-90, 1-46     system units' block RAMs           46 DP16KD
-system_mult   36-91, 1-34     system units' multipliers          48 MULT18X18D
-============  ==============  =================================  =================
+==============  ==============  ===========================  =================
+Region          Columns, rows   Bound blocks                 Sites
+==============  ==============  ===========================  =================
+subband_a       1-62, 1-94      subband A                    108 DP16KD, 81
+                                                             MULT18X18D
+subband_b_ram   64-125, 1-94    subband B's block RAMs       100 DP16KD
+subband_b_mult  63-125, 1-94    subband B's multipliers      75 MULT18X18D
+system_ram      36-90, 1-22     system units' block RAMs     23 DP16KD
+system_mult     36-91, 1-34     system units' multipliers    48 MULT18X18D
+==============  ==============  ===========================  =================
 
-The subband regions hold 41,480 and 42,160 LUT4 sites. The system regions
-overlap both subband regions. They cannot be cut out of them, because rows
-10 and 34 hold two thirds of the multipliers and each subband needs its own
-share of them, and nextpnr keeps each block inside its own region and lets
-the regions share the overlap.
+The subband regions hold 41,480 LUT4 sites each. The system regions overlap
+both subband regions. They cannot be cut out of them, because rows 10 and
+34 hold two thirds of the multipliers and each subband needs its own share
+of them, and nextpnr lets the regions share the overlap. The static placer
+treats a region as a target rather than a bound, and leaves one or two
+blocks of a seed just outside their regions even where the regions have
+free sites (full-device record).
 
 nextpnr's refinement after the static placer loops for good when a block
 lies outside its region and no site of the block's type lies within one
 tile of the point where the region's edge clamps it, because the window in
-which it draws sites shrinks to one tile around that point. The static
-placer legalises into a region's bounding box and can leave a block outside
-its region when the region is full. The earlier system region (columns 36
-to 90, rows 1 to 40, both types) had an edge with no sites next to it, since
-its block RAMs could only be clamped to row 40, six rows from row 46, and
-all its 23 block RAM sites lay in a subband region as well. Seeds 1 and 3 of
-a full-device run stopped this way (full-device record). Each region now
-ends on a row or column that holds sites of its blocks' type: the system
-block RAMs on row 46, the system multipliers on row 34 and column 91, and
-subband B on column 63, so that its multipliers clamp onto the sites of
-column 63 rather than onto column 64, which holds none.
+which it draws sites shrinks to one tile around that point. The regions are
+therefore set per block type, and every edge lies on a row or column that
+holds sites of its type: the system block RAMs end on row 22 and columns 36
+and 90 (next to the sites of columns 37 and 89), the system multipliers on
+row 34 and columns 36 and 91, and subband B's multipliers start at column
+63, whose multipliers a subband B multiplier is clamped onto, where column
+64 holds none. The earlier system region of both types (columns 36 to 90,
+rows 1 to 40) clamped block RAMs to row 40, six rows from any site, and
+seeds 1 and 3 of a full-device run stopped this way (full-device record).
 
 ``constraints/floorplan.py`` checks before placement that every region edge
 with sites of a bound type beyond it holds a site of that type within one
 tile of it on each row (or column) of such sites, and that every region has
 more sites than its blocks and the free blocks of the type. It stops
-nextpnr if either fails. Because the system regions share every site with a
-subband, nextpnr also runs ``constraints/region_check.py`` after placement,
-which fails the run if a bound block lies outside its region. The scripts
+nextpnr if either fails. After placement nextpnr runs
+``constraints/region_report.py``, which lists every bound block outside its
+region and stops the run only if a bound block was not placed. The scripts
 print these counts with every run:
 
-============  ==========  =====  =====  =========================
-Region        Type        Cells  Sites  Sites when the other
-                                        regions fill those shared
-============  ==========  =====  =====  =========================
-subband_a     DP16KD      74     108    97
-subband_a     MULT18X18D  55     81     79
-subband_b     DP16KD      74     100    89
-subband_b     MULT18X18D  55     75     73
-system_ram    DP16KD      11     46     0
-system_mult   MULT18X18D  2      48     0
-============  ==========  =====  =====  =========================
+==============  ==========  =====  =====  =========================
+Region          Type        Cells  Sites  Sites when the other
+                                          regions fill those shared
+==============  ==========  =====  =====  =========================
+subband_a       DP16KD      74     108    97
+subband_a       MULT18X18D  55     81     79
+subband_b_ram   DP16KD      74     100    89
+subband_b_mult  MULT18X18D  55     75     73
+system_ram      DP16KD      11     23     0
+system_mult     MULT18X18D  2      48     0
+==============  ==========  =====  =====  =========================
 
 The halves hold different numbers of blocks, because the block RAM and
 multiplier columns do not fall evenly on both sides of the centre (chapter
@@ -78,8 +78,8 @@ on derived sizes and margins, Block RAM and multipliers). The netlist of
 ``flow/synth.sh`` at c5aba6f holds these cells, counted from the cell names
 as ``constraints/floorplan.py`` matches them. At c549de6 nextpnr packing the
 netlist with the script (the command of ``flow/pnr.sh`` with
-``--pack-only``) printed 129 bound cells in each subband region, 11 and 2 in
-the system regions and none unbound:
+``--pack-only``) printed 129 bound cells for each subband, 11 and 2 in the
+system regions and none unbound:
 
 ==========  ======  ======  ==========  ==========  =============  =======
 Region      DP16KD  Bound   MULT18X18D  Bound       LUT4 and       FF
@@ -87,7 +87,7 @@ Region      DP16KD  Bound   MULT18X18D  Bound       LUT4 and       FF
 ==========  ======  ======  ==========  ==========  =============  =======
 subband_a   108     74      81          55          13,917         13,898
 subband_b   100     74      75          55          13,980         13,985
-system      46      11      48          2           16,380         17,954
+system      23      11      48          2           16,380         17,954
 device      208     159     156         112         44,400         45,926
 ==========  ======  ======  ==========  ==========  =============  =======
 

@@ -56,17 +56,21 @@ Whole device
   cause rests on that reading and on the runs that followed the fix.
   ``flow/pnr.sh`` stops any run after ``PNR_TIMEOUT`` (4,800 s) and fails
   it, so a stalled seed counts as a seed that did not meet.
-- Two fixes before that one failed (full-device record). Regions built site
-  by site, with 16 block RAM sites of row 22 kept for the system units,
+- Three fixes before that one failed (full-device record). Regions built
+  site by site, with 16 block RAM sites of row 22 kept for the system units,
   stopped all seven nextpnr runs of the release at 988dcbd, because the
   static placer legalises into a region's bounding box and put subband
   block RAMs on the kept sites. Leaving the system units' blocks unbound
-  spread them over the device and missed timing on seeds 1 and 4.
-- Every site of the system regions is shared with a subband, so a seed on
-  which the subbands fill the system's sites leaves a system block outside
-  its region. ``constraints/region_check.py`` then fails that seed after
-  placement. Nothing reserves sites for the system units, because regions
-  are rectangles to the static placer.
+  spread them over the device and missed timing on seeds 1 and 4. A system
+  block RAM region down to row 46 drew the register file down and missed
+  clk_sys on the one primary seed that routed.
+- The static placer leaves one or two bound blocks of a seed just outside
+  their regions, even where the regions have free sites, and the refinement
+  does not always move them back. ``constraints/region_report.py`` lists
+  them after placement but does not fail the run, so a block outside its
+  region is judged only by the timing of its seed. Every site of the system
+  regions is shared with a subband, and nothing reserves sites for the
+  system units, because regions are rectangles to the static placer.
 - The routed worst paths of every clock are mostly routing (6.6 to 7.1 ns of
   8.2 to 8.7 ns on seed 1 of Run V), and the misses of the capture pass
   moved between units from run to run (full-device record). The margin of a
