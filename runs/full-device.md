@@ -938,3 +938,101 @@ Seed 3 holds the least margin of the run, clk_sys at 101.4 MHz. Golden
 images were not built in these runs.
 
 ![placement of Run AB, seed 1](full-device-placement-ab.png)
+
+## Readout count and floorplan: Runs AC (e231def), AD (c549de6) and AE (d959e73)
+
+Run AC is `flow/full.sh` on seeds 1 to 4 from a clean export of e231def, whose only change
+against release 1.1 is the readout's count of words in flight (one flip-flop). Seed 4 met every
+clock in 14 minutes (clk_sig 107.1, clk_sys 116.3, clk_cap_a 161.3, clk_cap_b 142.1, clk_eth_tx
+160.1, rgmii_rxc 167.6 MHz). Seeds 1 and 3 made no progress in the refinement after the static
+placer for over an hour after its fifth iteration, and seed 2's router2 reached iteration 101
+with its overuse rising (11,403 to 14,928 wires); all three were stopped by hand. A repeat of seed 1
+printed the same figures and stopped at the same point, so the stop is deterministic.
+
+    seed 1  Info:   at iteration #1: temp = 0.000000, timing cost = 844, wirelen = 551803
+            Info:   at iteration #5: temp = 0.000000, timing cost = 593, wirelen = 506721
+            (nothing further; seed 4 printed 25 iterations in 261 s)
+
+Stack samples of the stopped process stayed inside one short loop that draws random coordinates
+around a cell, looks up the sites of its type there and draws again when it finds none. In the
+placer's published source this is the site draw of the refinement, which clamps a cell's position
+to its region's edge and searches a window of `diameter` tiles around it, a window that shrinks to
+one tile as the refinement proceeds. A block outside its region is therefore searched for around a
+point of the region's edge, and if no site of its type lies within the window there the loop never
+ends. The system region (columns 36 to 90, rows 1 to 40) has such an edge: its block RAMs can only be
+clamped to row 40, six rows from row 46. All 23 of its block RAM sites (row 22, columns 37 to 89) are
+also in a subband region, and on seed 4 the subbands held 12 of them and the system units 11, so a
+seed on which the subbands take one more pushes a system block RAM out of its region.
+
+The first fix kept the block RAM sites of row 22 in columns 46 to 82 for the system units, with the
+subband regions built site by site. `make release` at 988dcbd then stopped in the same loop on all
+seven nextpnr runs (four primary, three golden seeds), six of them at the first iteration: the static
+placer legalises into a region's bounding box, so subband block RAMs landed on the kept sites, outside
+their regions. The release was stopped.
+
+Run AD (c549de6) left the system units' blocks unbound and moved subband B's edge to column 63, which
+holds multipliers. No run stopped, but seeds 2 and 3 met and seeds 1 and 4 did not, and the eleven
+system block RAMs were spread from column 6 to 120 on every seed:
+
+    AD seed 1 clk_sig  93.4 MHz: subband B's correction, a coefficient net routed 5.82 ns over three
+                       tiles at row 59, then the coefficient sum 3.74 ns to its multiplier
+    AD seed 4          clk_sig 96.4, clk_sys 91.6, clk_cap_b 122.3 MHz
+
+Run AE (d959e73) binds the system blocks again, each type to a region that ends on sites of that
+type: block RAMs to columns 36 to 90 and rows 1 to 46 (row 46 holds block RAMs), multipliers to
+columns 36 to 91 and rows 1 to 34. `constraints/floorplan.py` refuses an edge without sites next to
+it, and `constraints/region_check.py` fails a run whose placement leaves a bound block outside its
+region.
+
+Run AE (d959e73) bound the system blocks again, each type to a region that ends on sites of that
+type (block RAMs to columns 36 to 90 and rows 1 to 46, multipliers to columns 36 to 91 and rows 1 to
+34), with a check after placement that failed a run whose placement left a bound block outside its
+region. Its first run stopped every seed after placement on a Python error of that check (nextpnr's
+cell map iterator cannot build a dictionary, fixed at 9e13638). In the second run the refinement
+ended on every seed, but the check failed five of the seven runs, with one or two blocks per seed just
+outside their regions although the regions had free sites:
+
+    core.subband_b.corr.g_half[0].g_core[1].u_bank.mem.0.2 at (62,46) outside subband_b
+    core.ethernet.sys.rx_buffer.mem_low.0.0 at (26,22) outside system_ram
+    core.subband_b.integ.g_power[1].re_mult.multiplier at (62,10) outside subband_b
+
+The static placer therefore treats a region as a target, and the regions of earlier runs will have
+done the same without a report. The two runs that routed missed: primary seed 3 clk_sys 99.3 MHz
+(the register file's write data from (62,43) to (85,49), 4.82 ns, with the system block RAMs drawn
+down to row 46) and golden seed 2 clk_sig 98.4 MHz.
+
+The floorplan of f16d9fc, used by release 1.2, returns to release 1.1's regions, split by type so
+that every edge lies on sites of its type: system block RAMs in columns 36 to 90 up to row 22 (the
+same 23 sites as before), system multipliers in columns 36 to 91 up to row 34, subband B's block RAMs
+from column 64 and its multipliers from column 63. `constraints/region_report.py` lists the blocks
+outside their regions after placement without failing the run.
+
+The place and route of release 1.2 (`make release` at f16d9fc, release record) is the run of this
+floorplan. No seed stopped in the refinement. Seeds 1 and 3 met every clock and hold, seed 4 missed
+clk_sys, and seed 2's router2 did not converge (overuse rising from 3,141 wires at iteration 49 to
+14,248 at iteration 71) and was stopped by `PNR_TIMEOUT` after 4,800 s. The region report listed 0 to
+3 blocks per run outside their regions, all on row 22 next to a region's edge (for example the
+Ethernet reply buffer at (35,22), one column left of the system block RAM region).
+
+| Clock | Target | Goal, 3 % above | AD seed 1 | AD seed 4 | AE seed 3 | 1.2 seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| clk_sig | 100 | 103.0 | **93.4** | **96.4** | 116.1 | 115.3 | not routed | 121.5 | 107.2 |
+| clk_sys | 100 | 103.0 | 108.9 | **91.6** | **99.3** | 100.7 | not routed | 112.3 | **97.9** |
+| clk_cap_a | 125 | 128.75 | 144.8 | 155.7 | 159.9 | 151.7 | not routed | 142.6 | 134.7 |
+| clk_cap_b | 125 | 128.75 | 142.7 | **122.3** | 148.1 | 148.7 | not routed | 131.9 | 154.1 |
+| clk_eth_tx | 125 | 128.75 | 150.4 | 153.9 | 148.9 | 148.3 | not routed | 169.1 | 158.7 |
+| rgmii_rxc | 125 | 128.75 | 166.5 | 140.1 | 171.8 | 172.2 | not routed | 159.5 | 165.3 |
+
+    1.2 seed 1 clk_sys  9.93 ns, 8.82 of routing: the dump queue's request address (64,13) into its
+                        store logic at (78,12) and the register read value at (74,11)
+    1.2 seed 4 clk_sys  10.22 ns, 9.10 of routing: the register file's answer at (65,20) into the
+                        written-data register of a block at (54,71)
+
+The committed seed 1 meets every clock, but clk_sys by 0.7 %, so the project's goal of 3 % above
+every clock on the committed seed, met in release 1.1, is missed, as is the goal of three of four
+seeds. The worst clk_sys path of seed 1 is the same dump queue path as in release 1.1 (116.1 MHz
+there), now routed longer. Hold was met at zero skew on seeds 1, 3 and 4 (worst 0.264 ns on clk_sig),
+and every crossing was within its bound (2,152 bits in 135 groups). The golden image met every clock
+on all three seeds (release record).
+
+![placement of release 1.2, seed 1](full-device-placement-release-1.2.png)
