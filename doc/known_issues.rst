@@ -17,22 +17,26 @@ Checks not run or not met
 Whole device
 ~~~~~~~~~~~~
 
-- Release 1.1 at 608d018 (release record) meets every clock and hold on
-  all four seeds, and its committed seed 1 is at least 3 % above every
-  clock. Seed 3 holds the least margin, clk_sys at 101.4 MHz (1.4 %). The
-  full-device run before it, Run AA at 8ff140b, missed clk_sig on seed 1
-  (99.9 MHz) in an integrator's square, which 0f2c860 moved into the
-  multiplier's output register.
+- Release 1.2 at f16d9fc (release record) meets every clock and hold on
+  the committed seed 1 and on seed 3, which the requirements ask for, but
+  misses the project's two release goals that releases 1.0 and 1.1 met.
+  Seed 1 is 0.7 % above clk_sys (100.7 MHz, the dump queue's request
+  address into its store logic and register read value, 8.82 ns of 9.93 ns
+  routing), not 3 %, and two of four seeds meet, not three: seed 4 missed
+  clk_sys (97.9 MHz, the register file's answer into a written-data
+  register, 9.10 ns of routing), and seed 2's router2 did not converge and
+  was stopped by ``PNR_TIMEOUT``, as on seed 2 of Run AC. The RTL changed
+  against release 1.1 by one flip-flop of the readout, so the loss is the
+  placement's, from the new floorplan regions and the changed netlist.
 - ``make release`` does not check the free disk space before it starts.
   The disk filled during release 1.1 at 608d018 (old run folders and
   builds on the machine), and its top-level part lost its log and failed;
   the part passed when run again (release record).
 - The planted faults of the netlist gate were run again at e09cfd3 in
   parts, not as one ``make release-gate`` (release record).
-- The golden image of release 1.1 met on seed 3 only: seed 1 missed clk_sig
-  (98.65 MHz, the readout's subband select into its float conversion across
-  36 columns) and seed 2 clk_sys (97.49 MHz, the dump queue's request
-  address into the register read value). Both paths are routing.
+- The golden image of release 1.2 met on all three seeds; in release 1.1 it
+  met on seed 3 only, with routing paths of the readout and the dump queue
+  on the other two.
 - The static placer did not converge on ``meas_accum`` alone within the
   2,400 s limit of ``flow/ooc.sh`` in the release at da83745 (no timing
   report on seeds 1 and 2), nor on ``power_integ`` alone on seed 1 of
