@@ -32,11 +32,6 @@ Whole device
   The disk filled during release 1.1 at 608d018 (old run folders and
   builds on the machine), and its top-level part lost its log and failed;
   the part passed when run again (release record).
-- The planted faults of the netlist gate were run again at e09cfd3 in
-  parts, not as one ``make release-gate`` (release record).
-- The golden image of release 1.2 met on all three seeds; in release 1.1 it
-  met on seed 3 only, with routing paths of the readout and the dump queue
-  on the other two.
 - The static placer did not converge on ``meas_accum`` alone within the
   2,400 s limit of ``flow/ooc.sh`` in the release at da83745 (no timing
   report on seeds 1 and 2), nor on ``power_integ`` alone on seed 1 of
@@ -267,9 +262,6 @@ Top-level testbench
   so two eyes of a lane can fit in the sweep, and an alignment that centres
   the frame lane in the other eye would add one bit (2 ns) to the latency.
   This was found by reasoning and not run.
-- ``tb/top/plant.sh`` was not run whole after its four landing plants were
-  added. They and the settle plant were run from copies that hold them
-  alone (Top-level verification, Running).
 - The synchronizer of the write pointer is not metastable in simulation,
   so a landing whose eighth word meets the setup window of a ``clk_sig``
   edge takes one value here and either value on the device. Both lie within
