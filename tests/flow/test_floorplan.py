@@ -81,23 +81,20 @@ def test_image_regions():
     assert column == {"MULT18X18D"}
 
 
-def test_edge_without_sites_refused():
-    # subband B from column 64: its multipliers outside the region in column 63 would be clamped to
+@pytest.mark.parametrize("region, earlier, message", [
+    # subband B's multipliers from column 64: one outside the region in column 63 would be clamped to
     # column 64, whose neighbours hold no multiplier inside the region
-    text = SCRIPT.read_text()
-    old = text.replace('"subband_b_mult": (63, 1, 125, 94)', '"subband_b_mult": (64, 1, 125, 94)')
-    assert old != text
-    with pytest.raises(RuntimeError, match="subband_b_mult MULT18X18D: no site next to the edge on row 10"):
-        run(old, Device(image_cells()))
-
-
-def test_system_region_of_rows_1_to_40_refused():
+    ('"subband_b_mult": (63, 1, 125, 94)', '"subband_b_mult": (64, 1, 125, 94)',
+     "subband_b_mult MULT18X18D: no site next to the edge on row 10"),
     # the system region before: block RAMs of row 46 clamp to row 40, six rows from any site
+    ('"system_ram": (36, 1, 90, 22)', '"system_ram": (36, 1, 90, 40)',
+     "system_ram DP16KD: no site next to the edge in column 37"),
+])
+def test_edge_without_sites_refused(region, earlier, message):
     text = SCRIPT.read_text()
-    old = text.replace('"system_ram": (36, 1, 90, 22)', '"system_ram": (36, 1, 90, 40)')
-    assert old != text
-    with pytest.raises(RuntimeError, match="system_ram DP16KD: no site next to the edge in column 37"):
-        run(old, Device(image_cells()))
+    assert region in text
+    with pytest.raises(RuntimeError, match=message):
+        run(text.replace(region, earlier), Device(image_cells()))
 
 
 def test_too_many_cells_refused():
